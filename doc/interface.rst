@@ -1,0 +1,318 @@
+Interface of the speckle-tracking engine
+========================================
+
+The engine (``ste_top``) takes ECG-gated B-mode envelope frames of 128x128
+8-bit pixels on one AXI4-Stream, tracks up to 512 points from each frame to
+the next by SAD block matching, forward and backward, and sends
+displacement and drift records on a second AXI4-Stream. Software sets it up
+over a 32-bit AHB-Lite slave. This note gives what is seen at the ports and
+registers. It is the reference for the bench and the model.
+
+Ports of ste_top
+----------------
+
+======================== === ============= ======== ======================================
+Port                     Dir Width         Clock    Meaning
+======================== === ============= ======== ======================================
+clk_core                 in  1                      core clock, 8.695 ns
+hclk                     in  1                      bus clock, 20 ns, asynchronous to clk_core
+rst_core_n               in  1             async    core reset, active low
+hresetn                  in  1             async    bus reset, active low
+s_axis_frame_tdata       in  64            clk_core eight pixels, pixel 8w+i in bits 8i+7:8i
+s_axis_frame_tvalid      in  1             clk_core
+s_axis_frame_tready      out 1             clk_core
+s_axis_frame_tlast       in  1             clk_core last beat of a frame
+s_axis_frame_tuser       in  [0:0]         clk_core R-wave, read on the first beat
+m_axis_disp_tdata        out 64            clk_core one record
+m_axis_disp_tvalid       out 1             clk_core
+m_axis_disp_tready       in  1             clk_core
+m_axis_disp_tlast        out 1             clk_core last record of a frame pair or drift pass
+m_axis_disp_tuser        out [0:0]         clk_core 1 on every record of a drift pass
+hsel                     in  1             hclk
+haddr                    in  12            hclk
+htrans                   in  2             hclk
+hwrite                   in  1             hclk
+hsize                    in  3             hclk
+hwdata                   in  32            hclk
+hready                   in  1             hclk
+hrdata                   out 32            hclk
+hreadyout                out 1             hclk
+hresp                    out 1             hclk     1 is ERROR
+test_mode                in  1             static   0 in function and memory BIST
+scan_en                  in  1             shift
+scan_in                  in  SCAN_CHAINS   shift
+scan_out                 out SCAN_CHAINS   shift
+======================== === ============= ======== ======================================
+
+``SCAN_CHAINS`` is 40. Bits 7:0 are the top's own chains, bit 7 being the
+hclk chain. Bits 8l+15:8l+8 are the chains of lane ``u_lane<l>``. With
+``test_mode`` low, ``scan_out`` is 0.
+
+Frame stream
+------------
+
+A frame is 2048 beats in raster order. Beat ``b`` holds row ``b / 16`` and
+word column ``w = b mod 16``, that is pixels 8w to 8w+7 of that row, pixel
+8w+i in bits 8i+7:8i. TLAST is set on beat 2047. TUSER on the first beat
+marks the frame as an R-wave frame, and TUSER on any other beat is ignored.
+
+- A frame whose TLAST comes before beat 2047 is short. It is dropped, its
+  slot is freed and ``ERRORS.SHORT`` counts it.
+- A frame with no TLAST on beat 2047 is long. Its beats are taken and
+  dropped up to and including the next TLAST, and ``ERRORS.LONG`` counts it.
+- A frame is stored only while ``CTRL.RUN`` is 1. With RUN at 0 every beat is
+  taken and dropped, and the frame is counted nowhere.
+- A complete frame goes into a free slot of the frame store. While no slot
+  is free, TREADY is low, and it is never low in the middle of a frame for
+  that reason. TREADY may also be low for a few cycles after TVALID rises
+  while the frame writer's clock gate opens.
+
+Frame pairs
+-----------
+
+The frame store has two slots. After a reset, a BIST run, or RUN going from
+0 to 1, the next complete frame is the first frame and is only stored. Each
+later complete frame ``n+1`` forms a pair with the frame ``n`` before it,
+and the pair is tracked. When the gather has read every point of pair
+(n, n+1), frame n's slot is freed for frame n+2. Pairs are numbered from 0
+after each seed, and the parity of that number is the pair tag.
+
+Points and the grid
+-------------------
+
+Point ``i`` (0 to N-1) has a position ``(x, y)``, the top-left pixel of its
+16x16 kernel. Its window is the 32x32 block at ``(x-8, y-8)``. Positions are
+always clamped to 8..104 in each coordinate, so the window lies inside the
+frame.
+
+The grid is set by ``GRID_ORIGIN`` (x0, y0), ``GRID_SPACING`` (sx, sy) and
+``GRID_SIZE`` (count N, columns C). Point i is seeded at::
+
+    x = clamp(x0 + (i mod C) * sx, 8, 104)
+    y = clamp(y0 + (i div C) * sy, 8, 104)
+
+with C = 0 read as 1. The grid registers are staged. Writing 1 to
+``COMMAND.COMMIT`` applies all of them together at the next pair boundary,
+that is when no pair is being tracked, or else once every result of the
+pair in progress is in the point table and any drift pass it starts has
+ended. The commit then seeds points 0 to N-1, clears their residual sums,
+and starts a new cardiac cycle. The frame last stored stays in the store as
+frame n of the next pair. After ``rst_core_n`` the active and staged grids
+are all zero, so N is 0 and nothing is tracked until a commit.
+
+A pair with N = 0 emits no records.
+
+Matching
+--------
+
+For pair (n, n+1), point i at (x, y) is matched on the window of frame n
+(the reference) and the window of frame n+1 (the search), both at
+(x-8, y-8). Within a window, pixel (u, v) is column u, row v, 0 to 31. A
+candidate is a 16x16 block at position (px, py), 0 to 16 in each
+coordinate.
+
+- Forward search. The kernel is the reference window's block at (8, 8). Every
+  candidate of the search window is scored, 17 x 17 of them. The result is
+  ``fdx = px - 8`` and ``fdy = py - 8`` of the best one.
+- Backward search. The kernel is the search window's block at
+  (8+fdx, 8+fdy). Candidates are blocks of the reference window whose
+  displacement from the kernel, ``bdx = px - 8 - fdx`` and
+  ``bdy = py - 8 - fdy``, lies in -8..+8, so there are 17-|fdx| columns and
+  17-|fdy| rows of them.
+- Score. SAD is the sum over the 256 pixels of the absolute difference
+  between kernel and candidate, 0 to 65280.
+- Best candidate and ties. The best candidate has the smallest SAD. Among
+  equal SADs the one with the smallest ``|px-8| + |py-8|`` wins, then the one
+  with the smallest py, then the one with the smallest px. The rule is the
+  same in both searches, and in the backward search it favours the
+  candidate nearest the original window position, so a perfect match gives
+  ``bdx = -fdx`` and ``bdy = -fdy``.
+- Residual. The forward-backward residual is ``|fdx + bdx| + |fdy + bdy|``,
+  0 to 32.
+
+Point table and accumulation
+----------------------------
+
+Each result updates its point::
+
+    x = clamp(x + fdx, 8, 104)
+    y = clamp(y + fdy, 8, 104)
+    residual_sum = min(residual_sum + residual, 4095)
+
+The gather reads a point's position for pair k only once that point's
+result of pair k-1 is in the table, so every pair is seeded by the
+positions that the last one reached, whatever the grid size. Results of
+pair k+1 are taken by the accumulator only after every result of pair k has
+been taken and any drift pass that pair k starts has ended. The order of
+results within a pair is free, and every record carries its point number.
+
+Drift correction
+----------------
+
+A cardiac cycle runs from one R-wave frame to the next. Its pair count F
+counts the pairs whose results are all in since the cycle started, and
+saturates at 127. No cycle runs after a reset, a seed, a BIST run or RUN
+falling, until the next R-wave frame.
+
+- When the first frame after a reset, a BIST run or RUN rising is an R-wave
+  frame, a cycle starts at once with a silent pass. The pass sets every
+  point's start position to its position and its residual sum to 0, emits
+  nothing, and F is 0.
+- When the last result of a pair whose second frame is an R-wave frame is
+  in and no cycle runs, a cycle starts with a silent pass.
+- When the last result of such a pair is in and a cycle runs, a drift pass
+  runs over points 0 to N-1 in order and emits one drift record each. It
+  then sets each start position to the position, each residual sum to 0,
+  and F to 0, and the next cycle starts.
+
+For each point of a drift pass, with integer arithmetic::
+
+    ex = x - start_x                       -96..96
+    ey = y - start_y
+    w  = 16 - min(residual_sum, 16)        0..16
+    r  = floor(4096 / F)                   F is 1..127 here
+    step_x = floor(ex * w * r / 4096)      1/16 pixel a frame, -1536..1536
+    step_y = floor(ey * w * r / 4096)
+
+Drift records therefore cover whole cardiac cycles only.
+
+Records
+-------
+
+Each record is one 64-bit word. Bit 63 gives the type.
+
+Displacement record (bit 63 = 0), one per result:
+
+======= =========== =============================================
+Bits    Field       Meaning
+======= =========== =============================================
+63      type        0
+62:54   point       point number
+53:49   fdx         forward displacement, signed
+48:44   fdy         forward displacement, signed
+43:39   bdx         backward displacement, signed
+38:34   bdy         backward displacement, signed
+33:18   fsad        forward minimum SAD
+17:2    bsad        backward minimum SAD
+1       tag         pair tag
+0       clamped     the new position was clamped
+======= =========== =============================================
+
+Drift record (bit 63 = 1), one per point of a drift pass:
+
+======= =========== =============================================
+Bits    Field       Meaning
+======= =========== =============================================
+63      type        1
+62:54   point       point number
+53:49   w           residual weight, 0 to 16
+48:40   ex          closure error x, signed
+39:31   ey          closure error y, signed
+30:19   step_x      drift step x, signed, 1/16 pixel a frame
+18:7    step_y      drift step y, signed
+6:0     F           pairs in the cycle
+======= =========== =============================================
+
+TLAST is set on the N-th displacement record of a pair and on the last
+record of a drift pass. TUSER is 1 on drift records. Records of one pair
+come before those of the next, and a drift pass comes after the last
+displacement record of its pair and before the first of the next pair. The
+stream obeys AXI4-Stream: TDATA, TLAST and TUSER hold while TVALID is high
+and TREADY low.
+
+Control registers
+-----------------
+
+The slave decodes ``haddr[11:2]``. Only 32-bit aligned accesses are served.
+An access with ``hsize`` other than 2 or an unaligned address gets an ERROR
+response. Unused addresses read 0 and ignore writes. ``ID`` lives in the
+hclk domain. All other registers live in the clk_core domain and are reached
+through a request and acknowledge handshake, so such an access takes about
+ten hclk cycles of wait states.
+
+======= ============ ==== ================================================== =========
+Address Name         Type Fields                                             Reset
+======= ============ ==== ================================================== =========
+0x000   ID           RO   31:0 0x53544501                                    constant
+0x004   CTRL         RW   0 RUN, 11:8 LANE_EN                                0x00000F00
+0x008   COMMAND      WO   0 COMMIT, 1 BIST_START, 2 CLEAR_COUNTERS; reads 0  0
+0x00C   STATUS       RO   see below                                          0
+0x010   GRID_ORIGIN  RW   6:0 x0, 14:8 y0                                    0
+0x014   GRID_SPACING RW   6:0 sx, 14:8 sy                                    0
+0x018   GRID_SIZE    RW   9:0 N (values over 512 are held at 512), 25:16 C   0
+0x01C   FRAMES       RO   15:0 frames stored, 31:16 pairs completed          0
+0x020   ERRORS       RO   15:0 SHORT, 31:16 LONG                             0
+0x024   BIST_RESULT  RO   16:0 fail bit per macro                            0
+0x028   IDLE_CYCLES  RO   31:0 engine-idle cycles, summed over lanes         0
+0x02C   CYCLE        RO   6:0 F, 15:8 drift passes (wraps)                   0
+======= ============ ==== ================================================== =========
+
+STATUS bits: 0 BUSY (a frame is being written or a point is in flight or a
+pass is running), 1 COMMIT_PENDING, 2 BIST_BUSY, 3 BIST_DONE, 4 BIST_FAIL
+(any bit of BIST_RESULT), 5 BIST_REFUSED, 7:6 slot valid flags, 8 CYCLE_RUNNING.
+
+BIST_RESULT bits 7:0 are the frame store banks 0 to 7, bit 8 the point
+table, and bit 9+2l+b buffer b of lane l. Counters saturate, except the
+drift pass count. ``CLEAR_COUNTERS`` clears FRAMES, ERRORS and IDLE_CYCLES.
+A GRID_SIZE value of N over 512 is stored as 512.
+
+Where requests meet
+-------------------
+
+- A register write and the core's own use of that register. The write lands
+  in one clk_core cycle. LANE_EN is read when the gather picks a lane, so a
+  load that has started finishes in a lane whose enable has just cleared,
+  and a disabled lane finishes every point that it holds. RUN cleared in the
+  middle of a frame drops that frame. The grid registers are staged, as
+  above.
+- A register read returns the value of one clk_core cycle, taken when the
+  request is seen in the core.
+- COMMIT written twice before it takes effect commits once, with the staged
+  values at the time it takes effect.
+- BIST_START is accepted only when the core is idle: no frame being written,
+  no point in flight, no pass running and no commit pending. Otherwise the
+  request sets STATUS.BIST_REFUSED and nothing else. An accepted start clears
+  BIST_DONE, BIST_REFUSED and BIST_RESULT, holds TREADY low, tests all 17
+  macros, then sets BIST_DONE and BIST_RESULT. BIST overwrites the frame
+  store and the point table, so afterwards both frame slots are empty, the
+  next frame is the first, the points are seeded again from the active grid
+  and a new cardiac cycle starts at the next R-wave.
+- Frame writes and gather reads never meet in a bank, because the gather
+  reads only full slots and the writer writes only a free one.
+- Point table accesses. The accumulator, the drift pass and the seed have
+  priority over the gather's position reads. A gather read that finds a
+  point whose previous result is not yet written is retried.
+- Two lanes finishing together. The accumulator takes results from the
+  lanes in a fixed order starting after the lane last served, so no lane
+  waits for more than three others. The record order follows.
+
+Resets
+------
+
+- ``rst_core_n`` resets the clk_core domain: frame store state, grid (to 0),
+  CTRL (to its reset value), counters, BIST state, lanes and both stream
+  ports. While it is low and until its synchronizer releases,
+  ``s_axis_frame_tready`` and ``m_axis_disp_tvalid`` are 0 and AHB accesses to
+  any register but ID get an ERROR response. An access in flight when it
+  falls ends with ERROR and its write may or may not land whole. It must stay
+  low for at least 8 clk_core cycles and at least 3 hclk cycles.
+- ``hresetn`` resets the hclk domain only. While it is low the core keeps
+  tracking with its configuration, and the slave takes no transfer and
+  drives ``hreadyout`` high and ``hresp`` low. A write that it cuts off lands
+  whole or not at all. After it rises, the slave serves a new access at once,
+  and one to a core register waits until the core has dropped its side of
+  the last handshake. It must stay low for at least 3 hclk cycles.
+- Both may be asserted together, and in any order. Points held in the lanes
+  are lost on ``rst_core_n`` only.
+
+The first access after a reset ends may come in the first hclk cycle that
+sees ``hresetn`` high.
+
+Memory BIST
+-----------
+
+The core runs March C- (w0; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0)
+on every macro through its BIST port at clk_core speed, once with a solid
+background and once with a checkerboard (0x5555... on even addresses,
+0xAAAA... on odd). The nine top macros run together and the lanes' buffers
+at the same time. A run takes about 10,300 clk_core cycles.

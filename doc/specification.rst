@@ -1,0 +1,275 @@
+Speckle-tracking engine specification
+=====================================
+
+The speckle-tracking engine of the point-of-care echocardiography processor
+follows up to 512 points of the myocardium from each B-mode frame to the
+next, by SAD block matching forward and backward, and corrects their drift
+once per cardiac cycle. It is built in IHP SG13G2 at 115 MHz as two levels:
+the matching lane ``ste_lane``, hardened once and placed four times as
+``u_lane0`` to ``u_lane3``, and the top ``ste_top``. What is seen at the ports
+and registers is in the interface note of this folder. This note gives the
+units, the data flow, the clocks, the floorplan and the budgets.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   frame stream -> frame writer -> frame store (8 x 512x64) -> gather -> gather bus -> 4 lanes
+                                                                 ^                       |
+                     point table (512x64) <- accumulator <-------+------ results --------+
+                            |
+                      drift correction -> output formatter -> displacement stream
+   AHB-Lite (hclk) <-> control, CDC <-> every unit (clk_core); memory BIST in the top and in each lane
+
+Units
+-----
+
+========================= ====== =====================================================
+Unit                      Level  Module
+========================= ====== =====================================================
+Frame writer              top    ``ste_frame_writer``
+Frame store               top    ``ste_frame_store``, eight ``ste_sram_512x64``
+Window gather             top    ``ste_gather``
+Displacement accumulator  top    ``ste_accumulator``, point table ``ste_sram_512x64``
+Drift correction          top    ``ste_drift``
+Output formatter          top    ``ste_formatter``
+Control and CDC           top    ``ste_ahb_slave`` (hclk), ``ste_control`` (clk_core)
+Memory BIST               both   ``ste_bist_march``
+Clock gates, resets       top    ``ste_clock_gate``, ``ste_reset_sync``, ``ste_sync``
+Matching lane             lane   ``ste_lane``, ``ste_sad_engine``, ``ste_sad_pe``, ``ste_sram_256x64``
+========================= ====== =====================================================
+
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper.
+
+Frame store
+~~~~~~~~~~~
+
+Word column ``w`` of a frame row goes to bank ``w mod 8`` at address
+``{slot, row[6:0], w[3]}``. The five words that cover an unaligned 32-pixel
+window row then lie in five different banks and are read in one cycle. Each
+bank's output is registered next to its pins with no logic in front of the
+flop, because the 512-word read leaves about 1.5 ns of the period. Write
+masks are tied high.
+
+Window gather
+~~~~~~~~~~~~~
+
+For each point in order the gather reads the point table, checks that the
+point's previous result is in (the word's tag), and then reads 32 rows of
+each frame. Each row read takes five banks in one cycle, and the aligned
+row of four words leaves on the bus over the next four cycles, so the bus
+carries at most one word a cycle. A load is 256 words: reference rows 0 to
+31, then search rows 0 to 31, four words a row. Among the enabled lanes that
+report a free buffer, the gather serves the one with the least queued work
+(``win_work``), so the lane whose engines will need a buffer first is served
+first. Ties go to the lowest lane number.
+
+Matching lane
+~~~~~~~~~~~~~
+
+A lane holds two 256x64 window buffers, filled alternately, so results leave
+in the order that the points arrived. Each buffer holds one point's pair of
+windows at the bus word addresses.
+
+The SAD array has ``LANE_ENGINES`` row engines of 17 PEs. PE ``px`` of an
+engine scores the candidate at column px of the engine's candidate row py.
+An engine covers one candidate row in 256 cycles. Each cycle one kernel
+pixel is broadcast to its 17 PEs, while the candidate row's 32 search pixels
+shift by one pixel a cycle through a register. The absolute difference is
+registered, and the accumulate (16 bits) closes in one cycle. A pipelined
+compare tree then finds the row's best candidate by the tie rule, and a
+running best per search keeps the best row.
+
+Engines that work on consecutive candidate rows of one search run in
+lockstep and hand each search row on to their neighbour, so the buffer
+supplies about seven words every 16 cycles for a group: one search row and
+one kernel row. The read port serves at most two groups at once. Rows are
+issued from a queue that holds the forward and backward rows of the older
+point and the forward rows of the younger one, so an engine that finishes
+takes the next row at once. The backward search of a point can start only
+when its forward minimum is known, about seven cycles after its last
+forward row. The turnaround from the forward minimum to the first backward
+accumulate is at most 12 cycles. An assertion in the lane checks it on
+every point. To meet it, the first backward group starts skewed, one engine
+first and the others a few cycles apart, and the rows that every backward
+start needs are read during the last forward round.
+
+Lane ports
+~~~~~~~~~~
+
+Every lane port is registered inside the lane next to its pin.
+
+=================== === ===== ========================================================
+Port                Dir Width Meaning
+=================== === ===== ========================================================
+clk_core            in  1     the lane's gated clock
+rst_core_n          in  1     reset from the top's synchronizer, timed as data
+win_valid           in  1     a window word is on win_data
+win_first           in  1     first word of a load, with win_point and win_pair
+win_data            in  64    window word
+win_point           in  9     point number
+win_pair            in  1     pair tag
+win_ready           out 1     a window buffer is free
+win_work            out 7     candidate rows queued or running in the lane
+res_valid           out 1     a result is held (four-phase handshake)
+res_ack             in  1     the result is taken
+res_point           out 9
+res_pair            out 1
+res_forward_dx      out 5     signed
+res_forward_dy      out 5     signed
+res_backward_dx     out 5     signed
+res_backward_dy     out 5     signed
+res_forward_sad     out 16
+res_backward_sad    out 16
+res_idle_engines    out 3     engines with no row in this cycle
+bist_run            in  1     a rising edge starts March C- on both buffers
+bist_done           out 1     high once the run is over, while bist_run is high
+bist_fail           out 2     one bit per buffer, valid with bist_done
+test_mode           in  1
+scan_en             in  1
+scan_in             in  8
+scan_out            out 8
+=================== === ===== ========================================================
+
+A load is 256 consecutive ``win_valid`` words. The gather starts a load only
+while the lane's ``win_ready`` is high and holds off the next one until
+``win_ready`` has been seen low and high again, which covers the port
+registers' delay. The result handshake is four-phase. The lane raises
+``res_valid`` with the fields, the top raises ``res_ack`` once it has taken
+them, the lane drops ``res_valid``, and the top drops ``res_ack``. The lane
+raises ``res_valid`` again only after it has seen ``res_ack`` low. A lane
+holds at most one finished result. While that one waits, the lane goes on
+with rows, but stops before it would finish another point.
+
+Accumulator, drift and formatter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The point table word holds the position, the start position, the residual
+sum and the tag.
+
+======= ==================================
+Bits    Field
+======= ==================================
+6:0     x
+13:7    y
+20:14   start x
+27:21   start y
+39:28   residual sum
+40      tag of the last result written
+======= ==================================
+
+A seed writes the tag of pair -1 (1), so pair 0 finds every point ready. The
+accumulator reads, updates and writes the word of each result, and passes
+the record to the formatter. The drift pass reads each point, computes its
+record with one multiplier and a reciprocal table of ``floor(4096 / F)``,
+and writes the start position back. The formatter holds a two-record queue
+in front of the stream register.
+
+Control and clock domain crossing
+---------------------------------
+
+The AHB-Lite slave runs on hclk. Every register other than ID lives in the
+clk_core domain. An access sends a request with held address and data
+through a two-flop synchronizer, the core acts on it and raises an
+acknowledge, which comes back the same way. The held data has no reset and
+loads only on a write. After ``hresetn`` the bus side waits for the
+acknowledge to fall before its next request. The core's reset state reaches
+the bus side through a synchronizer, and an access that sees it ends with
+ERROR.
+
+Clocks
+------
+
+- clk_core is 8.695 ns in function and memory BIST, hclk 20 ns. In scan
+  shift both are 40 ns. Uncertainty is 0.26 ns for setup and 0.05 ns for hold
+  in every mode.
+- The clocks are asynchronous. Every crossing is a two-flop synchronizer, a
+  handshake with held data, or a reset synchronizer, and each is bounded by
+  ``set_max_delay`` of one clk_core period.
+- Clock gates sit at the tree's first branch: one for each lane, one each for
+  the gather, the accumulator with drift and formatter, and the frame writer.
+  Each enable comes from ungated flops. A lane's gate opens one cycle before
+  its first window word and closes when its last result has been taken. It
+  is also open for BIST and in test mode. The frame writer's gate opens on
+  TVALID, and TREADY comes from an ungated flop that is low while the writer
+  is gated. Finer gates inside units are inferred by synthesis.
+- Each reset is asserted asynchronously and released through a synchronizer
+  of its own domain. The synchronizers are bypassed in test mode.
+
+Test
+----
+
+Every flop is on a scan chain. Muxed-D scan flops are swapped in after the
+floorplan and stitched by location after global placement, chains per
+clock domain, about 600 flops at most a chain. Each lane has eight chains
+through its own ports, and the top has seven clk_core chains and one hclk
+chain. Clock gates are the kit's test-enabled latch gates, opened by
+``test_mode``. No chain ends on a synchronizer's first stage.
+
+Throughput
+----------
+
+With E = ``LANE_ENGINES``, a lane spends on each point:
+
+========================================== =========================
+Item                                       Cycles
+========================================== =========================
+Forward rows                               17 x 256 / E
+Backward rows                              (17 - abs(fdy)) x 256 / E
+Forward minimum                            about 7
+Turnaround not hidden                      12 at most
+Buffer refill wait                         0 when the refill beats its deadline
+Target, 37,000 / PEs across four lanes     4 x 37,000 / (17 E) = 8706 / E
+========================================== =========================
+
+At E = 4 a point with no vertical motion takes 2195 cycles against 2176.5,
+so it misses by 0.9%. Every pixel of vertical motion saves 64 cycles. The
+target is measured on the workload below, a frame pair of moving tissue,
+and the zero-motion figure is reported beside it.
+
+Workload
+--------
+
+The workload models a short-axis view of the left ventricle in systole. It
+was fixed from the physiology before any RTL was measured and is not tuned.
+The ventricle's centre is at pixel (64, 64). The myocardium is the ring
+between radii 20 and 50 pixels. Blood pool and surrounding tissue are still.
+At the decimated frame rate the wall moves 3 pixels inward and 1 pixel
+counter-clockwise per frame in systole, which is the scale of endocardial
+motion in a 128-pixel view.
+
+- Texture. The speckle pattern is ``T(u, v) = (h >> 24) & 0xFF`` with
+  ``h = ((u * 73856093) xor (v * 19349663)) * 2654435761 mod 2^32``, for
+  integer u and v.
+- Motion. Each 16x16 tile of the frame, with centre (cx, cy), relative
+  position ``a = cx - 64``, ``b = cy - 64`` and ``r = sqrt(a^2 + b^2)``, moves by
+  ``dx = round((-3a - b) / r)`` and ``dy = round((-3b + a) / r)`` per frame when
+  ``20 <= r <= 50``, and by 0 otherwise. Rounding is half away from zero.
+- Frame k. Pixel (x, y) of frame k is ``T(x - k*dx, y - k*dy)`` with the
+  displacement of the tile that holds (x, y).
+- Grid. 64 points, origin (12, 12), spacing (12, 12), 8 columns.
+
+Diastole uses the same field with opposite sign. A cardiac cycle in the
+bench has four systolic and four diastolic frames, with R-waves on frames 0
+and 8.
+
+Floorplan
+---------
+
+The floorplan numbers are set from the first synthesis, and the derivation
+is in the floorplan note of this folder.
+
+Budgets
+-------
+
+- Insertion delay at most 5.1 ns from the clk_core port to any flop or macro
+  pin, and skew at most 0.7 ns across both levels. About 2.5 ns go from the
+  port to a lane pin, including the gate and one extra buffer level, and
+  about 2 ns inside the lane.
+- Static IR drop of 2% a rail at 1.25 times full-load power is 1.6% at full
+  load. The top takes 1.0%, from the six taps to the lane pins and its own
+  cells, and the lane 0.6%, from its pins down.
+- Lane ports. Inputs have 5.5 ns from the mean clock arrival and outputs
+  6.0 ns, because the top spends most of the period in the wire along the
+  spine, while the lane's side is a register next to its pin.
