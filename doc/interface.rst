@@ -75,7 +75,9 @@ The frame store has two slots. After a reset, a BIST run, or RUN going from
 later complete frame ``n+1`` forms a pair with the frame ``n`` before it,
 and the pair is tracked. When the gather has read every point of pair
 (n, n+1), frame n's slot is freed for frame n+2. Pairs are numbered from 0
-after each seed, and the parity of that number is the pair tag.
+after each seed (a commit or a BIST run) and the numbering goes on across
+RUN being cleared and set. The parity of the number is the pair tag. A pair
+with N = 0 is counted like any other.
 
 Points and the grid
 -------------------
@@ -95,9 +97,10 @@ with C = 0 read as 1. The grid registers are staged. Writing 1 to
 ``COMMAND.COMMIT`` applies all of them together at the next pair boundary,
 that is when no pair is being tracked, or else once every result of the
 pair in progress is in the point table and any drift pass it starts has
-ended. The commit then seeds points 0 to N-1, clears their residual sums,
-and starts a new cardiac cycle. The frame last stored stays in the store as
-frame n of the next pair. After ``rst_core_n`` the active and staged grids
+ended. The commit then seeds points 0 to N-1 (position and start position),
+clears their residual sums, restarts the pair numbering at 0 and ends the
+running cardiac cycle. The frame last stored stays in the store as frame n
+of the next pair. After ``rst_core_n`` the active and staged grids
 are all zero, so N is 0 and nothing is tracked until a commit.
 
 A pair with N = 0 emits no records.
@@ -124,11 +127,12 @@ coordinate.
 - Best candidate and ties. The best candidate has the smallest SAD. Among
   equal SADs the one with the smallest ``|px-8| + |py-8|`` wins, then the one
   with the smallest py, then the one with the smallest px. The rule is the
-  same in both searches, and in the backward search it favours the
-  candidate nearest the original window position, so a perfect match gives
-  ``bdx = -fdx`` and ``bdy = -fdy``.
+  same in both searches. Note that px and py are window coordinates, so in
+  the backward search the rule favours the candidate nearest the original
+  window position (``|fdx + bdx| + |fdy + bdy|``), not the smallest backward
+  displacement, and a perfect match gives ``bdx = -fdx`` and ``bdy = -fdy``.
 - Residual. The forward-backward residual is ``|fdx + bdx| + |fdy + bdy|``,
-  0 to 32.
+  0 to 16.
 
 Point table and accumulation
 ----------------------------
@@ -174,7 +178,8 @@ For each point of a drift pass, with integer arithmetic::
     step_x = floor(ex * w * r / 4096)      1/16 pixel a frame, -1536..1536
     step_y = floor(ey * w * r / 4096)
 
-Drift records therefore cover whole cardiac cycles only.
+F includes the pair that ends on the R-wave frame. Drift records
+therefore cover whole cardiac cycles only.
 
 Records
 -------
@@ -195,7 +200,7 @@ Bits    Field       Meaning
 33:18   fsad        forward minimum SAD
 17:2    bsad        backward minimum SAD
 1       tag         pair tag
-0       clamped     the new position was clamped
+0       clamped     x + fdx or y + fdy lay outside 8..104
 ======= =========== =============================================
 
 Drift record (bit 63 = 1), one per point of a drift pass:

@@ -241,18 +241,21 @@ motion in a 128-pixel view.
 
 - Texture. The speckle pattern is ``T(u, v) = (h >> 24) & 0xFF`` with
   ``h = ((u * 73856093) xor (v * 19349663)) * 2654435761 mod 2^32``, for
-  integer u and v.
-- Motion. Each 16x16 tile of the frame, with centre (cx, cy), relative
+  integer u and v taken as 32-bit two's complement words.
+- Motion. Each 16x16 tile of the frame (tile t covers pixels 16t to 16t+15
+  and has its centre at 16t+8), with centre (cx, cy), relative
   position ``a = cx - 64``, ``b = cy - 64`` and ``r = sqrt(a^2 + b^2)``, moves by
   ``dx = round((-3a - b) / r)`` and ``dy = round((-3b + a) / r)`` per frame when
   ``20 <= r <= 50``, and by 0 otherwise. Rounding is half away from zero.
 - Frame k. Pixel (x, y) of frame k is ``T(x - k*dx, y - k*dy)`` with the
   displacement of the tile that holds (x, y).
 - Grid. 64 points, origin (12, 12), spacing (12, 12), 8 columns.
+- The workload pair is frames 0 and 1, with an R-wave on frame 0.
 
-Diastole uses the same field with opposite sign. A cardiac cycle in the
-bench has four systolic and four diastolic frames, with R-waves on frames 0
-and 8.
+Diastole walks the wall back, so frame 4+j of a cycle shows 4-j systolic
+steps and frame 8 equals frame 0. The bench's cardiac cycle has these nine
+frames, R-waves on frames 0 and 8, and a grid of 16 points at origin
+(16, 16), spacing (24, 24), 4 columns. The zero-motion pair repeats frame 0.
 
 Floorplan
 ---------

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and worked concrete cases through it. A
+second reading of the plan added the cases R-1 to R-4. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A point with no vertical motion takes 2 x 17 x 256 / E cycles of
+       matching plus about 7 cycles of compare tree and 12 of turnaround,
+       2195 cycles at E = 4 against 2176.5.
+     - serious
+     - Both terms are in the throughput budget. The target is measured on
+       the workload, whose motion field was fixed from the physiology
+       before any RTL was measured. The zero-motion figure is reported and
+       listed as a miss while it exceeds the target.
+     - ``workload`` prints point_cycles and lane_pes, ``zero`` prints
+       zero_point_cycles
+   * - DR-2
+     - A lockstep backward start needs 19 reads from the single-port buffer
+       at E = 4, so the first backward accumulate comes at about cycle 21.
+     - serious
+     - The first backward group starts skewed and the rows that every
+       backward start needs are read during the last forward round.
+     - turnaround assertion in the lane on every point of every run,
+       ``edges`` with dx, dy of +/-8 and 0
+   * - DR-3
+     - With a grid of 1 to 3 points, or one lane, the gather reads a point's
+       position for the next pair before its last result is written, and
+       the motion is counted twice.
+     - serious
+     - The gather holds back a point whose previous result is not in the
+       point table (tag bit), and the drift pass waits for every result.
+     - ``grids``: counts 1 to 4 with four lanes and with one lane
+   * - DR-4
+     - Two other lanes' loads queued ahead make the refill of a freed
+       buffer 768 cycles late, and an engine idles a row time.
+     - serious
+     - The gather serves the lane with the least queued work first. Engine
+       idle cycles are counted in IDLE_CYCLES.
+     - ``workload`` reports idle engine cycles, ``gating`` starts all four
+       lanes in phase
+   * - DR-5
+     - A gate enabled by a lane-side busy flag never reopens. Clearing a
+       lane enable mid-point hangs the pair. A gated writer with TREADY high
+       loses the TUSER beat.
+     - serious
+     - Gate enables come from ungated top flags, a lane enable only stops
+       new points, TREADY comes from an ungated flop and is low while the
+       writer is gated.
+     - ``gating``: first frame after a long idle, lane disabled mid-point,
+       frame while the writer is gated
+   * - DR-6
+     - ``hresetn`` between the core's synchronizer stages and its load makes
+       the core load zero or a mix of bits.
+     - serious
+     - The held data has no reset and loads only on a write, the bus side
+       waits for the acknowledge to fall after ``hresetn``, and a cut-off
+       write lands whole or not at all.
+     - ``resets``: ``hresetn`` in each cycle of a configuration write
+   * - DR-7
+     - A BIST start during tracking breaks the macros' enable rule and
+       overwrites data in flight, and a gated lane never runs its BIST.
+     - serious
+     - A start is accepted only with the core idle, each macro is disabled
+       for a cycle around a change of A_BIST_EN, A_BIST_CLK shares the
+       A_CLK net, BIST opens the gates and the table is reseeded after it.
+     - ``bist``: start in the middle of a pair is refused, tracking after
+       BIST
+   * - DR-8
+     - At 1150 x 765 um and 53% the lane leaves 16.5 um2 a cell, less than a
+       scan flop.
+     - serious
+     - Outlines are set from the first synthesis's cell area.
+     - first synthesis and placement of both levels (runs table)
+   * - DR-9
+     - 60 um channels between facing banks fill the column and carry two
+       rows of about 347 pins, and 40 um channels have failed global
+       routing in this kit.
+     - serious
+     - Channels of at least 80 um in a 1851 um column.
+     - the top's global route, overflow at the channel mouths
+   * - DR-10
+     - TopMetal2 is horizontal in the kit's LEF, so north-south straps from
+       the north and south taps cannot be generated as planned.
+     - serious
+     - TopMetal2 east-west with TopMetal1 north-south in the top's own
+       regions, decided on the measured drop.
+     - the top's static IR drop from the six taps
+   * - DR-11
+     - Eight root gates and the ungated branch exceed the fanout limit of
+       8 on the first branch, one more buffer level of about 0.15 ns.
+     - minor
+     - In the insertion delay budget.
+     - flat insertion delay and skew script
+   * - DR-12
+     - The macro's Liberty has no arc on A_BIST_EN, so case analysis on it
+       matches no path and fails the exceptions check.
+     - minor
+     - BIST paths are timed in func, and mbist's SDC has case analysis only
+       where it removes logic.
+     - sign-off's sdc and exceptions checks in the mbist mode
+   * - R-1
+     - Port budgets counted from the clk_core port edge ignore the outside
+       logic's own insertion delay, so a frame input passes sign-off and
+       fails in silicon.
+     - serious
+     - Every port budget counts from the mean clock arrival at the
+       registers (``at_mean_arrival``), which models an outside clock
+       balanced to the achieved insertion delay at each corner. Lane ports
+       are budgeted the same way.
+     - sign-off's sdc and slack checks at both levels
+   * - R-2
+     - BIST overwrites both frame slots, yet the next frame would be matched
+       against the stored frame.
+     - serious
+     - BIST empties both slots, holds TREADY low and makes the next frame
+       the first.
+     - ``bist``: BIST between two frames of a running sequence
+   * - R-3
+     - With the sink stalled at the end of a pair, a result of the next pair
+       can be taken before the current pair's last one, so a packet holds a
+       point twice and TLAST moves.
+     - serious
+     - Results carry their pair tag, and the accumulator takes no result of
+       the next pair until the current pair is complete and its drift pass
+       has ended.
+     - ``commit``: sink stalled across a pair boundary
+   * - R-4
+     - The plan does not say when a new grid takes effect, so a count
+       changed mid-pair can leave a pair that never ends.
+     - serious
+     - Grid registers are staged and applied together by COMMIT at the next
+       pair boundary, which reseeds the points and starts a new cycle.
+     - ``commit``: grid committed mid-stream and count lowered mid-pair
