@@ -60,12 +60,14 @@ marks the frame as an R-wave frame, and TUSER on any other beat is ignored.
   slot is freed and ``ERRORS.SHORT`` counts it.
 - A frame with no TLAST on beat 2047 is long. Its beats are taken and
   dropped up to and including the next TLAST, and ``ERRORS.LONG`` counts it.
-- A frame is stored only while ``CTRL.RUN`` is 1. With RUN at 0 every beat is
-  taken and dropped, and the frame is counted nowhere.
+- A frame is stored only if ``CTRL.RUN`` is 1 on every one of its beats.
+  Otherwise every beat is taken and dropped, and the frame is counted
+  nowhere, not even as short or long.
 - A complete frame goes into a free slot of the frame store. While no slot
   is free, TREADY is low, and it is never low in the middle of a frame for
-  that reason. TREADY may also be low for a few cycles after TVALID rises
-  while the frame writer's clock gate opens.
+  that reason. TREADY is also low in the first cycle after the frame
+  writer's clock gate opens on TVALID, and for three cycles after each TLAST
+  beat.
 
 Frame pairs
 -----------
@@ -88,7 +90,8 @@ always clamped to 8..104 in each coordinate, so the window lies inside the
 frame.
 
 The grid is set by ``GRID_ORIGIN`` (x0, y0), ``GRID_SPACING`` (sx, sy) and
-``GRID_SIZE`` (count N, columns C). Point i is seeded at::
+``GRID_SIZE`` (count N, columns C). Point i is seeded, position and start
+position alike, at::
 
     x = clamp(x0 + (i mod C) * sx, 8, 104)
     y = clamp(y0 + (i div C) * sy, 8, 104)
@@ -228,7 +231,8 @@ and TREADY low.
 Control registers
 -----------------
 
-The slave decodes ``haddr[11:2]``. Only 32-bit aligned accesses are served.
+The slave decodes ``haddr[11:2]``. ID and unused addresses are served in
+the hclk domain with no wait state, also while the core is in reset. Only 32-bit aligned accesses are served.
 An access with ``hsize`` other than 2 or an unaligned address gets an ERROR
 response. Unused addresses read 0 and ignore writes. ``ID`` lives in the
 hclk domain. All other registers live in the clk_core domain and are reached
@@ -273,9 +277,19 @@ Where requests meet
 - A register read returns the value of one clk_core cycle, taken when the
   request is seen in the core.
 - COMMIT written twice before it takes effect commits once, with the staged
-  values at the time it takes effect.
+  values at the time it takes effect. A pending commit holds back the next
+  pair until it has taken effect.
+- COMMIT and BIST_START in one write: the commit is taken and the BIST start
+  is refused.
+- RUN cleared ends the running cardiac cycle and sets F to 0. RUN set makes
+  the next frame the first, and neither reseeds nor restarts the pair
+  numbering.
+- CYCLE.F reads 0 from the start of a drift pass, and the drift pass count
+  counts a pass when it starts.
+- IDLE_CYCLES counts the idle engines of lanes whose clock is running.
 - BIST_START is accepted only when the core is idle: no frame being written,
-  no point in flight, no pass running and no commit pending. Otherwise the
+  no point in flight, no pair waiting to start, no pass running and no
+  commit pending. Otherwise the
   request sets STATUS.BIST_REFUSED and nothing else. An accepted start clears
   BIST_DONE, BIST_REFUSED and BIST_RESULT, holds TREADY low, tests all 17
   macros, then sets BIST_DONE and BIST_RESULT. BIST overwrites the frame
@@ -304,14 +318,19 @@ Resets
 - ``hresetn`` resets the hclk domain only. While it is low the core keeps
   tracking with its configuration, and the slave takes no transfer and
   drives ``hreadyout`` high and ``hresp`` low. A write that it cuts off lands
-  whole or not at all. After it rises, the slave serves a new access at once,
-  and one to a core register waits until the core has dropped its side of
-  the last handshake. It must stay low for at least 3 hclk cycles.
+  whole or not at all. It must stay low for at least 3 hclk cycles.
 - Both may be asserted together, and in any order. Points held in the lanes
   are lost on ``rst_core_n`` only.
 
-The first access after a reset ends may come in the first hclk cycle that
-sees ``hresetn`` high.
+Each reset is released through a synchronizer, and the logic behind a port
+stays in reset until the second clock edge after the reset input rises. A
+reset ends at that edge. Until then ``s_axis_frame_tready`` and
+``m_axis_disp_tvalid`` stay 0 for ``rst_core_n``, and for ``hresetn`` the slave
+ignores a transfer whose address phase comes earlier (``hreadyout`` high,
+``hresp`` low, a read returns 0, a write is dropped). The first access after
+a reset ends may come in the first hclk cycle after that edge, and is served.
+One to a core register then waits until the core has dropped its side of
+the last handshake.
 
 Memory BIST
 -----------
