@@ -1,0 +1,170 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_libraries
+read_verilog $::env(RESULTS_DIR)/1_synth.v
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# TIE CELLS
+repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
+
+# MACROS BY QUERY
+set lanes {}
+set banks {}
+set tables {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  } elseif {[$master getName] eq "ste_lane"} {
+    lappend lanes $inst
+  } elseif {[string match *frame_store* [$inst getName]]} {
+    lappend banks $inst
+  } else {
+    lappend tables $inst
+  }
+}
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+set lanes [lsort -command $by_name $lanes]
+set banks [lsort -command $by_name $banks]
+if {[llength $lanes] != 4 || [llength $banks] != 8 || [llength $tables] != 1} {
+  error "expected 4 lanes, 8 banks and a point table, found [llength $lanes], [llength $banks], [llength $tables]"
+}
+proc size_of {inst units} {
+  set master [$inst getMaster]
+  list [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}]
+}
+lassign [size_of [lindex $lanes 0] $units] lane_width lane_height
+lassign [size_of [lindex $banks 0] $units] bank_width bank_height
+set table [lindex $tables 0]
+
+# OUTLINE
+# Height: two lanes and the spine between them, or the bank column of four
+# facing pairs with 80 um channels and a gap at mid height for the west
+# pins, whichever is taller. Width: twice the height. The strip between the
+# column and the lanes takes what is left.
+set row_height 3.78
+set site_width 0.48
+set margin_x [expr {84 * $site_width}]
+set margin_y [expr {11 * $row_height}]
+set spine_least 250.0
+set channel_least 80.0
+set column_gap_least 100.0
+set lane_gap [expr {52 * $site_width}]
+set halo 10.0
+set core_height [expr {max(2 * $lane_height + $spine_least, 8 * $bank_height + 4 * $channel_least + $column_gap_least)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {2 * $die_height}]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_flow_tracks
+
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+set spine_bottom [expr {$core_bottom + $lane_height}]
+set spine_top [expr {$core_top - $lane_height}]
+set lanes_left [expr {$core_right - 2 * $lane_width - $lane_gap}]
+set strip_left [expr {$core_left + $bank_width}]
+set strip_width [expr {$lanes_left - $strip_left}]
+report_to 2_floorplan.rpt [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+report_to 2_floorplan.rpt [format "spine %.2f um high, strip %.2f um wide, top cells %.0f um2" \
+  [expr {$spine_top - $spine_bottom}] $strip_width $cell_area]
+if {$strip_width < 2 * $halo} {
+  error "no room for the strip between the bank column and the lanes"
+}
+
+# LANES
+# Lanes 0 and 1 lie north of the spine with their ports facing south, lanes
+# 2 and 3 south of it mirrored so that their ports face north. Each pair
+# stands 25 um apart, flush with the east edge of the core.
+proc snap {value grid} {
+  expr {floor($value / $grid + 1e-9) * $grid}
+}
+foreach inst $lanes position {0 1 0 1} north {1 1 0 0} {
+  set x [snap [expr {$lanes_left + $position * ($lane_width + $lane_gap)}] $site_width]
+  if {$north} {
+    place_macro -macro_name [$inst getName] -location [list $x [snap [expr {$core_top - $lane_height}] 0.42]] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MX -exact
+  }
+}
+
+# BANK COLUMN
+# Four facing pairs along the west edge: the lower bank of each pair is
+# mirrored so that its pins face up, across the channel, to the upper bank's.
+# Pairs 0 and 1 sit below the mid-height gap, pairs 2 and 3 above it.
+# Height beyond the spine's widens the channels.
+set column_free [expr {$core_height - 8 * $bank_height}]
+set channel [expr {max($channel_least, ($column_free - ($spine_top - $spine_bottom)) / 4)}]
+set column_gap [expr {$column_free - 4 * $channel}]
+set pair_height [expr {2 * $bank_height + $channel}]
+foreach {lower upper} $banks pair {0 1 2 3} {
+  set y [expr {$core_bottom + $pair * $pair_height + ($pair >= 2 ? $column_gap : 0)}]
+  place_macro -macro_name [$lower getName] -location [list $core_left [snap $y 0.42]] -orientation MX -exact
+  place_macro -macro_name [$upper getName] -location [list $core_left [snap [expr {$y + $bank_height + $channel}] 0.42]] -orientation R0 -exact
+}
+set gap_bottom [expr {$core_bottom + 2 * $pair_height}]
+set gap_top [expr {$gap_bottom + $column_gap}]
+report_to 2_floorplan.rpt [format "bank channels %.2f um, column gap %.2f to %.2f um" $channel $gap_bottom $gap_top]
+
+# POINT TABLE
+# Near the east end of the spine, on its south side, with its pins facing
+# north into the spine. The accumulator and the output logic fill the rest.
+set table_right_space 60.0
+place_macro -macro_name [$table getName] \
+  -location [list [snap [expr {$core_right - $table_right_space - $bank_width}] $site_width] [snap [expr {$spine_bottom + $halo}] 0.42]] \
+  -orientation MX -exact
+
+foreach inst [concat $lanes $banks $tables] {
+  $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
+
+# PORTS
+# Frame stream, bus, clocks and resets enter on the west edge through the
+# column's gap, the displacement stream leaves on the east edge at the
+# spine, and the test ports sit on the south edge below the strip.
+set west {clk_core hclk rst_core_n hresetn s_axis_frame_* hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}
+set east {m_axis_disp_*}
+set south {test_mode scan_en scan_in* scan_out*}
+set placed {}
+foreach {patterns region} [list \
+    $west [format "left:%.2f-%.2f" [expr {$gap_bottom + $halo}] [expr {$gap_top - $halo}]] \
+    $east [format "right:%.2f-%.2f" [expr {$spine_bottom + $halo}] [expr {$spine_top - $halo}]] \
+    $south [format "bottom:%.2f-%.2f" [expr {$strip_left + $halo}] [expr {$lanes_left - $halo}]]] {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+  set placed [concat $placed $names]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed} {
+    error "port [$bterm getName] has no edge"
+  }
+}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# SUPPLIES
+add_global_connection -net VDD -power -pin_pattern {^VDD$}
+add_global_connection -net VSS -ground -pin_pattern {^VSS$}
+add_global_connection -net VDD -power -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -power -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -ground -inst_pattern {.*} -pin_pattern {^VSS!$}
+
+save_stage 2_floorplan

@@ -1,0 +1,243 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 5_global_place
+set block [ord::get_db_block]
+set database [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+# CHAINS
+# The lane's eight chains all run on clk_core. The top keeps chain 7 for the
+# hclk registers and chains 0 to 6 for clk_core.
+if {$::env(LEVEL) eq "lane"} {
+  set chains {clk_core {0 1 2 3 4 5 6 7}}
+} else {
+  set chains {clk_core {0 1 2 3 4 5 6} hclk {7}}
+}
+
+# FLOPS BY CLOCK
+set domain {}
+foreach clock [dict keys $chains] {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $domain $inst]} {
+      error "[$inst getName] is clocked by [dict get $domain $inst] and $clock"
+    }
+    dict set domain $inst $clock
+  }
+}
+set unclocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $domain $inst]} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked]} {
+  error "[llength $unclocked] scan flops on no chain clock, such as [lindex $unclocked 0]"
+}
+
+# ORDER BY LOCATION
+# The flops of a clock are read in a snake of horizontal bands, each band
+# once from west to east and the next back, and the snake is cut into equal
+# chains. A band height of sqrt(3 A / n) keeps the wire per flop near its
+# least for n flops spread over an area A.
+proc snake {insts units} {
+  set points {}
+  set x_min 1e30
+  set y_min 1e30
+  set x_max -1e30
+  set y_max -1e30
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $units}]
+    set y [expr {double($y) / $units}]
+    lappend points [list $inst $x $y]
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set area [expr {max(1.0, ($x_max - $x_min) * ($y_max - $y_min))}]
+  set band [expr {max(3.78, sqrt(3.0 * $area / max(1, [llength $insts])))}]
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set row [expr {int(($y - $y_min) / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+proc distance {inst x y units} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs(double($inst_x) / $units - $x) + abs(double($inst_y) / $units - $y)}
+}
+
+proc port_location {bterm units} {
+  set box [$bterm getBBox]
+  list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]
+}
+
+# A synchronizer's first stage may go metastable, so no chain ends there.
+proc move_off_synchronizer {order patterns} {
+  set last [expr {[llength $order] - 1}]
+  set position $last
+  while {$position >= 0} {
+    set name [string map {\\ {}} [[lindex $order $position] getName]]
+    set first_stage 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set first_stage 1
+      }
+    }
+    if {!$first_stage} {
+      break
+    }
+    incr position -1
+  }
+  if {$position < 0} {
+    error "a chain holds only synchronizer first stages"
+  }
+  if {$position != $last} {
+    set moved [lindex $order $position]
+    set order [lreplace $order $position $position]
+    lappend order $moved
+  }
+  return $order
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm Q]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan"]
+  }
+  $output getNet
+}
+
+# Removes the tie cells and buffers that only fed a scan output before.
+proc remove_dangling {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|tie)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# STITCH
+set table [open $::env(RESULTS_DIR)/6_scan_chains.tsv w]
+puts $table "chain\tposition\tinstance\tclock"
+set longest 0
+dict for {clock numbers} $chains {
+  set members {}
+  dict for {inst inst_clock} $domain {
+    if {$inst_clock eq $clock} {
+      lappend members $inst
+    }
+  }
+  set order [snake $members $units]
+  set count [llength $numbers]
+  set total [llength $order]
+  set part 0
+  foreach number $numbers {
+    set first [expr {$total * $part / $count}]
+    set last [expr {$total * ($part + 1) / $count - 1}]
+    set chain [lrange $order $first $last]
+    set in_port [$block findBTerm "$scan_input_port\[$number\]"]
+    set out_port [$block findBTerm "$scan_output_port\[$number\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "no scan ports for chain $number"
+    }
+
+    # The chain starts at whichever end lies nearer its scan input.
+    lassign [port_location $in_port $units] port_x port_y
+    if {[distance [lindex $chain end] $port_x $port_y $units] < [distance [lindex $chain 0] $port_x $port_y $units]} {
+      set chain [lreverse $chain]
+    }
+    set chain [move_off_synchronizer $chain $scan_synchronizer_first_stages]
+
+    set in_net [$in_port getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "$scan_input_port\[$number\]"]
+      $in_port connect $in_net
+    }
+    set previous $in_net
+    set position 0
+    foreach inst $chain {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [output_net $inst]
+      puts $table "$number\t$position\t[string map {\\ {}} [$inst getName]]\t$clock"
+      incr position
+    }
+
+    # The scan output's buffer now reads the last flop in place of a tie
+    # cell; without such a buffer one is added beside the flop.
+    set out_net [$out_port getNet]
+    set driver NULL
+    if {$out_net ne "NULL"} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+    }
+    set old_net NULL
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] &&
+        [llength [$out_net getITerms]] == 1} {
+      set buffer_input [[$driver getInst] findITerm A]
+      set old_net [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect $previous
+    } else {
+      if {$out_net ne "NULL"} {
+        $out_port disconnect
+        set old_net $out_net
+      }
+      set new_net [odb::dbNet_create $block "scan_out_chain_$number"]
+      $out_port connect $new_net
+      set buffer [odb::dbInst_create $block [$database findMaster sg13g2_buf_2] "scan_out_buffer_$number"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $new_net
+      lassign [[lindex $chain end] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    if {$old_net ne "NULL"} {
+      remove_dangling $old_net
+    }
+
+    incr part
+    set longest [expr {max($longest, [llength $chain])}]
+    report_to 6_scan_stitch.rpt "chain $number on $clock: [llength $chain] flops"
+  }
+}
+close $table
+
+if {$longest > $scan_max_length} {
+  report_to 6_scan_stitch.rpt "longest chain $longest flops, over $scan_max_length"
+}
+
+save_stage 6_scan_stitch
