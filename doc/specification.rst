@@ -81,19 +81,26 @@ registered, and the accumulate (16 bits) closes in one cycle. A pipelined
 compare tree then finds the row's best candidate by the tie rule, and a
 running best per search keeps the best row.
 
-Engines that work on consecutive candidate rows of one search run in
-lockstep and hand each search row on to their neighbour, so the buffer
-supplies about seven words every 16 cycles for a group: one search row and
-one kernel row. The read port serves at most two groups at once. Rows are
-issued from a queue that holds the forward and backward rows of the older
-point and the forward rows of the younger one, so an engine that finishes
-takes the next row at once. The backward search of a point can start only
-when its forward minimum is known, about seven cycles after its last
-forward row. The turnaround from the forward minimum to the first backward
-accumulate is at most 12 cycles. An assertion in the lane checks it on
-every point. To meet it, the first backward group starts skewed, one engine
-first and the others a few cycles apart, and the rows that every backward
-start needs are read during the last forward round.
+Engines work in lockstep rounds of 256 cycles. Engines that take
+consecutive candidate rows of one search form a group and hand each search
+row on to their neighbour, so the buffer supplies about seven words every
+16 cycles for a group: one search row and one kernel row. A round holds at
+most two groups, and the read port serves them with a fixed schedule of 16
+slots a kernel row, whose free slots prefetch the next round's first search
+rows into a staging register in each engine.
+
+Rows are issued from a queue that holds the forward and backward rows of
+the older point and the forward rows of the younger one, so an engine that
+finishes a row takes the next one at once. The backward search of a point
+can start only once its forward minimum is known, 7 cycles after the last
+step of its last forward round. The first backward round therefore holds
+only candidate row 8, the one row that every backward search contains, and
+its search row (reference row 8) is read during the last forward round. The
+other engines of that round take the younger point's forward rows. The
+first kernel word is read in the cycle that the minimum is known, so the
+turnaround from the forward minimum to the first backward accumulate is 7
+cycles when fdx is a multiple of 8 and 8 otherwise, against a limit of 12.
+An assertion in the lane checks the limit on every point.
 
 Lane ports
 ~~~~~~~~~~
@@ -215,18 +222,23 @@ With E = ``LANE_ENGINES``, a lane spends on each point:
 ========================================== =========================
 Item                                       Cycles
 ========================================== =========================
-Forward rows                               17 x 256 / E
+Forward rows                               17 x 256 / E, in whole rounds shared with the next point
 Backward rows                              (17 - abs(fdy)) x 256 / E
-Forward minimum                            about 7
-Turnaround not hidden                      12 at most
+Forward minimum                            7
+Turnaround                                 7 or 8, against a limit of 12
 Buffer refill wait                         0 when the refill beats its deadline
 Target, 37,000 / PEs across four lanes     4 x 37,000 / (17 E) = 8706 / E
 ========================================== =========================
 
-At E = 4 a point with no vertical motion takes 2195 cycles against 2176.5,
-so it misses by 0.9%. Every pixel of vertical motion saves 64 cycles. The
-target is measured on the workload below, a frame pair of moving tissue,
-and the zero-motion figure is reported beside it.
+``LANE_ENGINES`` is 3 (51 PEs a lane), set from the first synthesis as the
+floorplan note explains. The target is then 2902 cycles a point for each
+lane. With both buffers kept full the lane's unit bench measures about 2913
+cycles a point at E = 3 with no vertical motion, and 2188 at E = 4 with no
+vertical motion (2060 with a vertical motion of 2), against 2176.5. The
+zero-motion case therefore misses by about 0.4 to 0.5% at either setting,
+and each pixel of vertical motion saves 256 / E cycles. The target is
+measured on the workload below, a frame pair of moving tissue, and the
+zero-motion figure is reported beside it.
 
 Workload
 --------
