@@ -146,6 +146,11 @@ proc remove_dangling {net} {
 }
 
 # STITCH
+set test_mode_port [$block findBTerm test_mode]
+if {$test_mode_port eq "NULL" || [$test_mode_port getNet] eq "NULL"} {
+  error "no test_mode net to gate the scan outputs"
+}
+set test_mode_net [$test_mode_port getNet]
 set table [open $::env(RESULTS_DIR)/6_scan_chains.tsv w]
 puts $table "chain\tposition\tinstance\tclock"
 set longest 0
@@ -193,38 +198,21 @@ dict for {clock numbers} $chains {
       incr position
     }
 
-    # The scan output's buffer now reads the last flop in place of a tie
-    # cell; without such a buffer one is added beside the flop.
-    set out_net [$out_port getNet]
-    set driver NULL
-    if {$out_net ne "NULL"} {
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
+    # The scan output is the last flop gated by test_mode, so that it reads 0
+    # in function mode as the RTL's tie does, whatever that flop holds.
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
     }
-    set old_net NULL
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] &&
-        [llength [$out_net getITerms]] == 1} {
-      set buffer_input [[$driver getInst] findITerm A]
-      set old_net [$buffer_input getNet]
-      $buffer_input disconnect
-      $buffer_input connect $previous
-    } else {
-      if {$out_net ne "NULL"} {
-        $out_port disconnect
-        set old_net $out_net
-      }
-      set new_net [odb::dbNet_create $block "scan_out_chain_$number"]
-      $out_port connect $new_net
-      set buffer [odb::dbInst_create $block [$database findMaster sg13g2_buf_2] "scan_out_buffer_$number"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm X] connect $new_net
-      lassign [[lindex $chain end] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
+    set new_net [odb::dbNet_create $block "scan_out_chain_$number"]
+    $out_port connect $new_net
+    set gate [odb::dbInst_create $block [$database findMaster sg13g2_and2_1] "scan_out_gate_$number"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $new_net
+    lassign [[lindex $chain end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     if {$old_net ne "NULL"} {
       remove_dangling $old_net
     }
