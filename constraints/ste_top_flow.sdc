@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The flow times scan ports at the functional period, so they get 1.0 ns
+# outside in place of the tester's 16 of 40.
+set scan_port_delay 1.0
+source [file join [file dirname [info script]] ste_top_common.sdc]
+
+# RESETS
+# rst_core_n is asserted asynchronously and reaches only its two-flop reset
+# synchronizer, or the flops straight through the bypass in test mode, so its
+# delay is bounded to one clk_core period.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_core_n]
+# Its removal against clk_core is random by nature and the synchronizer absorbs it.
+set_false_path -hold -from [get_ports rst_core_n]
+# hresetn is asserted asynchronously and reaches only its two-flop reset
+# synchronizer, or the flops straight through the bypass in test mode, so its
+# delay is bounded to one clk_core period.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports hresetn]
+# Its removal against hclk is random by nature and the synchronizer absorbs it.
+set_false_path -hold -from [get_ports hresetn]
+
+# TEST PORTS
+# test_mode and scan_en stay free here, so that placement and the tree also
+# repair the shift paths. The flow times them at the functional periods with
+# 0.5 ns outside, because they cross the whole die to the lanes.
+set test_controls [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_outside -max 0.5 $test_controls
+set_input_delay {*}$core_outside -min 0.0 $test_controls
+set_input_delay {*}$bus_outside -max 0.5 -add_delay $test_controls
+set_input_delay {*}$bus_outside -min 0.0 -add_delay $test_controls

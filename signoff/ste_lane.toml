@@ -1,0 +1,60 @@
+include = "signoff/ste_lane.limits.toml"
+design = "designs/ste_lane.json"
+
+[files]
+synth = "build/flow/ste_lane/1_synth.v"
+def = "build/flow/ste_lane/final.def"
+gds = "build/flow/ste_lane/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The bench holds the lane where it stands in the top, with the frame store.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ste_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ste_lane_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ste_lane_mbist.sdc"]
+
+# PORT BUDGETS
+# The lane's share of the period at its pins, derived in the timing
+# constraints note. Scan ports get the tester's 16 ns in shift, and the
+# flow's 1.0 ns outside it.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.2, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 5.5]
+output_ns = [0.0, 6.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "muxed-D scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"

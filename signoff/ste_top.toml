@@ -1,0 +1,114 @@
+include = "signoff/ste_top.limits.toml"
+design = "design.json"
+
+# LANE VIEWS
+# The lane's timing views come from its own routed flow. CI times the top on
+# its synthesized netlist before they exist, and empties these three with -D.
+[vars]
+lane_slow_lib = "build/flow/ste_lane/ste_lane_slow.lib"
+lane_typical_lib = "build/flow/ste_lane/ste_lane_typ.lib"
+lane_fast_lib = "build/flow/ste_lane/ste_lane_fast.lib"
+
+[files]
+synth = "build/flow/ste_top/1_synth.v"
+def = "build/flow/ste_top/final.def"
+gds = "build/flow/ste_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ste_lane"
+lef = "build/flow/ste_lane/ste_lane.lef"
+gds = "build/flow/ste_lane/final.gds"
+lib = { slow = "$lane_slow_lib", typical = "$lane_typical_lib", fast = "$lane_fast_lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ste_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ste_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ste_top_mbist.sdc"]
+
+# SCAN PORTS
+# The lanes' chains pass the top without a register, so the scan ports are
+# timed outside shift too, at the figure that the flow builds to.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# PORT BUDGETS IN SHIFT
+# The stream and bus ports keep their functional figures against the 40 ns
+# clocks. The tester gives the scan ports and both resets 16 ns.
+[[timing.port]]
+name = "s_axis_frame_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "m_axis_disp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["rst_core_n", "hresetn", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn"]
+modes = ["func", "mbist"]
+reason = "outside pins, asserted asynchronously and released through the two-flop reset synchronizer of their own domain; in shift the synchronizers are bypassed and the tester times both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request"]
+reason = "the bus side's request level, taken into clk_core by the control's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge", "u_control.core_ready"]
+reason = "the core's acknowledge and its out-of-reset flag, taken into hclk by the slave's two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data"]
+reason = "held request: loaded on hclk before the request rises, with no reset, and read on clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.read_data"]
+reason = "held by the core while the acknowledge is up, and loaded on hclk only after the synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "muxed-D scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan_out bits low"
