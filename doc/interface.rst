@@ -44,8 +44,8 @@ scan_in                  in  SCAN_CHAINS   shift
 scan_out                 out SCAN_CHAINS   shift
 ======================== === ============= ======== ======================================
 
-``SCAN_CHAINS`` is 40. Bits 7:0 are the top's own chains, bit 7 being the
-hclk chain. Bits 8l+15:8l+8 are the chains of lane ``u_lane<l>``. With
+``SCAN_CHAINS`` is 44. Bits 7:0 are the top's own chains, bit 7 being the
+hclk chain. Bits 9l+16:9l+8 are the chains of lane ``u_lane<l>``. With
 ``test_mode`` low, ``scan_out`` is 0.
 
 Frame stream

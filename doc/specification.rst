@@ -135,8 +135,8 @@ bist_done           out 1     high once the run is over, while bist_run is high
 bist_fail           out 2     one bit per buffer, valid with bist_done
 test_mode           in  1
 scan_en             in  1
-scan_in             in  8
-scan_out            out 8
+scan_in             in  9
+scan_out            out 9
 =================== === ===== ========================================================
 
 A load is 256 consecutive ``win_valid`` words. The gather starts a load only
@@ -209,7 +209,7 @@ Test
 
 Every flop is on a scan chain. Muxed-D scan flops are swapped in after the
 floorplan and stitched by location after global placement, chains per
-clock domain, about 600 flops at most a chain. Each lane has eight chains
+clock domain, about 600 flops at most a chain. Each lane has nine chains
 through its own ports, and the top has seven clk_core chains and one hclk
 chain. Clock gates are the kit's test-enabled latch gates, opened by
 ``test_mode``. No chain ends on a synchronizer's first stage.

@@ -6,10 +6,17 @@ set database [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
 # CHAINS
-# The lane's eight chains all run on clk_core. The top keeps chain 7 for the
-# hclk registers and chains 0 to 6 for clk_core.
+# Every chain of the lane runs on clk_core, one for each scan input. The top
+# keeps chain 7 for the hclk registers and chains 0 to 6 for clk_core, and
+# its other scan ports belong to the lanes.
 if {$::env(LEVEL) eq "lane"} {
-  set chains {clk_core {0 1 2 3 4 5 6 7}}
+  set numbers {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${scan_input_port}\\\[(\\d+)\\\]\$" [$bterm getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set chains [dict create clk_core [lsort -integer $numbers]]
 } else {
   set chains {clk_core {0 1 2 3 4 5 6} hclk {7}}
 }
@@ -85,32 +92,46 @@ proc port_location {bterm units} {
   list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]
 }
 
-# A synchronizer's first stage may go metastable, so no chain ends there.
-proc move_off_synchronizer {order patterns} {
-  set last [expr {[llength $order] - 1}]
-  set position $last
-  while {$position >= 0} {
-    set name [string map {\\ {}} [[lindex $order $position] getName]]
-    set first_stage 0
+# A synchronizer's first stage may go metastable, so its output must feed
+# its second stage alone. Each first stage is therefore followed on its
+# chain by that second stage, as one unit that no cut or turn separates.
+proc synchronizer_units {order patterns} {
+  set follower {}
+  foreach inst $order {
+    set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set first_stage 1
+      if {![string match $pattern $name]} {
+        continue
       }
+      set net [[$inst findITerm Q] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        error "synchronizer first stage $name does not feed one second stage"
+      }
+      dict set follower $inst [[lindex $loads 0] getInst]
     }
-    if {!$first_stage} {
-      break
+  }
+  set placed {}
+  foreach second [dict values $follower] {
+    dict set placed $second 1
+  }
+  set units {}
+  foreach inst $order {
+    if {[dict exists $placed $inst]} {
+      continue
     }
-    incr position -1
+    if {[dict exists $follower $inst]} {
+      lappend units [list $inst [dict get $follower $inst]]
+    } else {
+      lappend units [list $inst]
+    }
   }
-  if {$position < 0} {
-    error "a chain holds only synchronizer first stages"
-  }
-  if {$position != $last} {
-    set moved [lindex $order $position]
-    set order [lreplace $order $position $position]
-    lappend order $moved
-  }
-  return $order
+  return $units
 }
 
 proc output_net {inst} {
@@ -161,14 +182,24 @@ dict for {clock numbers} $chains {
       lappend members $inst
     }
   }
-  set order [snake $members $units]
+  set order [synchronizer_units [snake $members $units] $scan_synchronizer_first_stages]
   set count [llength $numbers]
-  set total [llength $order]
+  set total 0
+  foreach unit $order {
+    incr total [llength $unit]
+  }
   set part 0
+  set next_unit 0
+  set flops_before 0
   foreach number $numbers {
-    set first [expr {$total * $part / $count}]
-    set last [expr {$total * ($part + 1) / $count - 1}]
-    set chain [lrange $order $first $last]
+    set goal [expr {$total * ($part + 1) / $count}]
+    set chain_units {}
+    while {$next_unit < [llength $order] && ($flops_before < $goal || $part == $count - 1)} {
+      set unit [lindex $order $next_unit]
+      lappend chain_units $unit
+      incr flops_before [llength $unit]
+      incr next_unit
+    }
     set in_port [$block findBTerm "$scan_input_port\[$number\]"]
     set out_port [$block findBTerm "$scan_output_port\[$number\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
@@ -177,10 +208,12 @@ dict for {clock numbers} $chains {
 
     # The chain starts at whichever end lies nearer its scan input.
     lassign [port_location $in_port $units] port_x port_y
-    if {[distance [lindex $chain end] $port_x $port_y $units] < [distance [lindex $chain 0] $port_x $port_y $units]} {
-      set chain [lreverse $chain]
+    set head [lindex $chain_units 0 0]
+    set tail [lindex $chain_units end end]
+    if {[distance $tail $port_x $port_y $units] < [distance $head $port_x $port_y $units]} {
+      set chain_units [lreverse $chain_units]
     }
-    set chain [move_off_synchronizer $chain $scan_synchronizer_first_stages]
+    set chain [concat {*}$chain_units]
 
     set in_net [$in_port getNet]
     if {$in_net eq "NULL"} {

@@ -61,7 +61,7 @@ module bist_top_tb;
     .hresp               (hresp),
     .test_mode           (1'b0),
     .scan_en             (1'b0),
-    .scan_in             (40'd0),
+    .scan_in             (44'd0),
     .scan_out            ()
   );
 

@@ -21,7 +21,7 @@ module xprop_top_tb;
   logic [0:0]  m_axis_disp_tuser;
   logic        hreadyout;
   logic        hresp;
-  logic [39:0] scan_out;
+  logic [43:0] scan_out;
 
   int          core_edges;
   int          bus_edges;
@@ -31,7 +31,7 @@ module xprop_top_tb;
   int          samples [OUTPUTS];
   int          unknown [OUTPUTS];
   realtime     first_unknown [OUTPUTS];
-  logic [39:0] scan_unknown;
+  logic [43:0] scan_unknown;
 
   // The AHB and both streams stay idle, with the display sink ready.
   ste_top dut (
@@ -61,7 +61,7 @@ module xprop_top_tb;
     .hresp               (hresp),
     .test_mode           (1'b0),
     .scan_en             (1'b0),
-    .scan_in             (40'd0),
+    .scan_in             (44'd0),
     .scan_out            (scan_out)
   );
 
@@ -124,7 +124,7 @@ module xprop_top_tb;
       sample(1, $isunknown(m_axis_disp_tvalid));
       sample(2, $isunknown(m_axis_disp_tlast));
       sample(3, $isunknown(m_axis_disp_tuser));
-      sample(4, $isunknown({scan_out[39:8], scan_out[6:0]}));
+      sample(4, $isunknown({scan_out[43:8], scan_out[6:0]}));
       for (int chain = 0; chain < 40; chain++) begin
         if (chain != 7 && $isunknown(scan_out[chain])) begin
           scan_unknown[chain] = 1'b1;
@@ -192,7 +192,7 @@ module xprop_top_tb;
     #0.5;
     start_unknown = $isunknown(s_axis_frame_tready) + $isunknown(m_axis_disp_tvalid) + $isunknown(m_axis_disp_tlast)
                   + $isunknown(m_axis_disp_tuser) + $isunknown(hreadyout) + $isunknown(hresp)
-                  + $isunknown(scan_out[7]) + $isunknown({scan_out[39:8], scan_out[6:0]});
+                  + $isunknown(scan_out[7]) + $isunknown({scan_out[43:8], scan_out[6:0]});
     $display("START %0d %0d", start_unknown, OUTPUTS);
     #0.5;
 
