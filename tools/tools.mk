@@ -17,3 +17,10 @@ run_layout = laypnr -exit -no_init -no_splash
 # HOOKS
 # Scans a stage's log for constraints that matched nothing.
 check_layout_log = tools/check_log.sh
+
+# Procedures that the layout stages from the clock tree on call for steps
+# that take laypnr's own commands or options.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# CI EQUIVALENCE
+include tools/equiv.mk

@@ -1,0 +1,6 @@
+# SWITCHING ACTIVITY
+# The netlist simulation of tools/sim.mk, which also writes the toggle counts
+# of every net below the instance SIM_SCOPE to the SAIF file SIM_ACTIVITY,
+# counted from SIM_ACTIVITY_FROM in ticks of the bench's time precision.
+run_activity_sim = $(run_netlist_sim) --activity "$$SIM_ACTIVITY" --activity-scope "$$SIM_SCOPE" \
+  --activity-from "$$SIM_ACTIVITY_FROM"
