@@ -66,8 +66,8 @@ marks the frame as an R-wave frame, and TUSER on any other beat is ignored.
 - A complete frame goes into a free slot of the frame store. While no slot
   is free, TREADY is low, and it is never low in the middle of a frame for
   that reason. TREADY is also low in the first cycle after the frame
-  writer's clock gate opens on TVALID, and for three cycles after each TLAST
-  beat.
+  writer's clock gate opens on TVALID, and for the two cycles after each
+  TLAST beat.
 
 Frame pairs
 -----------
@@ -328,9 +328,14 @@ reset ends at that edge. Until then ``s_axis_frame_tready`` and
 ``m_axis_disp_tvalid`` stay 0 for ``rst_core_n``, and for ``hresetn`` the slave
 ignores a transfer whose address phase comes earlier (``hreadyout`` high,
 ``hresp`` low, a read returns 0, a write is dropped). The first access after
-a reset ends may come in the first hclk cycle after that edge, and is served.
-One to a core register then waits until the core has dropped its side of
-the last handshake.
+``hresetn`` ends may come in the first hclk cycle after that edge, and is
+served. One to a core register then waits until the core has dropped its
+side of the last handshake.
+
+The bus side learns that the core has left reset through a synchronizer.
+An access to a core register whose address phase comes in the first five
+hclk cycles after ``rst_core_n`` ends may therefore still get an ERROR
+response, and every later one is served. ID is served throughout.
 
 Memory BIST
 -----------
