@@ -66,8 +66,8 @@ marks the frame as an R-wave frame, and TUSER on any other beat is ignored.
 - A complete frame goes into a free slot of the frame store. While no slot
   is free, TREADY is low, and it is never low in the middle of a frame for
   that reason. TREADY is also low in the first cycle after the frame
-  writer's clock gate opens on TVALID, and for the two cycles after each
-  TLAST beat.
+  writer's clock gate opens on TVALID, and for at least the two cycles after
+  each TLAST beat.
 
 Frame pairs
 -----------
@@ -285,7 +285,10 @@ Where requests meet
   the next frame the first, and neither reseeds nor restarts the pair
   numbering.
 - CYCLE.F reads 0 from the start of a drift pass, and the drift pass count
-  counts a pass when it starts.
+  counts a drift pass when it starts. Silent passes are not counted.
+- A frame stored while a commit is pending becomes frame n of the first pair
+  on the new grid, and the pair that it would have closed on the old grid is
+  not tracked. STATUS.BUSY is 1 while the commit seeds the points.
 - IDLE_CYCLES counts the idle engines of lanes whose clock is running.
 - BIST_START is accepted only when the core is idle: no frame being written,
   no point in flight, no pair waiting to start, no pass running and no

@@ -112,3 +112,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed-D scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan_out bits low"
+
+# POWER
+# Full load is the workload run: four lanes matching, the gather at full
+# rate. The window runs from the first frame beat to the last record, which
+# leaves out the set-up over the bus.
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
