@@ -8,8 +8,11 @@ include tools/tools.mk
 PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 CORNER := slow_1p08V_125C
-TECH_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Sign-off reads the platform's LEF views, whose via rules are named apart
+# from the kit's own, so the layout is built on them too and its DEF reads
+# back there.
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 LIB_FILES := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CORNER).lib
 sram_lefs = $(foreach macro,$(1),$(PDK_REF)/sg13g2_sram/lef/$(macro).lef)
 sram_libs = $(foreach macro,$(1),$(PDK_REF)/sg13g2_sram/lib/$(macro)_$(CORNER).lib)
@@ -56,7 +59,7 @@ $(LANE_DIR)/%: GRID_SCRIPT := grid_lane
 $(LANE_DIR)/%: LEVEL_INPUTS :=
 
 # The top is synthesized with the lane as a black box and placed with the
-# lane's abstract and timing view from its own placement.
+# routed lane's abstract and timing view (LANE VIEWS below).
 LANE_VIEWS := $(LANE_DIR)/ste_lane.lef $(LANE_DIR)/ste_lane_slow.lib
 $(TOP_DIR)/%: export LEVEL := top
 $(TOP_DIR)/%: export DESIGN := ste_top
@@ -147,19 +150,12 @@ endef
 %/7_detail_place.odb: %/7_detail_place.stamp
 	$(call run_layout_stage,7_detail_place,detail_place)
 
-# LANE VIEWS
-$(LANE_DIR)/8_abstract.stamp: $(LANE_DIR)/7_detail_place.odb FORCE
-	$(call stamp,$< $(SDC_INPUTS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl $(LAYOUT_VIEWS),$(LAYOUT_SETTINGS))
-
-$(LANE_VIEWS) &: $(LANE_DIR)/8_abstract.stamp
-	$(call run_layout_stage,8_abstract,abstract)
-
 # TARGETS
 .PHONY: synth-lane place-lane synth-top place-top flow-ci clean
 
 synth-lane: $(LANE_DIR)/1_synth.v
 
-place-lane: $(LANE_DIR)/7_detail_place.odb $(LANE_VIEWS)
+place-lane: $(LANE_DIR)/7_detail_place.odb
 
 synth-top: $(TOP_DIR)/1_synth.v
 
@@ -169,3 +165,330 @@ flow-ci: $(LANE_DIR)/5_global_place.odb
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# ---------------------------------------------------------------------------
+# CLOCK TREE TO GDS
+# Stages after detailed placement, with the same stamps. Each session from
+# the clock tree on times setup at the slow corner and hold at the fast one.
+FAST_CORNER := fast_1p32V_m40C
+TYP_CORNER := typ_1p20V_25C
+SRAM_FAST_CORNER := fast_1p32V_m55C
+FAST_LIB_FILES := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(FAST_CORNER).lib
+TYP_LIB_FILES := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TYP_CORNER).lib
+sram_corner_libs = $(foreach macro,$(1),$(PDK_REF)/sg13g2_sram/lib/$(macro)_$(2).lib)
+sram_gds = $(foreach macro,$(1),$(PDK_REF)/sg13g2_sram/gds/$(macro).gds)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+GDS_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ANTENNA_CELL := sg13g2_antennanp
+
+export FAST_LIB_FILES TYP_LIB_FILES RCX_RULES FILL_CELLS ANTENNA_CELL
+
+$(LANE_DIR)/%: export FAST_MACRO_LIB_FILES := $(call sram_corner_libs,$(LANE_MACROS),$(SRAM_FAST_CORNER))
+$(LANE_DIR)/%: export TYP_MACRO_LIB_FILES := $(call sram_corner_libs,$(LANE_MACROS),$(TYP_CORNER))
+$(LANE_DIR)/%: export CLOCK_MAX_SKEW := 0.15
+
+CORNER_VIEWS = $(LAYOUT_VIEWS) $(FAST_LIB_FILES) $(FAST_MACRO_LIB_FILES) $(RCX_RULES)
+CORNER_SCRIPTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/corners.tcl $(LAYOUT_HOOKS)
+
+# CLOCK TREE
+%/9_clock_tree.stamp: %/7_detail_place.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/clock_tree.tcl $(CORNER_VIEWS),$(LAYOUT_SETTINGS) $(CLOCK_MAX_SKEW))
+
+%/9_clock_tree.odb: %/9_clock_tree.stamp
+	$(call run_layout_stage,9_clock_tree,clock_tree)
+
+# GLOBAL ROUTE
+%/10_global_route.stamp: %/9_clock_tree.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/global_route.tcl $(CORNER_VIEWS),$(LAYOUT_SETTINGS) $(ANTENNA_CELL))
+
+%/10_global_route.odb: %/10_global_route.stamp
+	$(call run_layout_stage,10_global_route,global_route)
+
+# DETAILED ROUTE, FILL AND FINAL DATABASE
+%/11_detail_route.stamp: %/10_global_route.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/detail_route.tcl $(CORNER_VIEWS),$(LAYOUT_SETTINGS))
+
+%/11_detail_route.odb: %/11_detail_route.stamp
+	$(call run_layout_stage,11_detail_route,detail_route)
+
+%/12_fill.stamp: %/11_detail_route.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/fill.tcl $(CORNER_VIEWS),$(LAYOUT_SETTINGS) $(FILL_CELLS))
+
+%/12_fill.odb: %/12_fill.stamp
+	$(call run_layout_stage,12_fill,fill)
+
+%/final.stamp: %/12_fill.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(CORNER_VIEWS) $(RCX_RULES),$(LAYOUT_SETTINGS))
+
+%/final.odb %/final.def: %/final.stamp
+	$(call run_layout_stage,final,final)
+
+# GDS
+# KLayout merges the routed DEF with the kit's cell and SRAM layouts, and the
+# top with the lane's own GDS.
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+SRAM_EMPTY_CELLS := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+$(LANE_DIR)/%: CELL_GDS_FILES := $(CELL_GDS) $(call sram_gds,$(LANE_MACROS))
+$(LANE_DIR)/%: BLOCK_GDS_FILES :=
+
+%/final_gds.stamp: %/final.def FORCE
+	$(call stamp,$< $(FLOW_DIR)/gds_merge.py $(KLAYOUT_TECH) $(GDS_LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(CELL_GDS_FILES) $(BLOCK_GDS_FILES),$(DESIGN))
+
+%/final.gds: %/final_gds.stamp
+	@echo "$(DESIGN): final.gds"
+	@start=$$(date +%s); \
+	  if ! klayout -zz -r $(FLOW_DIR)/gds_merge.py -rd def_file=$(@D)/final.def -rd gds_out=$@.partial \
+	    -rd design=$(DESIGN) -rd technology=$(KLAYOUT_TECH) -rd layer_map=$(GDS_LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS_FILES)" \
+	    -rd block_gds="$(BLOCK_GDS_FILES)" -rd allow_empty='$(SRAM_EMPTY_CELLS)' > $(@D)/final_gds.log 2>&1; \
+	  then tail -20 $(@D)/final_gds.log; rm -f $@.partial; exit 1; fi; \
+	  echo "final_gds $$(($$(date +%s) - $$start)) s" >> $(@D)/run_times.txt
+	@mv $@.partial $@
+
+# CHECKS AND CI
+include scripts/checks.mk
+
+# LANE VIEWS
+# The routed lane's hand-off views, which the top is built on: the abstract,
+# a timing view and parasitics for each corner, the netlist and the
+# constraints. Each corner is written in a session of its own.
+VIEW_CORNERS := slow typ fast
+LANE_HANDOFF := $(LANE_VIEWS) $(LANE_DIR)/ste_lane_typ.lib $(LANE_DIR)/ste_lane_fast.lib \
+  $(foreach corner,$(VIEW_CORNERS),$(LANE_DIR)/ste_lane_$(corner).spef) $(LANE_DIR)/ste_lane.v $(LANE_DIR)/ste_lane.sdc
+
+define run_view_session
+@echo "$(DESIGN): views at the $(1) corner"
+@start=$$(date +%s); \
+  if ! VIEW_CORNER=$(1) $(run_layout) $(FLOW_DIR)/views.tcl > $(@D)/views_$(1).log 2>&1; then tail -20 $(@D)/views_$(1).log; exit 1; fi; \
+  echo "views_$(1) $$(($$(date +%s) - $$start)) s" >> $(@D)/run_times.txt
+@$(check_layout_log) $(@D)/views_$(1).log
+
+endef
+
+%/views.stamp: %/final.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/views.tcl $(CORNER_VIEWS) $(TYP_LIB_FILES) $(TYP_MACRO_LIB_FILES),$(LAYOUT_SETTINGS) $(FILL_CELLS))
+
+$(LANE_HANDOFF) &: $(LANE_DIR)/views.stamp
+	@rm -f $(@D)/views.rpt
+	$(foreach corner,$(VIEW_CORNERS),$(call run_view_session,$(corner)))
+
+# The top's own hand-off: parasitics for each corner, netlist and constraints.
+TOP_HANDOFF := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/ste_top_$(corner).spef) $(TOP_DIR)/ste_top.v $(TOP_DIR)/ste_top.sdc
+
+$(TOP_HANDOFF) &: $(TOP_DIR)/views.stamp
+	@rm -f $(@D)/views.rpt
+	$(foreach corner,$(VIEW_CORNERS),$(call run_view_session,$(corner)))
+
+# TOP SETTINGS
+# The top times the lanes by their routed views at each corner, and merges
+# their GDS into its own.
+$(TOP_DIR)/%: export FAST_MACRO_LIB_FILES := $(call sram_corner_libs,$(TOP_MACROS),$(SRAM_FAST_CORNER)) $(LANE_DIR)/ste_lane_fast.lib
+$(TOP_DIR)/%: export TYP_MACRO_LIB_FILES := $(call sram_corner_libs,$(TOP_MACROS),$(TYP_CORNER)) $(LANE_DIR)/ste_lane_typ.lib
+$(TOP_DIR)/%: export LANE_MASTER := ste_lane
+$(TOP_DIR)/%: export CLOCK_MAX_SKEW := 0.15
+$(TOP_DIR)/%: CELL_GDS_FILES := $(CELL_GDS) $(call sram_gds,$(TOP_MACROS) $(LANE_MACROS))
+$(TOP_DIR)/%: BLOCK_GDS_FILES := $(LANE_DIR)/final.gds
+$(TOP_DIR)/9_clock_tree.stamp: $(LANE_HANDOFF)
+$(TOP_DIR)/final_gds.stamp: $(LANE_DIR)/final.gds
+
+# SIGN-OFF
+SIGNOFF_CORES := 8
+
+# TARGETS
+.PHONY: route-lane gds-lane views-lane route-top gds-top views-top signoff-lane signoff-top
+
+route-lane: $(LANE_DIR)/final.odb
+
+gds-lane: $(LANE_DIR)/final.gds
+
+views-lane: $(LANE_HANDOFF)
+
+route-top: $(TOP_DIR)/final.odb
+
+gds-top: $(TOP_DIR)/final.gds
+
+views-top: $(TOP_HANDOFF)
+
+signoff-lane: gds-lane views-lane
+	signoff run signoff/ste_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-top: gds-top
+	signoff run signoff/ste_top.toml -j $(SIGNOFF_CORES)
+
+# ---------------------------------------------------------------------------
+# NETLIST SIMULATION CHECKS
+# Scan shift, X after reset and memory BIST on the final netlists of both
+# levels, or on the latest stage netlists until the flow has written them.
+# Each *-bad target runs its check on the bad input under tests/cases and
+# passes only when the check fails there as that input says it must.
+include tools/sim.mk
+
+SIM_CELL_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SRAM_MODELS := $(foreach macro,$(TOP_MACROS) $(LANE_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v) \
+  $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_TIMEOUT := 300
+netlist_check = SIM_COMMAND='$(run_netlist_sim)' python3 scripts/$(1).py --lane-dir $(LANE_DIR) --top-dir $(TOP_DIR) \
+  --out-dir $(CHECK_DIR) --cell-models "$(SIM_CELL_MODELS)" --sram-models "$(SIM_SRAM_MODELS)" --timeout $(SIM_TIMEOUT)
+
+.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad bist-sim bist-sim-bad netlist-sims
+
+scan-sim:
+	@$(call netlist_check,scan_shift_sim)
+
+scan-sim-bad:
+	@$(call netlist_check,scan_shift_sim) --fault tests/cases/scan_swapped_inputs.txt
+
+xprop-sim:
+	@$(call netlist_check,xprop_sim)
+
+xprop-sim-bad:
+	@$(call netlist_check,xprop_sim) --fault tests/cases/xprop_reset_tied.txt
+
+bist-sim:
+	@$(call netlist_check,bist_sim)
+
+bist-sim-bad:
+	@$(call netlist_check,bist_sim) --fault tests/cases/bist_stuck_bit.txt
+
+netlist-sims:
+	@MAKE="$(MAKE)" bash scripts/ci.sh scan-sim scan-sim-bad xprop-sim xprop-sim-bad bist-sim bist-sim-bad
+
+# ---------------------------------------------------------------------------
+# FLAT TIMING, POWER AND TARGETS
+# Checks of the final databases that sign-off does not make. Each reads what
+# the flow has written and fails on a missing input; none rebuilds a layout.
+# Each *-bad target runs its check on the bad input under tests/cases and
+# passes only when the check fails there with the items that input breaks.
+include tools/activity.mk
+
+CHECK_THREADS := 4
+TOP_NETLIST := $(TOP_DIR)/ste_top.v
+LANE_NETLIST := $(LANE_DIR)/ste_lane.v
+top_spef = $(TOP_DIR)/ste_top_$(1).spef
+lane_spef = $(LANE_DIR)/ste_lane_$(1).spef
+all_sram_libs = $(call sram_corner_libs,$(TOP_MACROS) $(LANE_MACROS),$(1))
+
+# FLAT TIMING
+FLAT_INPUTS = FLAT_TOOL='$(run_layout)' FLAT_THREADS=$(CHECK_THREADS) \
+  FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
+  FLAT_TOP_SPEF_SLOW=$(call top_spef,slow) FLAT_TOP_SPEF_FAST=$(call top_spef,fast) \
+  FLAT_LANE_SPEF_SLOW=$(call lane_spef,slow) FLAT_LANE_SPEF_FAST=$(call lane_spef,fast) \
+  FLAT_LIBS_SLOW="$(LIB_FILES) $(call all_sram_libs,$(CORNER))" \
+  FLAT_LIBS_FAST="$(FAST_LIB_FILES) $(call all_sram_libs,$(SRAM_FAST_CORNER))" \
+  FLAT_SDC_FUNC=constraints/ste_top_func.sdc FLAT_SDC_SHIFT=constraints/ste_top_shift.sdc \
+  FLAT_SDC_MBIST=constraints/ste_top_mbist.sdc
+FLAT_BAD_CASE := tests/cases/flat_timing_late_lane.tcl
+FLAT_BAD_FAULTS := insertion_func_slow skew_func_slow skew_func_fast
+
+# BENCH RUNS ON THE FINAL NETLISTS
+# Each run of the bench by its own plusargs, once for its log and figures,
+# and for the power runs once more for the activity of the whole design
+# over the load window that the first run printed. The bench's time
+# precision is 1 ps, so the window starts at 1000 ticks a nanosecond.
+BENCH_RUN_DIR := $(CHECK_DIR)/bench_runs
+BENCH_SOURCES := $(shell cat tb/files.f)
+SIM_NETLISTS := $(TOP_NETLIST) $(LANE_NETLIST)
+SIM_TIME_LIMIT := 1800
+
+$(BENCH_RUN_DIR)/simulation.stamp: FORCE
+	$(call stamp,$(SIM_NETLISTS) $(BENCH_SOURCES) $(wildcard tests/cases/*.hex) $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS),$(SIMULATION_VERSION))
+
+$(BENCH_RUN_DIR)/%.log: $(BENCH_RUN_DIR)/simulation.stamp
+	@echo "bench run $* on the final netlists"
+	@printf '%s\n' $(BENCH_SOURCES) $(SIM_NETLISTS) $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) +test=$* > $(@D)/$*.args
+	@export SIM_TOP=ste_tb SIM_ARGS=$(@D)/$*.args; \
+	  timeout $(SIM_TIME_LIMIT) $(run_netlist_sim) > $@.partial 2>&1; echo "simulator exit status $$?" >> $@.partial
+	@mv $@.partial $@
+
+$(BENCH_RUN_DIR)/%.saif: $(BENCH_RUN_DIR)/%.log
+	@echo "bench run $* on the final netlists, activity from the load window"
+	@rm -f $@.partial
+	@export SIM_TOP=ste_tb SIM_ARGS=$(@D)/$*.args SIM_ACTIVITY=$@.partial SIM_SCOPE=ste_tb.dut \
+	  SIM_ACTIVITY_FROM=$$(awk '/^FIGURE load_start_ns /{ticks = int($$3 * 1000)} END {print ticks + 0}' $<); \
+	  timeout $(SIM_TIME_LIMIT) $(run_activity_sim) > $(@D)/$*_activity.log 2>&1; \
+	  echo "simulator exit status $$?" >> $(@D)/$*_activity.log
+	@test -s $@.partial || { tail -5 $(@D)/$*_activity.log; echo "bench run $* wrote no activity"; exit 1; }
+	@mv $@.partial $@
+
+# POWER RATIO
+POWER_LIBS := $(TYP_LIB_FILES) $(call all_sram_libs,$(TYP_CORNER))
+POWER_INPUTS = POWER_TOOL='$(run_layout)' POWER_THREADS=$(CHECK_THREADS) \
+  POWER_CHECK_DIR=$(CHECK_DIR) POWER_WORK_DIR=$(CHECK_DIR)/power POWER_RESULT=$(CHECK_DIR)/power_ratio.txt \
+  POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_LANE_NETLIST=$(LANE_NETLIST) POWER_LIBS="$(POWER_LIBS)" \
+  POWER_TOP_SPEF=$(call top_spef,typ) POWER_LANE_SPEF=$(call lane_spef,typ) \
+  POWER_TOP_SDC=constraints/ste_top_func.sdc POWER_LANE_SDC=constraints/ste_lane_func.sdc \
+  POWER_TOP_DATABASE=$(TOP_DIR)/final.odb POWER_LANE_DATABASE=$(LANE_DIR)/final.odb \
+  POWER_TOP_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TOP_MACROS)) $(LANE_DIR)/ste_lane.lef" \
+  POWER_LANE_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(LANE_MACROS))" \
+  POWER_TOP_BLOCK_LIBS=$(LANE_DIR)/ste_lane_typ.lib \
+  POWER_SAIF_IDLE=$(BENCH_RUN_DIR)/idle.saif POWER_LOG_IDLE=$(BENCH_RUN_DIR)/idle.log \
+  POWER_SAIF_PARTIAL=$(BENCH_RUN_DIR)/partial.saif POWER_LOG_PARTIAL=$(BENCH_RUN_DIR)/partial.log \
+  POWER_SAIF_FULL=$(BENCH_RUN_DIR)/workload.saif POWER_LOG_FULL=$(BENCH_RUN_DIR)/workload.log
+POWER_RUNS := $(foreach run,idle partial workload,$(BENCH_RUN_DIR)/$(run).saif)
+POWER_BAD_CASE := tests/cases/power_idle_gates_open.tcl
+POWER_BAD_FAULTS := ratio_idle
+
+# TARGETS SIGN-OFF DOES NOT MEASURE
+BIST_RESULT := $(CHECK_DIR)/bist_sim.txt
+TARGET_INPUTS = TARGET_TOOL='$(check_layout)' TARGET_FLOORPLAN_CHECK=scripts/check_floorplan.tcl \
+  TARGET_STE_LANE_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(LANE_MACROS))" \
+  TARGET_STE_TOP_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TOP_MACROS)) $(LANE_DIR)/ste_lane.lef"
+TARGETS_BAD_FAULTS := ste_top_aspect lane_utilization lane_channels bank_channels top_pins lane_ports_face_spine \
+  ste_top_wires memory_bist
+
+.PHONY: flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad project-checks
+
+flat-timing:
+	@$(FLAT_INPUTS) FLAT_REPORTS=$(CHECK_DIR)/flat_timing FLAT_RESULT=$(CHECK_DIR)/flat_timing.txt \
+	  tclsh scripts/flat_timing.tcl
+
+flat-timing-bad:
+	@mkdir -p $(CHECK_DIR)
+	@$(FLAT_INPUTS) FLAT_REPORTS=$(CHECK_DIR)/flat_timing_bad FLAT_RESULT=$(CHECK_DIR)/flat_timing_bad.txt \
+	  FLAT_EXTRA=$(FLAT_BAD_CASE) tclsh scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1; \
+	  $(call expect_failure,flat timing,$(CHECK_DIR)/flat_timing_bad.log,$(FLAT_BAD_FAULTS),$(FLAT_BAD_CASE))
+
+power-ratio: $(POWER_RUNS)
+	@$(POWER_INPUTS) tclsh scripts/power_ratio.tcl
+
+power-ratio-bad: $(POWER_RUNS)
+	@$(POWER_INPUTS) POWER_CHECK_DIR=$(CHECK_DIR)/power_bad POWER_WORK_DIR=$(CHECK_DIR)/power_bad/work \
+	  POWER_RESULT=$(CHECK_DIR)/power_ratio_bad.txt POWER_EXTRA="idle $(POWER_BAD_CASE)" \
+	  tclsh scripts/power_ratio.tcl > $(CHECK_DIR)/power_ratio_bad.log 2>&1; \
+	  $(call expect_failure,power ratio,$(CHECK_DIR)/power_ratio_bad.log,$(POWER_BAD_FAULTS),$(POWER_BAD_CASE))
+
+check-targets: $(BENCH_RUN_DIR)/zero.log $(BENCH_RUN_DIR)/workload.log
+	@$(TARGET_INPUTS) TARGET_STE_LANE_DIR=$(LANE_DIR) TARGET_STE_TOP_DIR=$(TOP_DIR) \
+	  TARGET_ZERO_LOG=$(BENCH_RUN_DIR)/zero.log TARGET_WORKLOAD_LOG=$(BENCH_RUN_DIR)/workload.log \
+	  TARGET_BIST_RESULT=$(BIST_RESULT) TARGET_NETLISTS="$(SIM_NETLISTS)" \
+	  TARGET_FINAL_NETLISTS="$(TOP_DIR)/final.v $(TOP_NETLIST) $(LANE_DIR)/final.v $(LANE_NETLIST)" \
+	  TARGET_REPORTS=$(CHECK_DIR)/check_targets TARGET_RESULT=$(CHECK_DIR)/check_targets.txt \
+	  tclsh scripts/check_targets.tcl
+
+# The lane is the floorplan check's own bad lane; the top, bench log and
+# BIST result are this check's.
+check-targets-bad:
+	@mkdir -p $(CHECK_DIR)
+	@$(TARGET_INPUTS) TARGET_STE_LANE_DEF=tests/cases/lane_floorplan_bad.def TARGET_STE_TOP_DEF=tests/cases/targets_bad_top.def \
+	  TARGET_ZERO_LOG=tests/cases/targets_bad_bench.log TARGET_WORKLOAD_LOG=tests/cases/targets_bad_bench.log \
+	  TARGET_BIST_RESULT=tests/cases/targets_bad_bist.txt TARGET_NETLISTS= \
+	  TARGET_REPORTS=$(CHECK_DIR)/check_targets_bad TARGET_RESULT=$(CHECK_DIR)/check_targets_bad.txt \
+	  tclsh scripts/check_targets.tcl > $(CHECK_DIR)/check_targets_bad.log 2>&1; \
+	  $(call expect_failure,target check,$(CHECK_DIR)/check_targets_bad.log,$(TARGETS_BAD_FAULTS),bad top and lane floorplans)
+
+# Passes only when the check exited with a failure and its log has a FAIL
+# line for each fault; a crash names none.
+define expect_failure
+status=$$?; \
+  grep -E '^(PASS|FAIL|MISS) ' $(2); \
+  if [ $$status -eq 0 ]; then echo "the $(1) passed $(4)"; exit 1; fi; \
+  for fault in $(3); do \
+    grep -q "^FAIL $$fault:" $(2) || { echo "the $(1) missed $$fault"; exit 1; }; \
+  done; \
+  echo "the $(1) caught every fault of $(4)"
+endef
+
+project-checks:
+	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad

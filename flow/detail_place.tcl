@@ -46,7 +46,7 @@ proc source_of {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_inv_* $master]} {
       incr inversions
-    } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+    } elseif {![regexp {^sg13g2_(buf|dlygate|and2)} $master]} {
       return [list pin $driver $inversions]
     }
     set net [[$inst findITerm A] getNet]

@@ -37,12 +37,14 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The core holds the cells at 53% together with the macros. The cells after
-# synthesis grow by their scan twins (taken exactly from the netlist) and by
-# 15% for the clock tree, timing repair and the scan enable tree:
-#   core = (cells + scan + 0.15 cells + macros) / 0.53, width = 1.5 height
+# synthesis grow by their scan twins (taken exactly from the netlist). The
+# first routed lane showed no further growth: the clock tree, repair and
+# antenna cells (about 4,100) weighed no more than the tie cells that repair
+# merged, so no allowance is added:
+#   core = (cells + scan + macros) / 0.53, width = 1.5 height
 set utilization 0.53
 set aspect 1.5
-set tree_and_repair 0.15
+set tree_and_repair 0.0
 set row_height 3.78
 set site_width 0.48
 set placed_area [expr {$cell_area * (1 + $tree_and_repair) + $scan_growth}]
@@ -53,8 +55,8 @@ set sites [expr {int(ceil($aspect * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 # A margin of whole sites and whole tracks keeps the cell grid on the tracks.
-set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
+set margin_x [expr {ceil($aspect * $margin_y / $site_width) * $site_width}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -43,19 +43,22 @@ proc size_of {inst units} {
 lassign [size_of [lindex $lanes 0] $units] lane_width lane_height
 lassign [size_of [lindex $banks 0] $units] bank_width bank_height
 set table [lindex $tables 0]
+set spine_least [expr {max(250.0, $bank_height + 2 * 80.0)}]
 
 # OUTLINE
 # Height: two lanes and the spine between them, or the bank column of four
 # facing pairs with 80 um channels and a gap at mid height for the west
-# pins, whichever is taller. Width: twice the height. The strip between the
-# column and the lanes takes what is left.
+# pins, whichever is taller. Width: twice the height, with side margins
+# twice the top and bottom ones so that the core is 2:1 too. The strip
+# between the column and the lanes takes what is left. The spine holds the
+# point table with an 80 um channel on each side, in front of the lanes'
+# ports.
 set row_height 3.78
 set site_width 0.48
-set margin_x [expr {84 * $site_width}]
 set margin_y [expr {11 * $row_height}]
-set spine_least 250.0
+set margin_x [expr {ceil(2 * $margin_y / $site_width) * $site_width}]
 set channel_least 80.0
-set column_gap_least 100.0
+set column_gap_least 150.0
 set lane_gap [expr {52 * $site_width}]
 set halo 10.0
 set core_height [expr {max(2 * $lane_height + $spine_least, 8 * $bank_height + 4 * $channel_least + $column_gap_least)}]
@@ -107,9 +110,10 @@ foreach inst $lanes position {0 1 0 1} north {1 1 0 0} {
 # Pairs 0 and 1 sit below the mid-height gap, pairs 2 and 3 above it.
 # Height beyond the spine's widens the channels.
 set column_free [expr {$core_height - 8 * $bank_height}]
-set channel [expr {max($channel_least, ($column_free - ($spine_top - $spine_bottom)) / 4)}]
-set column_gap [expr {$column_free - 4 * $channel}]
-set pair_height [expr {2 * $bank_height + $channel}]
+set pair_gap $halo
+set channel [expr {max($channel_least, ($column_free - $column_gap_least - 3 * $pair_gap) / 4)}]
+set column_gap [expr {$column_free - 4 * $channel - 3 * $pair_gap}]
+set pair_height [expr {2 * $bank_height + $channel + $pair_gap}]
 foreach {lower upper} $banks pair {0 1 2 3} {
   set y [expr {$core_bottom + $pair * $pair_height + ($pair >= 2 ? $column_gap : 0)}]
   place_macro -macro_name [$lower getName] -location [list $core_left [snap $y 0.42]] -orientation MX -exact
@@ -120,11 +124,12 @@ set gap_top [expr {$gap_bottom + $column_gap}]
 report_to 2_floorplan.rpt [format "bank channels %.2f um, column gap %.2f to %.2f um" $channel $gap_bottom $gap_top]
 
 # POINT TABLE
-# Near the east end of the spine, on its south side, with its pins facing
-# north into the spine. The accumulator and the output logic fill the rest.
+# Near the east end of the spine, centred between the lane rows, with its
+# pins facing north. The accumulator and the output logic fill the rest.
 set table_right_space 60.0
+set table_bottom [expr {($spine_bottom + $spine_top - $bank_height) / 2}]
 place_macro -macro_name [$table getName] \
-  -location [list [snap [expr {$core_right - $table_right_space - $bank_width}] $site_width] [snap [expr {$spine_bottom + $halo}] 0.42]] \
+  -location [list [snap [expr {$core_right - $table_right_space - $bank_width}] $site_width] [snap $table_bottom 0.42]] \
   -orientation MX -exact
 
 foreach inst [concat $lanes $banks $tables] {

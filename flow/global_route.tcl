@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+load_stage_corners 9_clock_tree
+set_macro_hold_margin
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# BOUNDARY DIODES
+# Each level's antenna check sees the other level's part of a crossing net
+# only through the abstract's figures, and the merged layout can break the
+# rule where both pass. Each crossing net gets a diode: in the lane beside
+# each input port, in the top beside each gate that a lane drives. A port net
+# is held against repair since the clock tree, so the hold is lifted while
+# the diode joins it.
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+proc add_diode {net x y} {
+  global block diode_master
+  set name "boundary_diode_[llength [$block getInsts]]"
+  set diode [odb::dbInst_create $block $diode_master $name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+set diodes 0
+if {$::env(LEVEL) eq "lane"} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    add_diode $net [$box xMin] [$box yMin]
+    incr diodes
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(LANE_MASTER)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+          incr diodes
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+report_to 10_global_route.rpt "boundary diodes: $diodes"
+
+# GLOBAL ROUTE
+# Metal2 carries most pin access, so it keeps the most room in hand. Three
+# shares in place of one flat figure halve the detailed route.
+set top_layer [lindex [split $::signal_layers -] 1]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+set congestion_file $::env(RESULTS_DIR)/10_congestion.rpt
+file delete -force $congestion_file
+global_route -congestion_report_file $congestion_file -allow_congestion -verbose
+
+# The congestion report lists each gcell edge over its capacity, with the
+# tracks it lacks; none is written when the routes fit.
+set overflow 0
+set edges 0
+if {[file exists $congestion_file]} {
+  set channel [open $congestion_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+      incr overflow $tracks
+      incr edges
+    }
+  }
+  close $channel
+}
+report_to 10_global_route.rpt "overflow: $overflow tracks on $edges gcell edges"
+
+estimate_parasitics -global_routing
+report_to 10_global_route.rpt "global routes, before repair"
+report_corner_figures 10_global_route
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $::env(ANTENNA_CELL)
+global_connect
+check_placement -verbose
+set antennas [check_antennas]
+report_to 10_global_route.rpt "antenna violations after repair: $antennas"
+
+# REPORTS
+estimate_parasitics -global_routing
+report_to 10_global_route.rpt "global routes, after repair"
+report_corner_figures 10_global_route
+report_cell_figures 10_global_route
+
+save_stage 10_global_route
