@@ -13,8 +13,18 @@ FAILED = 1
 CANNOT_RUN = 2
 
 LANES = 4
-LANE_CHAINS = 8
-TOP_CHAINS = 8
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "ste_pkg.sv"
+
+
+def package_value(name):
+    match = re.search(rf"parameter int {name} = (\d+);", PACKAGE.read_text())
+    if match is None:
+        raise SystemExit(f"ERROR no {name} in {PACKAGE}")
+    return int(match.group(1))
+
+
+LANE_CHAINS = package_value("LANE_SCAN_CHAINS")
+TOP_CHAINS = package_value("TOP_SCAN_CHAINS")
 STITCH_STAGE = 6
 CHAIN_TABLE = "6_scan_chains.tsv"
 CHAIN_TABLE_HEADER = "chain\tposition\tinstance\tclock"
@@ -233,7 +243,7 @@ def check_chain_table(chains, count, level):
 def lane_run(arguments, work_dir, lane_netlist, lane_chains, lane_clocks):
     cycles = max(len(members) for members in lane_chains.values()) + COMPARED_BITS
     lines, seconds = run_simulation(work_dir, "lane", "scan_shift_lane_tb",
-                                    [LANE_BENCH, lane_netlist, *kit_sources(arguments)],
+                                    [LANE_BENCH, PACKAGE, lane_netlist, *kit_sources(arguments)],
                                     [f"+cycles={cycles}"], arguments.timeout)
     inputs, outputs = read_streams(lines, LANE_CHAINS, cycles, "lane")
     results = []
@@ -258,7 +268,7 @@ def top_run(arguments, work_dir, top_netlist, lane_netlist, top_chains, top_cloc
     width = TOP_CHAINS + LANES * LANE_CHAINS
     cycles = max(length for length, _ in expected.values()) + COMPARED_BITS
     lines, seconds = run_simulation(work_dir, "top", "scan_shift_top_tb",
-                                    [TOP_BENCH, top_netlist, lane_netlist, *kit_sources(arguments)],
+                                    [TOP_BENCH, PACKAGE, top_netlist, lane_netlist, *kit_sources(arguments)],
                                     [f"+cycles={cycles}"], arguments.timeout)
     inputs, outputs = read_streams(lines, width, cycles, "top")
     results = []

@@ -3,7 +3,7 @@
 
 module scan_shift_lane_tb;
 
-  localparam int CHAINS = 8;
+  localparam int CHAINS = ste_pkg::LANE_SCAN_CHAINS;
   localparam real HALF_PERIOD = 20.0;
 
   logic              clk_core;

@@ -3,7 +3,7 @@
 
 module scan_shift_top_tb;
 
-  localparam int CHAINS = 40;
+  localparam int CHAINS = ste_pkg::SCAN_CHAINS;
   localparam real HALF_PERIOD = 20.0;
 
   logic              clk;
