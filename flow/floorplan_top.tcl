@@ -43,7 +43,9 @@ proc size_of {inst units} {
 lassign [size_of [lindex $lanes 0] $units] lane_width lane_height
 lassign [size_of [lindex $banks 0] $units] bank_width bank_height
 set table [lindex $tables 0]
-set spine_least [expr {max(250.0, $bank_height + 2 * 80.0)}]
+# A manufacturing-grid step on each side keeps the channels whole after the
+# table is snapped.
+set spine_least [expr {max(250.0, $bank_height + 2 * (80.0 + 0.42))}]
 
 # OUTLINE
 # Height: two lanes and the spine between them, or the bank column of four

@@ -1,17 +1,30 @@
+# CHAIN COUNTS
+set package [open [file join [file dirname [info script]] .. rtl ste_pkg.sv]]
+set package_text [read $package]
+close $package
+foreach name {LANE_SCAN_CHAINS TOP_SCAN_CHAINS LANES} {
+  if {![regexp "parameter int $name = (\\d+);" $package_text -> value]} {
+    error "no $name in the package"
+  }
+  set chain_width($name) $value
+}
+set chain_width(SCAN_CHAINS) [expr {$chain_width(TOP_SCAN_CHAINS) + $chain_width(LANES) * $chain_width(LANE_SCAN_CHAINS)}]
+
 # TARGETS
-# Placement comes before the clock tree and timing repair, which add about
-# 15% of cell area, so a placed lane lies between 45% and the final 53%.
+# The placed lane still carries a tie cell for each constant pin, which
+# repair merges later, and lacks the clock tree and repair buffers, so it
+# lies between 45% and 56% while the routed lane meets 53%.
 set targets {
   ste_lane {
     aspect 1.5
-    utilization {45.0 53.0}
+    utilization {45.0 56.0}
     halo 10.0
     channel 80.0
     macros_flush west
     lane_gap {}
     signal_layer Metal5
     supply_layer TopMetal1
-    chains 8
+    chains LANE_SCAN_CHAINS
     bus_chains {}
     pin_sides {
       south {*}
@@ -26,7 +39,7 @@ set targets {
     lane_gap 25.0
     signal_layer TopMetal1
     supply_layer TopMetal2
-    chains 40
+    chains SCAN_CHAINS
     bus_chains {7}
     pin_sides {
       west {s_axis_frame_* hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp clk_core hclk}
@@ -472,7 +485,9 @@ proc clock_root {inst} {
   return none
 }
 
-set chain_count [dict get $target chains]
+set chain_count $chain_width([dict get $target chains])
+set own_chains [expr {$level eq "ste_lane" ? $chain_count : $chain_width(TOP_SCAN_CHAINS)}]
+set lane_chains $chain_width(LANE_SCAN_CHAINS)
 set on_chain [dict create]
 set faults {}
 set lengths {}
@@ -516,7 +531,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set net [[$inst findITerm Q] getNet]
   }
-  if {$chain < 8} {
+  if {$chain < $own_chains} {
     lappend lengths $length
   }
   if {!$ended} {
@@ -525,14 +540,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$length > $longest_chain} {
     lappend faults "chain $chain holds $length flops"
   }
-  if {$chain < 8} {
+  if {$chain < $own_chains} {
     set wanted [expr {$chain in [dict get $target bus_chains] ? "hclk" : "clk_core"}]
     if {$domains ne [list $wanted] && !($length == 0 && $domains eq "")} {
       lappend faults "chain $chain runs on [join $domains {, }], not $wanted"
     }
   } else {
-    set lane [expr {($chain - 8) / 8}]
-    set wanted [list u_lane$lane/scan_in\[[expr {($chain - 8) % 8}]\]]
+    set lane [expr {($chain - $own_chains) / $lane_chains}]
+    set wanted [list u_lane$lane/scan_in\[[expr {($chain - $own_chains) % $lane_chains}]\]]
     if {$domains ne $wanted} {
       lappend faults "chain $chain passes [join $domains {, }], not $wanted"
     }
@@ -554,7 +569,7 @@ if {![dict size $on_chain] && $level eq "ste_lane"} {
   lappend faults "no scan flop on any chain"
 }
 result chains [expr {![llength $faults]}] \
-  [expr {[llength $faults] ? [join [lrange $faults 0 7] {; }] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops[expr {$chain_count > 8 ? ", [expr {$chain_count - 8}] through the lanes" : ""}]"}]
+  [expr {[llength $faults] ? [join [lrange $faults 0 7] {; }] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops[expr {$chain_count > $own_chains ? ", [expr {$chain_count - $own_chains}] through the lanes" : ""}]"}]
 
 # SYNCHRONIZER FIRST STAGES
 # A first stage may feed only its second stage, so no chain may leave it

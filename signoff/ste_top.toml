@@ -122,7 +122,7 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # The six taps a rail that the grid stage draws on the TopMetal2 ring, at a
-# sixth, a half and five sixths of the 4800.48 um die's width, north and
+# sixth, a half and five sixths of the 4808.16 um die's width, north and
 # south. They move with the outline.
-sources.VDD = [["TopMetal2", 800.08, 2381.72], ["TopMetal2", 2400.24, 2381.72], ["TopMetal2", 4000.40, 2381.72], ["TopMetal2", 800.08, 18.58], ["TopMetal2", 2400.24, 18.58], ["TopMetal2", 4000.40, 18.58]]
-sources.VSS = [["TopMetal2", 800.08, 2367.72], ["TopMetal2", 2400.24, 2367.72], ["TopMetal2", 4000.40, 2367.72], ["TopMetal2", 800.08, 32.58], ["TopMetal2", 2400.24, 32.58], ["TopMetal2", 4000.40, 32.58]]
+sources.VDD = [["TopMetal2", 801.36, 2385.50], ["TopMetal2", 2404.08, 2385.50], ["TopMetal2", 4006.80, 2385.50], ["TopMetal2", 801.36, 18.58], ["TopMetal2", 2404.08, 18.58], ["TopMetal2", 4006.80, 18.58]]
+sources.VSS = [["TopMetal2", 801.36, 2371.50], ["TopMetal2", 2404.08, 2371.50], ["TopMetal2", 4006.80, 2371.50], ["TopMetal2", 801.36, 32.58], ["TopMetal2", 2404.08, 32.58], ["TopMetal2", 4006.80, 32.58]]
