@@ -492,3 +492,12 @@ endef
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad
+
+# ---------------------------------------------------------------------------
+# LAYOUT PICTURES
+# doc/images holds the README's pictures, made from each level's GDS.
+pictures: gds-lane gds-top
+	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_DIR)/final.gds doc/images/ste_lane.png 600
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_DIR)/final.gds doc/images/ste_top.png 800
+
+.PHONY: pictures

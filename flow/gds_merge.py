@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -8,12 +9,12 @@ import pya
 # name, the technology file, the LEF files (technology first), the cell and
 # macro GDS files, the GDS of blocks that this level places, and a pattern
 # for the SRAMs' empty placeholder cells.
-def_file = globals()["def_file"]
+def_file = os.path.abspath(globals()["def_file"])
 gds_out = globals()["gds_out"]
 design = globals()["design"]
 technology_file = globals()["technology"]
 layer_map = globals()["layer_map"]
-lef_files = globals()["lefs"].split()
+lef_files = [os.path.abspath(path) for path in globals()["lefs"].split()]
 cell_gds = globals()["cell_gds"].split()
 block_gds = globals().get("block_gds", "").split()
 allow_empty = re.compile(globals().get("allow_empty", "^$"))
