@@ -289,7 +289,9 @@ Where requests meet
 - A frame stored while a commit is pending becomes frame n of the first pair
   on the new grid, and the pair that it would have closed on the old grid is
   not tracked. STATUS.BUSY is 1 while the commit seeds the points.
-- IDLE_CYCLES counts the idle engines of lanes whose clock is running.
+- IDLE_CYCLES counts, in each cycle, the idle engines of every lane that
+  holds a point (a window load sent and its result not yet taken), so it
+  does not move while the engine has no point in flight.
 - BIST_START is accepted only when the core is idle: no frame being written,
   no point in flight, no pair waiting to start, no pass running and no
   commit pending. Otherwise the
