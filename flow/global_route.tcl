@@ -9,8 +9,8 @@ set units [$block getDbUnitsPerMicron]
 # BOUNDARY DIODES
 # Each level's antenna check sees the other level's part of a crossing net
 # only through the abstract's figures, and the merged layout can break the
-# rule where both pass. Each crossing net gets a diode: in the lane beside
-# each input port, in the top beside each gate that a lane drives. A port net
+# rule where both pass. Each crossing net gets a diode: beside each input
+# port, and in the top beside each gate that a lane drives too. A port net
 # is held against repair since the clock tree, so the hold is lifted while
 # the diode joins it.
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
@@ -26,18 +26,20 @@ proc add_diode {net x y} {
   $diode setPlacementStatus PLACED
 }
 
+# The top's own input ports get one too: sign-off's antenna check gives a
+# port no diffusion, and a long TopMetal1 run from the south edge to a hold
+# buffer on scan_in[0] broke the rule at a ratio of 2062 without it.
 set diodes 0
-if {$::env(LEVEL) eq "lane"} {
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set box [$bterm getBBox]
-    add_diode $net [$box xMin] [$box yMin]
-    incr diodes
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-} else {
+  set box [$bterm getBBox]
+  add_diode $net [$box xMin] [$box yMin]
+  incr diodes
+}
+if {$::env(LEVEL) ne "lane"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(LANE_MASTER)} {
       continue

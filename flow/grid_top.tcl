@@ -16,9 +16,10 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spaci
   -core_offsets {4.0 4.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # The first grid of 6 um TopMetal1 and 10 um TopMetal2 straps dropped 1.25%
-# from the six taps against the top's 1.0% share, so both are wider.
+# from the six taps against the top's 1.0% share, and 16 um TopMetal2 still
+# 1.06% at the east lanes, so TopMetal2 takes 24 um.
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 60.48 -offset 15.12 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -pitch 60.48 -offset 15.12 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 24.0 -pitch 60.48 -offset 15.12 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

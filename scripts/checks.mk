@@ -16,11 +16,11 @@ NO_LANE_VIEWS := -D lane_slow_lib= -D lane_typical_lib= -D lane_fast_lib=
 BAD_FLOORPLAN := tests/cases/lane_floorplan_bad.def
 BAD_FLOORPLAN_FAULTS := outline utilization orientation keep_out pins layers chains
 
-.PHONY: ci ci-lock ci-lane-bench ci-top-bench ci-lane-early ci-top-early check-floorplan check-floorplan-top \
+.PHONY: ci ci-lock ci-model ci-lane-bench ci-top-bench ci-lane-early ci-top-early check-floorplan check-floorplan-top \
   check-floorplan-bad
 
 ci:
-	@MAKE="$(MAKE)" bash scripts/ci.sh ci-lock ci-lane-bench ci-top-bench flow-ci ci-equiv \
+	@MAKE="$(MAKE)" bash scripts/ci.sh ci-lock ci-model ci-lane-bench ci-top-bench flow-ci ci-equiv ci-equiv-bad \
 	  ci-lane-early ci-top-early check-floorplan check-floorplan-bad
 
 ci-lock:
@@ -29,8 +29,13 @@ ci-lock:
 ci-lane-bench:
 	signoff run signoff/ste_lane.toml --only lock,design,bench
 
+# Mutants run at the top, whose bench holds every module.
 ci-top-bench:
-	signoff run signoff/ste_top.toml --only lock,design,bench
+	signoff run signoff/ste_top.toml --only lock,design,bench,mutants -j 8
+
+# The reference model's own tests, with the system's Python and its NumPy.
+ci-model:
+	/usr/bin/python3 -m pytest -q model
 
 ci-lane-early: $(LANE_PLACED).odb
 	signoff run signoff/ste_lane.toml --early $(LANE_PLACED).def

@@ -106,6 +106,18 @@ scheme = "qualified"
 from = ["u_control.read_data"]
 reason = "held by the core while the acknowledge is up, and loaded on hclk only after the synchronized acknowledge"
 
+# RESERVED BUS BITS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[15]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave serves single transfers, so SEQ and NONSEQ need no telling apart; bits 15 and 31:26 are reserved in every register"
+
+# DECKS
+# The kit's extra rules take most of a run on a die of this size; a release
+# leaves them out over 10,000 cells, and so do these runs.
+[decks]
+extra_rules = false
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

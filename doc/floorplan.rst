@@ -1,0 +1,81 @@
+Floorplan
+=========
+
+Both outlines are derived from the measured cell area by the floorplan
+scripts, so they follow the netlist. The figures below are those of the
+routed run of the README's commit.
+
+Sizing
+------
+
+The first synthesis at ``LANE_ENGINES`` = 4 gave 32,900 cells for the lane
+and about 150,000 for the whole design (four lanes and 11,900 cells of the
+top's own). At 3 engines the lane is 26,900 cells (25,300 without buffers
+and ties) and the design about 120,000 after layout. We set 3, the value
+nearer the planned 82,000, and 51 PEs a lane lies inside the accepted 48 to
+80. Both counts exceed the plan's estimates (17,000 and 14,000), mainly
+because each engine's 17 PEs, compare tree and 512 search-row and staging
+flops take about 5,800 cells, and the kit has no full-adder or enable-flop
+cells.
+
+Lane
+----
+
+The core holds the cells, their scan twins and the two window buffers at
+53%::
+
+    core = (cells + scan growth + macros) / 0.53, width = 1.5 x height
+         = (479,500 + 74,100 + 186,400) um2 / 0.53 = 1,396,000 um2
+
+which gives 1451.52 x 967.68 um (256 rows of 3024 sites). The side margins
+are 1.5 times the top and bottom ones, so the die (1474.56 x 982.80 um) is
+1.5:1 as well. The cell area includes a tie cell for each constant pin,
+which repair merges later. The first routed lane showed that the clock
+tree, repair and antenna cells weigh no more than those ties, so no other
+allowance is made, and the routed lane reads 52.6%.
+
+- Window buffer 0 lies along the north edge with its pins facing south,
+  buffer 1 along the south edge mirrored, both flush with the west edge. The
+  engines fill the band between their pin edges.
+- Every port is on the south edge, east of the lower buffer, ordered window,
+  clock and reset, result, test, so that they face the top's spine.
+- Rows stop 10 um from the macros. Signals use Metal2 to Metal5. The grid is
+  Metal1 rails, Metal5 straps over the macros' Metal4 supply pins and
+  TopMetal1 straps, with the supply pins on TopMetal1.
+
+Top
+---
+
+The height is the larger of two lanes with the spine between them and the
+bank column. The spine holds the point table (191.34 um) with an 80 um
+channel on each side in front of the lanes' ports, so it is 355 um high.
+The bank column of four facing pairs with 80 um channels and a 150 um gap
+for the west pins is shorter, so its channels widen to 152.55 um. The width
+is twice the height, with side margins twice the top and bottom ones, which
+gives a 4808.16 x 2404.08 um die and a 4641.12 x 2320.92 um core, both 2:1.
+
+- Bank column at the west edge: four pairs, the lower bank of each mirrored
+  so that both face the channel, 10 um between pairs. The bank output
+  registers sit in the channels.
+- Strip east of the column, 883 um wide, for the frame writer, the gather,
+  the AHB slave, the top BIST and the clock root.
+- Lanes 0 and 1 north of the spine with ports facing south, lanes 2 and 3
+  south of it mirrored, flush with the east edge of the core, 24.96 um apart.
+- Point table at the spine's east end, pins facing north.
+- Pins: frame stream, AHB-Lite, clocks and resets on the west edge at the
+  column gap, the displacement stream on the east edge at the spine, test
+  ports on the south edge below the strip.
+- Signals route up to TopMetal1. TopMetal2 carries only power: 16 um
+  east-west straps at a 60.48 um pitch over the whole die, and 10 um
+  TopMetal1 north-south straps in the top's own regions, fed from three
+  taps a rail on the north edge and three on the south (DR-10). The grid
+  drops to the lanes' TopMetal1 pins and to Metal5 straps over the top's
+  own macros.
+
+Clock tree
+----------
+
+The clk_core port feeds two repeaters, a root buffer and two branch
+buffers, and these drive the seven root gates and one ungated buffer, the
+extra level of DR-11. The trunk is held while the tree below the gates is
+balanced to the latency that the lanes' views give.
