@@ -34,7 +34,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - The first backward group starts skewed and the rows that every
        backward start needs are read during the last forward round.
      - turnaround assertion in the lane on every point of every run,
-       ``edges`` with dx, dy of +/-8 and 0
+       ``grids`` with dx, dy of +/-8 and 0
    * - DR-3
      - With a grid of 1 to 3 points, or one lane, the gather reads a point's
        position for the next pair before its last result is written, and
@@ -83,34 +83,38 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
        scan flop.
      - serious
      - Outlines are set from the first synthesis's cell area.
-     - first synthesis and placement of both levels (runs table)
+     - first synthesis and the routed lane (runs: first synthesis, lane
+       first route), 52.6% at 1474.56 x 982.80 um
    * - DR-9
      - 60 um channels between facing banks fill the column and carry two
        rows of about 347 pins, and 40 um channels have failed global
        routing in this kit.
      - serious
      - Channels of at least 80 um in a 1851 um column.
-     - the top's global route, overflow at the channel mouths
+     - the top's routes (runs: top first route), channels of 152.55 um,
+       no router violation
    * - DR-10
      - TopMetal2 is horizontal in the kit's LEF, so north-south straps from
        the north and south taps cannot be generated as planned.
      - serious
      - TopMetal2 east-west with TopMetal1 north-south in the top's own
        regions, decided on the measured drop.
-     - the top's static IR drop from the six taps
+     - the top's static IR drop from the six taps (runs: top first route,
+       sign-off ``ir``)
    * - DR-11
      - Eight root gates and the ungated branch exceed the fanout limit of
        8 on the first branch, one more buffer level of about 0.15 ns.
      - minor
      - In the insertion delay budget.
-     - flat insertion delay and skew script
+     - ``make flat-timing``: 2.42 ns insertion, 0.40 ns skew
    * - DR-12
      - The macro's Liberty has no arc on A_BIST_EN, so case analysis on it
        matches no path and fails the exceptions check.
      - minor
      - BIST paths are timed in func, and mbist's SDC has case analysis only
        where it removes logic.
-     - sign-off's sdc and exceptions checks in the mbist mode
+     - sign-off's sdc and exceptions checks in the mbist mode, passed on
+       both levels
    * - R-1
      - Port budgets counted from the clk_core port edge ignore the outside
        logic's own insertion delay, so a frame input passes sign-off and
