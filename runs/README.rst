@@ -1,0 +1,121 @@
+Runs
+====
+
+One row a run that decided something, newest last. Setup figures are at the
+slow corner with 5% derates and 0.26 ns uncertainty, hold at the fast
+corner. Each run that changed the design or the flow has a record of its
+own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - first synthesis, E = 4
+     - lane
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 38,094
+     - 770,052 (with macros)
+     - first_synthesis
+   * - first synthesis, E = 3
+     - lane
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26,947
+     - 631,301 (with macros)
+     - first_synthesis
+   * - lane first placement
+     - lane
+     - detailed placement
+     - +0.482
+     - 0
+     - -
+     - -
+     - -
+     - 42,107
+     - 1,877,000 (die, E = 4)
+     - first_synthesis
+   * - top first placement
+     - top
+     - detailed placement
+     - -2.250
+     - -478.6
+     - -
+     - -
+     - -
+     - 17,754
+     - 13,565,000 (die)
+     - constraints note: test ports at the flow period
+   * - lane first route
+     - lane
+     - GDS
+     - +1.260
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 31,092
+     - 1,578,000 (die)
+     - lane_first_route
+   * - top first route
+     - top
+     - detailed route
+     - -0.741
+     - -
+     - +0.092
+     - 7,358
+     - 0
+     - 18,147
+     - 11,450,000 (die)
+     - top_first_route
+   * - lane, outline at 53%
+     - lane
+     - GDS, sign-off
+     - +1.171
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 31,303
+     - 1,449,200 (die)
+     - lane_first_route
+   * - top, spine and channels
+     - top
+     - GDS
+     - +0.594
+     - 0
+     - +0.088
+     - 1,859
+     - 0
+     - 18,211
+     - 11,559,000 (die)
+     - top_first_route
+   * - top, port diodes, 24 um TopMetal2
+     - top
+     - GDS, sign-off
+     - +0.909
+     - 0
+     - +0.074
+     - 2,044
+     - 0
+     - 18,279
+     - 11,559,000 (die)
+     - top_first_route
