@@ -79,7 +79,9 @@ and the pair is tracked. When the gather has read every point of pair
 (n, n+1), frame n's slot is freed for frame n+2. Pairs are numbered from 0
 after each seed (a commit or a BIST run) and the numbering goes on across
 RUN being cleared and set. The parity of the number is the pair tag. A pair
-with N = 0 is counted like any other.
+with N = 0 is counted like any other, and one that ends on an R-wave frame
+while a cycle runs is a drift pass without records: it counts in CYCLE and
+sets F to 0.
 
 Points and the grid
 -------------------
@@ -162,7 +164,9 @@ saturates at 127. No cycle runs after a reset, a seed, a BIST run or RUN
 falling, until the next R-wave frame.
 
 - When the first frame after a reset, a BIST run or RUN rising is an R-wave
-  frame, a cycle starts at once with a silent pass. The pass sets every
+  frame, a cycle starts with a silent pass, as soon as every earlier pair
+  has its results in. That earlier pair does not count in the new cycle's
+  F. The pass sets every
   point's start position to its position and its residual sum to 0, emits
   nothing, and F is 0.
 - When the last result of a pair whose second frame is an R-wave frame is
