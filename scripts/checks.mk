@@ -29,9 +29,9 @@ ci-lock:
 ci-lane-bench:
 	signoff run signoff/ste_lane.toml --only lock,design,bench
 
-# Mutants run at the top, whose bench holds every module.
+# Coverage and mutants run at the top, whose bench holds every module.
 ci-top-bench:
-	signoff run signoff/ste_top.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/ste_top.toml --only lock,design,bench,coverage,mutants -j 8
 
 # The reference model's own tests, with the system's Python and its NumPy.
 ci-model:
