@@ -501,3 +501,15 @@ pictures: gds-lane gds-top
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_DIR)/final.gds doc/images/ste_top.png 800
 
 .PHONY: pictures
+
+# ---------------------------------------------------------------------------
+# SIGN-OFF OF EVERY LEVEL
+# From a clean checkout: both levels to GDS and views, the sign-off command
+# on each, then the project's own checks. The lane runs first, since the
+# top's levels check reads the lane's report.
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) netlist-sims project-checks pictures
+
+.PHONY: signoff
