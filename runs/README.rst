@@ -119,3 +119,25 @@ own in this folder.
      - 18,279
      - 11,559,000 (die)
      - top_first_route
+   * - lane, whole sign-off
+     - lane
+     - sign-off
+     - +1.095
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 31,303
+     - 1,449,198 (die)
+     - signoff_lane
+   * - top, whole sign-off
+     - top
+     - sign-off
+     - +0.866
+     - 0
+     - +0.061
+     - 2,044
+     - 0
+     - 18,279
+     - 11,559,201 (die)
+     - signoff_top
