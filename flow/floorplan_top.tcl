@@ -4,7 +4,7 @@ read_libraries
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_models
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -110,26 +110,36 @@ foreach inst $lanes position {0 1 0 1} north {1 1 0 0} {
 # Four facing pairs along the west edge: the lower bank of each pair is
 # mirrored so that its pins face up, across the channel, to the upper bank's.
 # Pairs 0 and 1 sit below the mid-height gap, pairs 2 and 3 above it.
-# Height beyond the spine's widens the channels.
+# The gap takes the height beyond the channels' 100 um: it holds the west
+# pins and the gather's bank multiplexers, which draw the outputs of all
+# eight banks. With 152 um channels and a 150 um gap, the gap's horizontal
+# tracks ran 2,000 short at global route.
 set column_free [expr {$core_height - 8 * $bank_height}]
 set pair_gap $halo
-set channel [expr {max($channel_least, ($column_free - $column_gap_least - 3 * $pair_gap) / 4)}]
+set channel 100.0
 set column_gap [expr {$column_free - 4 * $channel - 3 * $pair_gap}]
+if {$column_gap < $column_gap_least} {
+  error [format "column gap of %.2f um, less than %.2f" $column_gap $column_gap_least]
+}
 set pair_height [expr {2 * $bank_height + $channel + $pair_gap}]
 foreach {lower upper} $banks pair {0 1 2 3} {
   set y [expr {$core_bottom + $pair * $pair_height + ($pair >= 2 ? $column_gap : 0)}]
   place_macro -macro_name [$lower getName] -location [list $core_left [snap $y 0.42]] -orientation MX -exact
   place_macro -macro_name [$upper getName] -location [list $core_left [snap [expr {$y + $bank_height + $channel}] 0.42]] -orientation R0 -exact
 }
+
 set gap_bottom [expr {$core_bottom + 2 * $pair_height}]
 set gap_top [expr {$gap_bottom + $column_gap}]
 report_to 2_floorplan.rpt [format "bank channels %.2f um, column gap %.2f to %.2f um" $channel $gap_bottom $gap_top]
 
 # POINT TABLE
-# Near the east end of the spine, centred between the lane rows, with its
-# pins facing north. The accumulator and the output logic fill the rest.
+# Near the east end of the spine with its pins facing north. The channel in
+# front of its pins carries their wires beside the north lanes' port wires,
+# so it is 20 um wider than the one behind it, which carries only the south
+# lanes' wires. The accumulator and the output logic fill the rest.
 set table_right_space 60.0
-set table_bottom [expr {($spine_bottom + $spine_top - $bank_height) / 2}]
+set table_offset 10.0
+set table_bottom [expr {($spine_bottom + $spine_top - $bank_height) / 2 - $table_offset}]
 place_macro -macro_name [$table getName] \
   -location [list [snap [expr {$core_right - $table_right_space - $bank_width}] $site_width] [snap $table_bottom 0.42]] \
   -orientation MX -exact

@@ -4,15 +4,63 @@ load_stage 4_grid
 
 # GLOBAL PLACEMENT
 # The lane's cells fill about 45% of the rows beside its macros, the top's far
-# less. A target density of 0.6 keeps connected logic together without
-# crowding the routing.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# less. A target density of 0.6 keeps the lane's connected logic together
+# without crowding the routing. The top takes 0.45, since its spine and
+# column gap carry through-wires as well: at 0.6 the spine beside the point
+# table filled to 60% and ran short of horizontal tracks.
+global_placement -timing_driven -density [expr {$::env(LEVEL) eq "lane" ? 0.60 : 0.45}] -pad_left 1 -pad_right 1
+
+# SRAM OUTPUT REGISTERS
+# A 512-word read leaves about 1.5 ns of the period, so each output register
+# of the frame store's banks is moved to its data pin, in the row nearest the
+# pin outside the macro's halo, and detailed placement legalizes it there.
+# Left where the placer put them, the registers of the banks beside the
+# column gap followed the gather's multiplexers behind their bank and lost
+# 0.6 ns. The point table's registers stay where the placer puts them: at
+# its pins they crowded the spine's channel beside it.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+if {$::env(LEVEL) ne "lane"} {
+  set registers [dict create]
+  foreach inst [$block getInsts] {
+    dict set registers [string map {\\ {}} [$inst getName]] $inst
+  }
+  set row_height [expr {round(3.78 * $units)}]
+  set halo [expr {round(10.0 * $units)}]
+  set moved 0
+  foreach macro [$block getInsts] {
+    set macro_name [string map {\\ {}} [$macro getName]]
+    if {![[$macro getMaster] isBlock] || ![string match u_frame_store.* $macro_name]} {
+      continue
+    }
+    set wrapper [string range $macro_name 0 [string last . $macro_name]]
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^A_DOUT\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+        continue
+      }
+      set name "${wrapper}dout\[$bit\]\$_DFF_PP0_"
+      if {![dict exists $registers $name]} {
+        error "no output register $name for [$macro getName]"
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMax] >= [$macro_box yMax]} {
+        set y [expr {[$macro_box yMax] + $halo}]
+      } else {
+        set y [expr {[$macro_box yMin] - $halo - $row_height}]
+      }
+      [dict get $registers $name] setLocation $x $y
+      incr moved
+    }
+  }
+  puts "moved $moved SRAM output registers to their pins"
+}
 
 # CHECKS
 # Constraints that name nothing are caught in the stage's log. Here the
 # design must have no unconstrained endpoint, legal fixed macros and every
 # supply pin on its net.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros_at_fault {}
 set macro_boxes {}

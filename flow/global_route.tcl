@@ -65,29 +65,43 @@ report_to 10_global_route.rpt "boundary diodes: $diodes"
 
 # GLOBAL ROUTE
 # Metal2 carries most pin access, so it keeps the most room in hand. Three
-# shares in place of one flat figure halve the detailed route.
-set top_layer [lindex [split $::signal_layers -] 1]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+# shares in place of one flat figure halve the lane's detailed route. The
+# top's cells are sparse and its detailed route takes seconds, so Metal2 and
+# Metal3 keep less in hand there, for the wires that cross the spine and the
+# column gap.
+set_global_routing_layer_adjustment Metal2 [expr {$::env(LEVEL) eq "lane" ? 0.65 : 0.50}]
+set_global_routing_layer_adjustment Metal3 [expr {$::env(LEVEL) eq "lane" ? 0.50 : 0.35}]
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# The top's TopMetal1 keeps every track: over the bank column it is the only
+# vertical layer, and the wires from the bank channels to the multiplexers
+# in the column gap cross the banks on it.
+if {$::env(LEVEL) ne "lane"} {
+  set_global_routing_layer_adjustment TopMetal1 0.0
+}
+
 set congestion_file $::env(RESULTS_DIR)/10_congestion.rpt
 file delete -force $congestion_file
 global_route -congestion_report_file $congestion_file -allow_congestion -verbose
 
 # The congestion report lists each gcell edge over its capacity, with the
 # tracks it lacks; none is written when the routes fit.
-set overflow 0
-set edges 0
-if {[file exists $congestion_file]} {
-  set channel [open $congestion_file]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
-      incr overflow $tracks
-      incr edges
+proc read_overflow {file} {
+  set overflow 0
+  set edges 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+        incr overflow $tracks
+        incr edges
+      }
     }
+    close $channel
   }
-  close $channel
+  list $overflow $edges
 }
+lassign [read_overflow $congestion_file] overflow edges
 report_to 10_global_route.rpt "overflow: $overflow tracks on $edges gcell edges"
 
 estimate_parasitics -global_routing
@@ -95,12 +109,20 @@ report_to 10_global_route.rpt "global routes, before repair"
 report_corner_figures 10_global_route
 
 # REPAIR ON GLOBAL ROUTES
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# kit's extraction rules give, which the flow's single extraction cannot
+# follow. Capacitance is repaired to 15% and slew to 20% inside their
+# limits: with no margin two drivers of the top ended over the 300 fF limit
+# and a bank's data pin over its slew limit.
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 15 -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+file delete -force $congestion_file
 global_route -end_incremental
+lassign [read_overflow $congestion_file] overflow edges
+report_to 10_global_route.rpt "overflow after repair: $overflow tracks on $edges gcell edges"
 
 # ANTENNAS
 repair_antennas $::env(ANTENNA_CELL)
@@ -114,5 +136,10 @@ estimate_parasitics -global_routing
 report_to 10_global_route.rpt "global routes, after repair"
 report_corner_figures 10_global_route
 report_cell_figures 10_global_route
+
+# Detailed routing starts only from routes that fit.
+if {$overflow > 0} {
+  error "global routes overflow by $overflow tracks after repair, see 10_congestion.rpt"
+}
 
 save_stage 10_global_route

@@ -20,7 +20,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 # 1.06% at the east lanes, so TopMetal2 takes 24 um.
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 60.48 -offset 15.12 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 24.0 -pitch 60.48 -offset 15.12 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A via stack as wide as the 10 um strap closed nearly every Metal2 and
+# Metal4 track beneath it, and global routing ran short there. Four columns
+# of cuts at each rail leave the rest of the strap's width to the signals.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # LANES
