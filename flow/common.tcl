@@ -11,12 +11,39 @@ proc read_libraries {} {
   }
 }
 
+# WIRE MODELS
+# The platform's wire values give every via a tenth of the resistance that
+# the technology LEF gives its cut layer, and extraction reads the layer's
+# value. Each cut layer takes the LEF's resistance back, so that nets
+# through via stacks time as the kit draws them.
+proc set_wire_models {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set tech [ord::get_db_tech]
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  set cut 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $lef
+}
+
 # STAGE DATABASES
 proc load_stage {name} {
   read_libraries
   read_db $::env(RESULTS_DIR)/$name.odb
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_models
   set_dont_use $::env(LAYOUT_DONT_USE)
   set_routing_layers -signal $::signal_layers
 }

@@ -31,7 +31,7 @@ proc load_stage_corners {name {corners {slow fast}}} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_models
   estimate_like_extraction $::env(RCX_RULES)
   set_dont_use $::env(LAYOUT_DONT_USE)
   set_routing_layers -signal $::signal_layers
@@ -41,9 +41,12 @@ proc load_stage_corners {name {corners {slow fast}}} {
 # Hold is repaired to a margin at the fast corner, with more at the SRAMs,
 # whose hold checks the router's detours and extraction eat into first. The
 # extra margin is a hold uncertainty on their clock pins (the SDC's 0.05 ns
-# and the difference), so that it binds only the paths into them.
-set hold_margin 0.05
-set macro_hold_margin 0.10
+# and the difference), so that it binds only the paths into them. Sign-off's
+# extraction put the top's scan paths between gated and ungated clock
+# branches 0.06 ns closer to a hold miss than the flow's, so the top repairs
+# to 0.12 ns.
+set hold_margin [expr {$::env(LEVEL) eq "lane" ? 0.05 : 0.12}]
+set macro_hold_margin [expr {max(0.10, $hold_margin)}]
 set hold_uncertainty 0.05
 
 proc set_macro_hold_margin {} {

@@ -4,7 +4,7 @@ read_libraries
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_models
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -28,7 +28,7 @@ read_corner_libraries [list $corner]
 read_db $views/final.odb
 set ::clock_tree_built 1
 read_sdc $copy_dir/[file tail $::env(SDC_FILE)]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_models
 
 # PARASITICS
 # The kit's extraction rules hold one model, so each corner's file is the
