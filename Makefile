@@ -495,10 +495,24 @@ project-checks:
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES
-# doc/images holds the README's pictures, made from each level's GDS.
-pictures: gds-lane gds-top
-	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_DIR)/final.gds doc/images/ste_lane.png 600
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_DIR)/final.gds doc/images/ste_top.png 800
+# doc/images holds the README's pictures: each level's floorplan and the
+# top's supply grid, drawn from the routed DEFs, and the full-load IR maps.
+# The maps are those that power-ratio wrote into the check folder. This
+# target does not rerun it, and a missing or unreadable map fails here.
+PICTURE_LEFS = $(SC_LEF) $(call sram_lefs,$(TOP_MACROS) $(LANE_MACROS)) $(LANE_DIR)/ste_lane.lef
+ir_picture = $(PYTHON_EXE) scripts/ir_picture.py --def $(2)/final.def --lef $(PICTURE_LEFS) \
+  --map $(CHECK_DIR)/ir_$(1)_$(3).csv --title "$(1) $(3), static IR drop at full load" --label ste_lane \
+  --width 450 --out doc/images/ir_$(1)_$(3).png
+
+pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(TOP_DIR)/final.def
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(LANE_DIR)/final.def --lef $(PICTURE_LEFS) \
+	  --width 600 --out doc/images/ste_lane.png
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(TOP_DIR)/final.def --block $(LANE_DIR)/final.def \
+	  --lef $(PICTURE_LEFS) --width 800 --out doc/images/ste_top.png --grid doc/images/ste_top_grid.png
+	$(call ir_picture,ste_top,$(TOP_DIR),VDD)
+	$(call ir_picture,ste_top,$(TOP_DIR),VSS)
+	$(call ir_picture,ste_lane,$(LANE_DIR),VDD)
+	$(call ir_picture,ste_lane,$(LANE_DIR),VSS)
 
 .PHONY: pictures
 
