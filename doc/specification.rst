@@ -147,7 +147,40 @@ registers' delay. The result handshake is four-phase. The lane raises
 them, the lane drops ``res_valid``, and the top drops ``res_ack``. The lane
 raises ``res_valid`` again only after it has seen ``res_ack`` low. A lane
 holds at most one finished result. While that one waits, the lane goes on
-with rows, but stops before it would finish another point.
+with rows, but stops before it would finish another point. The result
+fields hold each result from the cycle that it is loaded, which comes
+before ``res_valid`` rises, until the next one is loaded, whether
+``res_valid`` is high or low.
+
+While ``rst_core_n`` is low every lane output is 0, so the result fields
+read 0 from a reset until the lane's first result.
+
+A point is in the lane from its first window word at the port until the
+lane raises its result. ``win_work`` counts the rows that the points in the
+lane still need:
+
+- A point counts 34 rows once its load is written, 17 forward and 17
+  backward. ``win_work`` rises three cycles after the last word of a load
+  is at the port, by 34 less any rows taken off in that cycle, and at no
+  other time.
+- Each row is taken off when its round ends, and the abs(fdy) backward
+  rows that the point's search leaves out are taken off when its forward
+  minimum is known. The two never come in the same cycle, so ``win_work``
+  falls by at most 8 in a cycle.
+- ``win_work`` is at most 34 for each point in the lane, and 0 while there
+  is none.
+
+Each row keeps one engine busy for 256 cycles, and ``res_idle_engines``
+gives the engines without a row, one cycle late. A point takes
+34 - abs(fdy) rows, so whenever no point is in the lane, its busy engine
+cycles since the last reset (``LANE_ENGINES`` less ``res_idle_engines``,
+summed over the cycles) are 256 x (34 - abs(fdy)) summed over the results
+it has raised.
+
+The bench of the top does not reach inside the design, so these rules are
+checked in every cycle by the lane's own bench (``ste_lane_bench``, runs
+``tracking`` and ``resets``), which drives the lane's ports as the gather
+and the accumulator do.
 
 Accumulator, drift and formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

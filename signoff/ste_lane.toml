@@ -13,6 +13,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# LANE BENCH
+# The lane's own bench drives its ports as the gather and the accumulator do
+# and checks every output in every cycle, which the bench of the top cannot
+# see without reaching inside the design.
+[[extra_bench]]
+top = "ste_lane_bench"
+files = ["tb/ste_ref_pkg.sv", "tb/ste_lane_monitor.sv", "tb/ste_lane_bench.sv"]
+plusargs = ["+test=tracking", "+test=resets"]
+
 # MODES
 [[mode]]
 name = "func"

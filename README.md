@@ -43,7 +43,7 @@ Figures are from the whole sign-off runs and the project's checks at commit
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
 | Scan chains | about 600 flops at most | lane 567, top 366, hclk chain 93 | `make scan-sim` |
 | Coverage (lines, branches) | 90%, 90% | 98.9%, 97.2% | signoff `coverage` (top) |
-| Mutants (all, control) | 26 of 30, 14 of 20 | top 27, 17; lane 25 (open) | signoff `mutants` |
+| Mutants (all, control) | 26 of 30, 14 of 20 | top 27, 17; lane 28, 20 with its own bench | signoff `mutants`, lane from `runs/lane_mutants.rst` |
 | DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 
 Placed cells: lane 31,303 (26,928 after synthesis), top 18,279 of its own,
@@ -62,11 +62,10 @@ report, a review or a failing test. Outlines for the die-area goals:
 
 ## What is open
 
-- The lane's own mutant draw catches 25 of 30 against 26. The survivors
-  change the gather's choice of lane, the idle count downward, an internal
-  row count, or a result field while it is not valid.
-- The top's `levels` check needs the lane's run to pass, so it stays open
-  with the lane.
+- The lane's mutant draw reaches 28 of 30 only with the lane's own bench,
+  which a release run does not count. The top's bench alone catches 25.
+- The top's `levels` check needs a whole lane run that passes, which has
+  not been repeated since the lane's own bench was added.
 - The full-load bench run takes 50,908 cycles from reset, over the
   50,000-cycle limit, although its activity window is 46,436 cycles. The two
   frames alone take 4,096 cycles before matching starts.
