@@ -50,27 +50,39 @@ The height is the larger of two lanes with the spine between them and the
 bank column. The spine holds the point table (191.34 um) with an 80 um
 channel on each side in front of the lanes' ports, so it is 355 um high.
 The bank column of four facing pairs with 80 um channels and a 150 um gap
-for the west pins is shorter, so its channels widen to 152.55 um. The width
-is twice the height, with side margins twice the top and bottom ones, which
-gives a 4808.16 x 2404.08 um die and a 4641.12 x 2320.92 um core, both 2:1.
+for the west pins is shorter. The width is twice the height, with side
+margins twice the top and bottom ones, which gives a 4808.16 x 2404.08 um
+die and a 4641.12 x 2320.92 um core, both 2:1.
 
 - Bank column at the west edge: four pairs, the lower bank of each mirrored
-  so that both face the channel, 10 um between pairs. The bank output
-  registers sit in the channels.
+  so that both face the channel, 10 um between pairs. The channels are
+  100 um, and the gap between pairs 1 and 2 takes the rest of the column's
+  height (360 um). The gather's bank multiplexers sit in the gap, since it
+  is the centroid of the eight banks, and the gap must carry every bank
+  output to them besides the west pins. With 152.55 um channels and a
+  150 um gap it ran 2,000 tracks short at global route.
+- Each bank output register is placed at its data pin after global
+  placement, next to the bank, since the read leaves about 1.5 ns.
 - Strip east of the column, 883 um wide, for the frame writer, the gather,
   the AHB slave, the top BIST and the clock root.
 - Lanes 0 and 1 north of the spine with ports facing south, lanes 2 and 3
   south of it mirrored, flush with the east edge of the core, 24.96 um apart.
-- Point table at the spine's east end, pins facing north.
+- Point table at the spine's east end, pins facing north, 10 um south of
+  centre: the channel in front of its pins carries their wires beside the
+  north lanes' port wires, the one behind only the south lanes'.
+- The top's cells are placed at a target density of 0.45, against the
+  lane's 0.6, to leave room for the wires that cross the spine and the gap.
 - Pins: frame stream, AHB-Lite, clocks and resets on the west edge at the
   column gap, the displacement stream on the east edge at the spine, test
   ports on the south edge below the strip.
-- Signals route up to TopMetal1. TopMetal2 carries only power: 16 um
+- Signals route up to TopMetal1. TopMetal2 carries only power: 24 um
   east-west straps at a 60.48 um pitch over the whole die, and 10 um
   TopMetal1 north-south straps in the top's own regions, fed from three
   taps a rail on the north edge and three on the south (DR-10). The grid
   drops to the lanes' TopMetal1 pins and to Metal5 straps over the top's
-  own macros.
+  own macros. The via stacks from TopMetal1 to the rails have four columns
+  of cuts, so that signals keep most of the Metal2 and Metal4 tracks under
+  the 10 um straps.
 
 Clock tree
 ----------
