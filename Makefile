@@ -490,8 +490,11 @@ status=$$?; \
   echo "the $(1) caught every fault of $(4)"
 endef
 
+include scripts/throughput.mk
+
 project-checks:
-	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad
+	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad \
+	  throughput-run throughput-run-bad
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES

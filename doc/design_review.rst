@@ -26,7 +26,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
        before any RTL was measured. The zero-motion figure is reported and
        listed as a miss while it exceeds the target.
      - ``workload`` prints point_cycles and lane_pes, ``zero`` prints
-       zero_point_cycles
+       zero_point_cycles, ``throughput`` (``make throughput-run``) checks
+       the full point table
    * - DR-2
      - A lockstep backward start needs 19 reads from the single-port buffer
        at E = 4, so the first backward accumulate comes at about cycle 21.

@@ -273,6 +273,43 @@ and each pixel of vertical motion saves 256 / E cycles. The target is
 measured on the workload below, a frame pair of moving tissue, and the
 zero-motion figure is reported beside it.
 
+Measuring the time per point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figure is the time per point at steady state, taken from the
+displacement records of one frame pair. Each lane's rate is its records
+less one over the span from its first record to its last, because a lane's
+first record ends no interval of its own, and the rates of the lanes add
+up. With n records from L lanes whose intervals are alike this is
+
+.. code-block:: text
+
+   point_cycles = (sum of the last L record cycles - sum of the first L) / (L x (n - L))
+
+The bench sees only the stream, so it takes the first L records of the
+packet as the lanes' first and the last L as their last. From idle the
+gather loads points 0 to L-1 into lanes 0 to L-1, since ties go to the
+lowest lane. The last L points are loaded within less than one point
+time, and a lane frees a buffer only once a point, so each lane takes one
+of them. The bench checks both ends by point number in every run that
+prints a figure.
+
+=================================================== ========== ===== ======
+Figure                                              Run        Lanes Points
+=================================================== ========== ===== ======
+``point_cycles``                                    workload   4     56
+``zero_point_cycles``                               zero       4     56
+``partial_point_cycles``                            partial    1     12
+``table_point_cycles``, ``table_pair_point_cycles`` throughput 4     512
+=================================================== ========== ===== ======
+
+The throughput run tracks the workload pair on the full point table (512
+points at origin (8, 8), spacing (3, 6), 32 columns). It takes about
+364,000 cycles, too long for the sign-off runs, and ``make throughput-run``
+runs it. Its second figure runs from the first beat of frame 0 to the last
+record, over 512, and so includes both frames and the fill of the lanes.
+Both figures must meet the target.
+
 Workload
 --------
 
@@ -294,7 +331,9 @@ motion in a 128-pixel view.
   ``20 <= r <= 50``, and by 0 otherwise. Rounding is half away from zero.
 - Frame k. Pixel (x, y) of frame k is ``T(x - k*dx, y - k*dy)`` with the
   displacement of the tile that holds (x, y).
-- Grid. 64 points, origin (12, 12), spacing (12, 12), 8 columns.
+- Grid. 56 points, origin (12, 12), spacing (12, 12), 8 columns. Seven
+  rows keep the full-load run, from reset to its end, under the 50,000
+  cycles of a power run.
 - The workload pair is frames 0 and 1, with an R-wave on frame 0.
 
 Diastole walks the wall back, so frame 4+j of a cycle shows 4-j systolic

@@ -3,7 +3,7 @@ import dataclasses
 import numpy as np
 import pytest
 
-from gen_cases import CASES, CASES_DIRECTORY, HEADER, case_packets, read_hex
+from gen_cases import BAD_CASE, BAD_POINT, CASES, CASES_DIRECTORY, HEADER, case_packets, read_hex
 from ste_model import (
     Displacement,
     Drift,
@@ -285,3 +285,10 @@ def test_committed_cases_match_the_model(name):
     assert path.read_text().splitlines()[0] == HEADER
     words = [word for packet in case_packets(name) for word in packet.words()]
     assert read_hex(path) == words
+
+
+def test_bad_case_differs_in_one_record():
+    good = read_hex(CASES_DIRECTORY / "throughput.hex")
+    bad = read_hex(CASES_DIRECTORY / f"{BAD_CASE}.hex")
+    assert len(bad) == len(good) == 512
+    assert [index for index, (a, b) in enumerate(zip(good, bad)) if a != b] == [BAD_POINT]

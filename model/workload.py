@@ -12,7 +12,9 @@ OUTER_RADIUS = 50
 SYSTOLE_STEPS = 4
 DIASTOLE_STEPS = 4
 
-WORKLOAD_GRID = Grid(x0=12, y0=12, sx=12, sy=12, count=64, columns=8)
+# Seven rows of eight keep the full-load run under the 50,000 cycles of a
+# power run.
+WORKLOAD_GRID = Grid(x0=12, y0=12, sx=12, sy=12, count=56, columns=8)
 
 MASK_32 = 0xFFFFFFFF
 

@@ -8,3 +8,7 @@ SIMULATION_TOOL := poppy
 SIMULATION_VERSION := $(shell poppy --version 2>/dev/null | head -1)
 SIMULATION_THREADS := 4
 run_netlist_sim = poppy sim -nospecify -DFUNCTIONAL --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --top "$$SIM_TOP" -f "$$SIM_ARGS"
+
+# RTL SIMULATION
+# The bench's runs outside sign-off, on the RTL with the same models.
+run_rtl_sim = poppy sim -nospecify -DFUNCTIONAL --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --top "$$SIM_TOP" -f "$$SIM_ARGS"
