@@ -222,8 +222,13 @@ CORNER_SCRIPTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/corners.tcl $(LAYOUT_HOOKS)
 %/final.stamp: %/12_fill.odb FORCE
 	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(CORNER_VIEWS) $(RCX_RULES),$(LAYOUT_SETTINGS))
 
-%/final.odb %/final.def: %/final.stamp
+%/final.odb: %/final.stamp
 	$(call run_layout_stage,final,final)
+
+# The stage writes its DEF just before the database. As a second target of
+# the pattern rule above, make took the DEF for out of date once the
+# database had been considered, and redid the stage.
+%/final.def: %/final.odb ;
 
 # GDS
 # KLayout merges the routed DEF with the kit's cell and SRAM layouts, and the
@@ -530,3 +535,7 @@ signoff:
 	$(MAKE) netlist-sims project-checks pictures
 
 .PHONY: signoff
+
+# ---------------------------------------------------------------------------
+# HAND-OFF
+include scripts/handoff.mk

@@ -1,45 +1,202 @@
 Integration notes
 =================
 
-The engine is delivered as one hard block, ``ste_top``, with four placed
-copies of the hard block ``ste_lane`` inside. Both come with GDS, LEF,
-Liberty at the slow, typical and fast corners, a netlist, SPEF and SDC, all
-rebuilt by ``make gds-top views-top``.
+The engine is delivered as one hard block, ``ste_top``, built in IHP SG13G2.
+It holds four placed copies of the hard block ``ste_lane``, whose layout is
+already merged into the top's GDS. The chip sees only ``ste_top``. The lane's
+views are delivered for hierarchical timing and LVS, since the top's netlist
+instantiates ``ste_lane``. Ports and registers are specified in the interface
+note, and the budgets behind the figures below in the specification
+(Budgets) and the timing constraints note (Top budgets).
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-- clk_core (8.695 ns) and hclk (20 ns) are asynchronous, and both run at
-  40 ns in scan shift. The block's port budgets count from the mean clock
-  arrival at its registers, so the logic outside must be balanced to the
-  block's insertion delay, 2.4 ns at the slow corner and 1.2 ns at the fast
-  one (flat timing of the README's commit).
-- ``rst_core_n`` and ``hresetn`` are asserted asynchronously and released
-  inside the block through two-flop synchronizers. Minimum lengths are in
-  the interface note.
+The die is 4808.16 x 2404.08 um with its origin at the lower left. The
+block uses Metal1 to TopMetal2, and its abstract blocks all seven layers over
+the whole outline, so the chip routes nothing across it and meets each
+signal at its pin on the edge. Every signal pin is a 0.20 x 0.72 um shape
+that reaches the die edge.
 
-Ports
------
+======= ============================================== ==================== ===================== ===========
+Edge    Ports                                          Span (um)            Layers                Pitch (um)
+======= ============================================== ==================== ===================== ===========
+West    ``s_axis_frame_*``, AHB-Lite, ``clk_core``,    y = 1037.40 to       Metal3, Metal5        0.84
+        ``hclk``, ``rst_core_n``, ``hresetn``          1375.92
+East    ``m_axis_disp_*``                              y = 1063.44 to       Metal3, Metal5        0.84
+                                                       1231.44
+South   ``scan_in[7:0]``                               x = 878.40 to 881.28 Metal2, Metal4        0.96
+South   ``test_mode``, ``scan_en``, ``scan_in[43:8]``, x = 1672.32 to       Metal2, Metal4        0.96
+        ``scan_out[43:0]``                             1740.48
+======= ============================================== ==================== ===================== ===========
 
-The frame stream, AHB-Lite, clocks and resets enter on the west edge at mid
-height, the displacement stream leaves on the east edge, and the test
-ports are on the south edge. Each port has a buffer next to its pin and is
-driven and loaded as the specification's budgets assume (``sg13g2_buf_4``
-and 10 fF).
+The pin placer interleaves the buses of one edge, and the two layers share
+tracks. The order and position of every pin are in ``ste_top_pins.csv``,
+read from the routed DEF. Each port has a buffer next to its pin and was
+built for the ``sg13g2_buf_4`` driver and 10 fF load of the constraints.
 
-Power
------
+Supply
+------
 
-VDD and VSS are pins on the TopMetal2 ring, three a rail on the north edge
-and three on the south, at a sixth, a half and five sixths of the width.
-The chip's grid must feed each of them. The block's own drop at full load
-is under the 1.0% share of the top and 0.6% of the lane.
+VDD and VSS enter only at six TopMetal2 taps a rail, each 30 x 10 um, at
+x = 801.36, 2404.08 and 4006.80 um (the centres):
 
-Test
+==== ============================== ==============================
+Rail North taps, centre y (um)      South taps, centre y (um)
+==== ============================== ==============================
+VDD  2385.50                        18.58
+VSS  2371.50                        32.58
+==== ============================== ==============================
+
+The chip's grid must reach all twelve taps on TopMetal2. The block's own
+grid carries them on 16 um TopMetal2 straps running east-west at a 60.48 um
+pitch over the whole die, with TopMetal1 straps below. The lanes take their
+supply from TopMetal1 pins, 24 a rail at a 60.48 um pitch, which the top's
+grid covers. The static drop is shared out as the specification gives
+(Budgets): 1.0% for the top from its taps and 0.6% for the lane from its
+pins. The drop that the chip's grid leaves at the taps comes on top of the
+block's own, which the power record of the runs gives.
+
+Clocks
+------
+
+clk_core (8.695 ns) and hclk (20 ns) are asynchronous. Both run at 40 ns in
+scan shift. Each port budget counts from the mean clock arrival at the
+block's registers, so the chip must deliver its own launching and capturing
+registers balanced to that arrival. The hand-off SDC states the arrival as a
+number for each corner. The figures below are from ``make handoff`` on the
+current routed databases, with the lane by its timing view.
+
+========= ======== ======================= ======================= ========================
+Clock     Corner   Registers (early, late) Mean arrival            Budget reference (early, late)
+========= ======== ======================= ======================= ========================
+clk_core  slow     1.16, 2.47 ns           2.11 ns                 1.95, 2.26 ns
+clk_core  typical  0.83, 1.78 ns           1.48 ns                 1.36, 1.60 ns
+clk_core  fast     0.64, 1.39 ns           1.11 ns                 1.01, 1.20 ns
+hclk      slow     0.67, 0.77 ns           0.72 ns                 0.67, 0.77 ns
+hclk      typical  0.44, 0.52 ns           0.48 ns                 0.45, 0.51 ns
+hclk      fast     0.31, 0.38 ns           0.35 ns                 0.32, 0.37 ns
+========= ======== ======================= ======================= ========================
+
+The registers are the top's own, SRAMs included. The budget reference is
+the register nearest the mean, whose early and late arrival the SDC adds to
+every -min and -max port delay. Inside each lane the tree adds 0.80 to
+1.00 ns at the slow corner and 0.39 to 0.50 ns at the fast one. Across both
+levels, the flat timing of the README's commit (``make flat-timing``) gives
+at most 2.42 ns at the slow corner and 1.20 ns at the fast one, against the
+limit of 5.1 ns, with a skew of 0.40 ns.
+
+Resets
+------
+
+``rst_core_n`` and ``hresetn`` are asserted asynchronously and released
+through two-flop synchronizers, so each is released synchronously inside
+the block. A power-up sequence is:
+
+#. Start both clocks and hold both resets low, ``test_mode`` and ``scan_en``
+   low.
+#. Keep ``rst_core_n`` low for at least 8 clk_core and 3 hclk cycles, and
+   ``hresetn`` for at least 3 hclk cycles, then release both.
+#. Address a core register no earlier than the sixth hclk cycle after
+   ``rst_core_n`` has ended, that is after the second clock edge that
+   follows its release. ID can be read at any time.
+#. Program the grid, write ``COMMAND.COMMIT`` and set ``CTRL.RUN``.
+
+Either reset may be applied alone at any time. What each one clears and
+how a port behaves around it are in the interface note (Resets).
+
+Scan
 ----
 
-``test_mode`` high opens the root clock gates and bypasses the reset
-synchronizers. With ``scan_en`` high, 44 chains shift at 40 ns: bits 7:0 are
-the top's (bit 7 on hclk), bits 9l+16:9l+8 those of lane l. The chain order
-is written to ``6_scan_chains.tsv`` in each level's build folder. Memory
-BIST is started over the bus (interface note, Memory BIST).
+The tester holds ``test_mode`` high for the whole test. This opens every
+root clock gate and bypasses the reset synchronizers, so both resets then
+reach the flops directly. ``scan_en`` high selects shift, and both clocks
+run at 40 ns. The constraints give ``scan_in`` and ``scan_out`` 16 ns of the
+period, and the resets 16 ns as inputs of their own domains.
+
+=========================== ================ ========= ============
+Chains                      ``scan_in``      Clock     Flops
+=========================== ================ ========= ============
+Top, 0 to 6                 bits 6:0         clk_core  365 or 366
+Top, hclk chain             bit 7            hclk      93
+Lane l (0 to 3), 0 to 8     bits 9l+16:9l+8  clk_core  566 or 567
+=========================== ================ ========= ============
+
+A chain leaves on the ``scan_out`` bit of its own number. A full load takes
+567 shift cycles. The lanes' chains pass the top without a register. With
+``test_mode`` low, ``scan_out`` is 0. The order of each chain is in
+``6_scan_chains.tsv`` in the level's build folder.
+
+Memory BIST
+-----------
+
+Memory BIST runs at speed in function mode (``test_mode`` low) and is
+driven over the bus:
+
+#. Make sure the core is idle (STATUS.BUSY and COMMIT_PENDING at 0, no frame
+   arriving).
+#. Write 0x2 to COMMAND (0x008), which sets BIST_START.
+#. Poll STATUS (0x00C) until BIST_DONE (bit 3) is 1. A run takes about
+   10,300 clk_core cycles. BIST_REFUSED (bit 5) set instead means that the
+   core was not idle, and nothing else happened.
+#. Read BIST_RESULT (0x024).
+
+============= ================================================
+BIST_RESULT   Macro that failed
+============= ================================================
+bits 7:0      frame store banks 0 to 7
+bit 8         point table
+bit 9+2l+b    window buffer b of lane l
+============= ================================================
+
+STATUS.BIST_FAIL (bit 4) is the OR of the result. BIST overwrites the frame
+store and the point table, so the engine restarts from its first frame with
+the points seeded from the active grid (interface note, Where requests
+meet).
+
+Hand-off files
+--------------
+
+``make handoff`` builds both levels to GDS if needed and collects the views
+in ``build/handoff/ste_top`` and ``build/handoff/ste_lane``. Names below are
+the top's, and the lane's folder holds the same for ``ste_lane``. The lane's
+views are the ones the top was built and timed with.
+
+=========================================== ========================================================== ===============================
+File                                        Use                                                        Made by
+=========================================== ========================================================== ===============================
+``ste_top.gds``                             layout, lanes and SRAMs merged                             ``make gds-top``
+``ste_top.lef``                             abstract for placement and routing                         ``make handoff`` (top),
+                                                                                                       ``make views-lane`` (lane)
+``ste_top_{slow,typ,fast}.lib``             timing view, one corner a file                             as the abstract
+``ste_top.v``                               final netlist with scan, no fill cells                     ``make views-top``
+``ste_top_prescan.v``                       synthesized netlist, before scan                           ``make synth-top``
+``ste_top_{slow,typ,fast}.spef``            routed parasitics of each corner                           ``make views-top``
+``ste_top_{func,shift,mbist}_CORNER.sdc``   stand-alone constraints of each mode and corner            ``make handoff``
+``ste_top_pins.csv``                        pin map from the routed DEF                                ``make handoff``
+``ste_top_power_{idle,partial,full}.rpt``   power of the three bench runs, by group                    ``make handoff``
+``ste_top_ir_{VDD,VSS}.csv``                static IR map at full load, voltage at each supply pin     ``make handoff``
+``manifest.txt`` (in ``build/handoff``)     size and checksum of each file                             ``make handoff``
+=========================================== ========================================================== ===============================
+
+Each SDC reads no other file, and ``make handoff-sdc-check`` times it alone
+on the netlist and parasitics and holds it to the worst slack of the
+project's own constraints. The timing views are written from the flow's
+constraints without their driving cells. The power and IR figures are
+summed up in the power record of the runs.
+
+Open items
+----------
+
+- The full-load bench run takes 50,908 clk_core cycles from reset against
+  the limit of 50,000, although its activity window is 46,450 cycles.
+- The lane's mutant score is 25 of 30 against 26, and so the top's levels
+  check stays open.
+- The timing view of the top leaves out the path exceptions given with
+  ``-to``, which are the two clock-crossing bounds. Its arcs between the
+  clocks are therefore tighter than the SDC.
+- The SPEF of each corner is one extraction with the kit's single rule set,
+  so the corners differ only in their libraries. Sign-off extracts with the
+  minimum and maximum rules.
+- The figures above are from the databases at hand, not from a signed-off
+  run.

@@ -92,28 +92,76 @@ proc read_libraries {lefs libs} {
   }
 }
 
+# Total of each group, each group's internal, switching, leakage and total,
+# and the report.
 proc power_groups {} {
   with_output_to_variable text {report_power -digits 4}
   set groups [dict create]
+  set components [dict create]
   foreach line [split $text \n] {
-    if {[regexp {^(\w+)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total] && [string is double -strict $total]} {
+    if {[regexp {^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total] && [string is double -strict $total]} {
       dict set groups $group $total
+      dict set components $group [list $internal $switching $leakage $total]
     }
   }
-  list $groups $text
+  list $groups $text $components
 }
 
-# Total power of the leaf cells below an instance.
-proc instance_tree_power {instance} {
-  set total 0.0
-  foreach cell [get_cells -quiet $instance/*] {
-    if {[get_property $cell is_hierarchical]} {
-      set total [expr {$total + [instance_tree_power [get_full_name $cell]]}]
-    } else {
-      set total [expr {$total + [lindex [sta::instance_power $cell [sta::cmd_corner]] 3]}]
+# Standard cells by group and macros apart, in mW. The kit's pads are none
+# here, and any would count with the macros.
+proc group_table {components} {
+  set rows {}
+  set cells {0.0 0.0 0.0 0.0}
+  foreach {group label} {Sequential Sequential Combinational Combinational Clock "Clock network"} {
+    set values [dict get $components $group]
+    lappend rows [list $label $values]
+    set cells [lmap sum $cells value $values { expr {$sum + $value} }]
+  }
+  lappend rows [list "Standard cells" $cells]
+  lappend rows [list "Macros" [lmap macro [dict get $components Macro] pad [dict get $components Pad] { expr {$macro + $pad} }]]
+  lappend rows [list "Total" [dict get $components Total]]
+  set lines [list [format "%-16s %10s %10s %10s %10s" "Power (mW)" Internal Switching Leakage Total]]
+  foreach row $rows {
+    lassign $row label values
+    lappend lines [format "%-16s %10.3f %10.3f %10.4f %10.3f" $label {*}[lmap value $values { expr {1e3 * $value} }]]
+  }
+  join $lines \n
+}
+
+proc write_components {channel components} {
+  dict for {group values} $components {
+    puts $channel [list component $group {*}$values]
+  }
+}
+
+# Each group's internal, switching, leakage and total power of the leaf
+# cells below an instance, sorted as the power report sorts them.
+proc instance_tree_components {instance {components {}}} {
+  if {![dict size $components]} {
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+      dict set components $group {0.0 0.0 0.0 0.0}
     }
   }
-  return $total
+  foreach cell [get_cells -quiet $instance/*] {
+    if {[get_property $cell is_hierarchical]} {
+      set components [instance_tree_components [get_full_name $cell] $components]
+      continue
+    }
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      set group Macro
+    } elseif {[llength [lmap pin [get_pins -of_objects $cell -filter "direction == output"] { expr {[sta::is_clock $pin] ? 1 : [continue]} }]]} {
+      set group Clock
+    } elseif {[get_property $cell is_sequential]} {
+      set group Sequential
+    } else {
+      set group Combinational
+    }
+    set power [lrange [sta::instance_power $cell [sta::cmd_corner]] 0 3]
+    foreach name [list $group Total] {
+      dict set components $name [lmap sum [dict get $components $name] value $power { expr {$sum + $value} }]
+    }
+  }
+  return $components
 }
 
 # SESSION: POWER OF A RUN
@@ -129,22 +177,41 @@ proc power_session {run saif figures_file report_file} {
   if {$extra_run eq $run} {
     source $extra_file
   }
-  lassign [power_groups] groups text
+  lassign [power_groups] groups text components
 
   set channel [open $report_file w]
   puts $channel [format "%s run, typical corner: activity from the simulator on the final netlists %s and %s, %.0f ns of %s\n" \
     $run [input POWER_TOP_NETLIST] [input POWER_LANE_NETLIST] $duration $saif]
   puts $channel $text
+  puts $channel [group_table $components]\n
   close $channel
 
   set channel [open $figures_file w]
   puts $channel [list groups $groups]
+  write_components $channel $components
   puts $channel [list nets $found $missing]
   puts $channel [list coverage $coverage]
   puts $channel [list duration $duration]
+  set lane_components [dict create]
   foreach lane $lanes {
-    puts $channel [list lane $lane [instance_tree_power $lane]]
+    dict set lane_components $lane [instance_tree_components $lane]
+    puts $channel [list lane $lane [lindex [dict get $lane_components $lane Total] 3]]
   }
+  close $channel
+
+  # The lane that draws most, by group, and the others' totals
+  set busiest [lindex [lsort -real -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap lane $lanes { list $lane [lindex [dict get $lane_components $lane Total] 3] }]]] 0]
+  set channel [open [file rootname $report_file]_ste_lane.rpt w]
+  puts $channel [format "%s run, typical corner: lane %s, the one that draws most, within the flat analysis of the whole design\n" $run $busiest]
+  puts $channel [group_table [dict get $lane_components $busiest]]\n
+  foreach lane $lanes {
+    puts $channel [format "%s total %.3f mW" $lane [expr {1e3 * [lindex [dict get $lane_components $lane Total] 3]}]]
+  }
+  close $channel
+  set channel [open [file rootname $figures_file]_ste_lane.figures w]
+  puts $channel [list lane $busiest]
+  write_components $channel [dict get $lane_components $busiest]
   close $channel
 }
 
