@@ -142,7 +142,8 @@ proc output_net {inst} {
   $output getNet
 }
 
-# Removes the tie cells and buffers that only fed a scan output before.
+# Removes the tie cells and buffers that only fed a scan output or a scan
+# input before.
 proc remove_dangling {net} {
   while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
     set driver NULL
@@ -224,8 +225,13 @@ dict for {clock numbers} $chains {
     set position 0
     foreach inst $chain {
       set scan_data [$inst findITerm SCD]
+      set old_scan_net [$scan_data getNet]
       $scan_data disconnect
       $scan_data connect $previous
+      # Placement may have buffered a flop's output for its own scan input.
+      if {$old_scan_net ne "NULL" && $old_scan_net ne $previous} {
+        remove_dangling $old_scan_net
+      }
       set previous [output_net $inst]
       puts $table "$number\t$position\t[string map {\\ {}} [$inst getName]]\t$clock"
       incr position
