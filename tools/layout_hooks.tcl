@@ -19,3 +19,12 @@ proc estimate_like_extraction {rules} {
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# ROUTED REPAIR
+# laypnr repairs limits and hold on the extracted routes, reroutes the nets
+# it touched and undoes a round that makes things worse. Slew and
+# capacitance keep 10% in hand for sign-off's slow-corner capacitance.
+proc repair_routed {rules hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -design_args {-slew_margin 10 -cap_margin 10} -hold_margin $hold_margin
+}
