@@ -11,6 +11,11 @@ set top_layer [lindex [split $::signal_layers -] 1]
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
   -output_drc $::env(RESULTS_DIR)/11_detail_route_drc.rpt -verbose 1
 
+# ROUTED REPAIR
+# The last slew, capacitance and hold misses are mended on the extracted
+# routes, since a few nets route longer than their global routes promised.
+repair_routed $::env(RCX_RULES) $hold_margin
+
 # CHECKS
 set antennas [check_antennas]
 report_to 11_detail_route.rpt "antenna violations: $antennas"
