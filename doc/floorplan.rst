@@ -67,9 +67,8 @@ die and a 4641.12 x 2320.92 um core, both 2:1.
   the AHB slave, the top BIST and the clock root.
 - Lanes 0 and 1 north of the spine with ports facing south, lanes 2 and 3
   south of it mirrored, flush with the east edge of the core, 24.96 um apart.
-- Point table at the spine's east end, pins facing north, 10 um south of
-  centre: the channel in front of its pins carries their wires beside the
-  north lanes' port wires, the one behind only the south lanes'.
+- Point table at the spine's east end, pins facing north, centred so that
+  the lanes on both sides face 82 um of free core.
 - The top's cells are placed at a target density of 0.45, against the
   lane's 0.6, to leave room for the wires that cross the spine and the gap.
 - Pins: frame stream, AHB-Lite, clocks and resets on the west edge at the

@@ -133,13 +133,10 @@ set gap_top [expr {$gap_bottom + $column_gap}]
 report_to 2_floorplan.rpt [format "bank channels %.2f um, column gap %.2f to %.2f um" $channel $gap_bottom $gap_top]
 
 # POINT TABLE
-# Near the east end of the spine with its pins facing north. The channel in
-# front of its pins carries their wires beside the north lanes' port wires,
-# so it is 20 um wider than the one behind it, which carries only the south
-# lanes' wires. The accumulator and the output logic fill the rest.
+# Near the east end of the spine, centred between the lane rows, with its
+# pins facing north. The accumulator and the output logic fill the rest.
 set table_right_space 60.0
-set table_offset 10.0
-set table_bottom [expr {($spine_bottom + $spine_top - $bank_height) / 2 - $table_offset}]
+set table_bottom [expr {($spine_bottom + $spine_top - $bank_height) / 2}]
 place_macro -macro_name [$table getName] \
   -location [list [snap [expr {$core_right - $table_right_space - $bank_width}] $site_width] [snap $table_bottom 0.42]] \
   -orientation MX -exact

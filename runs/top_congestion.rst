@@ -75,7 +75,7 @@ Each step was judged at global route, from the same netlist.
      - 0
      - 0
      - +0.456
-     - yes
+     - no: lanes 2 and 3 then faced 71.8 um, under the 80 um channel target
 
 - The gap now takes the column height beyond four 100 um channels, 360 um,
   and holds the multiplexers and the west pins with room for their wires.
@@ -87,6 +87,10 @@ Each step was judged at global route, from the same netlist.
 - The remaining single-track overflows lay in the gcell columns of the
   TopMetal1 straps, whose 10 um via stacks to the rails closed nearly every
   Metal2 and Metal4 track, and at the west end of the point table.
+
+The table stays centred. With the changes below, and the scan stitch
+removing two buffers that drove nothing, the centred table routes with no
+overflow before or after repair.
 
 A first route of the new layout read 2 capacitance misses (316 and 304 fF
 against 300) and then one slew miss at a bank data pin (0.62 ns against
