@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import signal
@@ -25,7 +26,6 @@ def package_value(name):
 
 LANE_CHAINS = package_value("LANE_SCAN_CHAINS")
 TOP_CHAINS = package_value("TOP_SCAN_CHAINS")
-STITCH_STAGE = 6
 CHAIN_TABLE = "6_scan_chains.tsv"
 CHAIN_TABLE_HEADER = "chain\tposition\tinstance\tclock"
 
@@ -44,31 +44,48 @@ class CannotRun(Exception):
 
 # NETLISTS
 # The final netlist once the flow has written it, else the latest stage
-# netlist. A stage written before the one it follows is left over from an
-# earlier run, so the walk stops there.
+# netlist from the scan stitch on. A stage counts only while its stamp
+# still holds the hashes of the databases and chain table it was built
+# from, since the flow redoes a stage by content and leaves dates behind.
+FLOW_STAGES = ["6_scan_stitch", "7_detail_place", "9_clock_tree", "10_global_route",
+               "11_detail_route", "12_fill", "final"]
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stamp_holds(stamp, level_dir):
+    for line in stamp.read_text().splitlines():
+        match = re.fullmatch(r"([0-9a-f]{64})  (.+)", line)
+        if not match:
+            continue
+        path = Path(match.group(2))
+        if path.parent.resolve() != level_dir.resolve():
+            continue
+        if not path.is_file() or file_hash(path) != match.group(1):
+            return False
+    return True
+
+
 def final_netlist(level_dir):
     chains = level_dir / CHAIN_TABLE
     if not chains.is_file():
         raise CannotRun(f"no chain table {chains}")
-    stages = []
-    for path in level_dir.glob("*.v"):
-        match = re.fullmatch(r"(\d+)_\w+\.v", path.name)
-        if match and int(match.group(1)) >= STITCH_STAGE:
-            stages.append((int(match.group(1)), path))
-    order = [path for _, path in sorted(stages)]
-    if (level_dir / "final.v").is_file():
-        order.append(level_dir / "final.v")
-
     chosen = None
-    newest = chains.stat().st_mtime
-    for path in order:
-        written = path.stat().st_mtime
-        if written < newest:
+    for stage in FLOW_STAGES:
+        netlist = level_dir / f"{stage}.v"
+        database = level_dir / f"{stage}.odb"
+        stamp = level_dir / f"{stage}.stamp"
+        if not (netlist.is_file() and database.is_file() and stamp.is_file() and stamp_holds(stamp, level_dir)):
             break
-        chosen = path
-        newest = written
+        chosen = netlist
     if chosen is None:
-        raise CannotRun(f"no netlist in {level_dir} as new as its chain table")
+        raise CannotRun(f"no netlist in {level_dir} that its stamps still match")
     return chosen
 
 
