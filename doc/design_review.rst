@@ -91,9 +91,11 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
        rows of about 347 pins, and 40 um channels have failed global
        routing in this kit.
      - serious
-     - Channels of at least 80 um in a 1851 um column.
-     - the top's routes (runs: top first route), channels of 152.55 um,
-       no router violation
+     - Channels of at least 80 um in a 1851 um column. The routed top
+       showed the column gap, not the channels, to be the bottleneck, so
+       the channels are 100 um and the gap takes the rest.
+     - the top's global route (runs: top congestion), channels of 100 um,
+       no overflow before or after repair, no router violation
    * - DR-10
      - TopMetal2 is horizontal in the kit's LEF, so north-south straps from
        the north and south taps cannot be generated as planned.
@@ -107,7 +109,7 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
        8 on the first branch, one more buffer level of about 0.15 ns.
      - minor
      - In the insertion delay budget.
-     - ``make flat-timing``: 2.42 ns insertion, 0.40 ns skew
+     - ``make flat-timing`` (insertion and skew in the README's targets)
    * - DR-12
      - The macro's Liberty has no arc on A_BIST_EN, so case analysis on it
        matches no path and fails the exceptions check.
