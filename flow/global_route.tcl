@@ -113,9 +113,13 @@ report_corner_figures 10_global_route
 # kit's extraction rules give, which the flow's single extraction cannot
 # follow. Capacitance is repaired to 15% and slew to 20% inside their
 # limits: with no margin two drivers of the top ended over the 300 fF limit
-# and a bank's data pin over its slew limit.
+# and a bank's data pin over its slew limit. The top keeps 25% of the
+# capacitance limit in hand, since its long nets from the bank registers to
+# the multiplexers in the column gap routed up to 8% longer than their
+# global routes, and one ended at 306 fF at sign-off.
+set cap_margin [expr {$::env(LEVEL) eq "lane" ? 15 : 25}]
 global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 20
+repair_design -cap_margin $cap_margin -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
