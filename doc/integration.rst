@@ -49,7 +49,7 @@ VSS  2371.50                        32.58
 ==== ============================== ==============================
 
 The chip's grid must reach all twelve taps on TopMetal2. The block's own
-grid carries them on 16 um TopMetal2 straps running east-west at a 60.48 um
+grid carries them on 24 um TopMetal2 straps running east-west at a 60.48 um
 pitch over the whole die, with TopMetal1 straps below. The lanes take their
 supply from TopMetal1 pins, 24 a rail at a 60.48 um pitch, which the top's
 grid covers. The static drop is shared out as the specification gives
