@@ -319,7 +319,7 @@ views-top: $(TOP_HANDOFF)
 signoff-lane: gds-lane views-lane
 	signoff run signoff/ste_lane.toml -j $(SIGNOFF_CORES)
 
-signoff-top: gds-top
+signoff-top: gds-top views-top
 	signoff run signoff/ste_top.toml -j $(SIGNOFF_CORES)
 
 # ---------------------------------------------------------------------------
