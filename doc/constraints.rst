@@ -60,8 +60,8 @@ get the 1.0 ns that the flow builds them to.
 Lane budgets
 ------------
 
-Every lane port is registered next to its pin, so we give the top most of
-the period and keep the rest inside the lane.
+Every lane port is registered next to its pin, so the top gets most of
+the period and the rest stays inside the lane.
 
 ============================== ============ ============
 Ports                          Maximum (ns) Minimum (ns)

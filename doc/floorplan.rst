@@ -11,7 +11,7 @@ Sizing
 The first synthesis at ``LANE_ENGINES`` = 4 gave 32,900 cells for the lane
 and about 150,000 for the whole design (four lanes and 11,900 cells of the
 top's own). At 3 engines the lane is 26,900 cells (25,300 without buffers
-and ties) and the design about 120,000 after layout. We set 3, the value
+and ties) and the design about 120,000 after layout. The setting is 3, the value
 nearer the planned 82,000, and 51 PEs a lane lies inside the accepted 48 to
 80. Both counts exceed the plan's estimates (17,000 and 14,000), mainly
 because each engine's 17 PEs, compare tree and 512 search-row and staging

@@ -13,8 +13,8 @@ cycles from reset, over the 50,000 of a power run::
 
 The bench now adds the lanes' rates, with the packet's first four records
 taken as the lanes' first and its last four as their last, and checks both
-ends by point number (the specification's throughput section). We checked
-the method once on a copy of the bench that also watched the lanes' result
+ends by point number (the specification's throughput section). The method was
+checked once on a copy of the bench that also watched the lanes' result
 ports, which the sign-off bench may not do. On the 64-point workload the
 lanes' own rates gave 695.4 cycles a point against 695.4 from the stream,
 and on the zero-motion pair 728.4 against 728.4. The workload grid is cut to

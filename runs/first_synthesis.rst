@@ -15,8 +15,8 @@ Design, estimated          about 150,000    about 120,000
 
 Both settings are far above the planned 82,000 cells. Each engine takes
 about 5,800 cells: 17 PEs of about 140, a compare tree of about 1,450 and
-2,000 for the 512 search-row and staging flops. We set E = 3, the nearer of
-the two, and left the function as it is. With eight chains a lane the E = 4
+2,000 for the 512 search-row and staging flops. E is set to 3, the nearer of
+the two, and the function is left as it is. With eight chains a lane the E = 4
 lane would have had 743 flops a chain, so the lane now has nine chains of
 567.
 

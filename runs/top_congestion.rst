@@ -3,8 +3,8 @@ Top, global-route overflow
 
 The top's whole sign-off run passed routing, but its global route had
 ended 2,044 tracks over capacity, which the detailed router then cleared in
-its first passes (6,078 violations after the first pass). We mapped the
-congestion report in 200 um bins::
+its first passes (6,078 violations after the first pass). The
+congestion report, mapped in 200 um bins::
 
     y\x     0   200   400   600   800  ...  3800  4000
    1200   151   181    43   418   193  ...   151    16
