@@ -23,8 +23,8 @@ Edge    Ports                                          Span (um)            Laye
 ======= ============================================== ==================== ===================== ===========
 West    ``s_axis_frame_*``, AHB-Lite, ``clk_core``,    y = 1037.40 to       Metal3, Metal5        0.84
         ``hclk``, ``rst_core_n``, ``hresetn``          1375.92
-East    ``m_axis_disp_*``                              y = 1063.44 to       Metal3, Metal5        0.84
-                                                       1231.44
+East    ``m_axis_disp_*``                              y = 1050.84 to       Metal3, Metal5        0.84
+                                                       1234.80
 South   ``scan_in[7:0]``                               x = 878.40 to 881.28 Metal2, Metal4        0.96
 South   ``test_mode``, ``scan_en``, ``scan_in[43:8]``, x = 1672.32 to       Metal2, Metal4        0.96
         ``scan_out[43:0]``                             1740.48
@@ -64,27 +64,28 @@ clk_core (8.695 ns) and hclk (20 ns) are asynchronous. Both run at 40 ns in
 scan shift. Each port budget counts from the mean clock arrival at the
 block's registers, so the chip must deliver its own launching and capturing
 registers balanced to that arrival. The hand-off SDC states the arrival as a
-number for each corner. The figures below are from ``make handoff`` on the
-current routed databases, with the lane by its timing view.
+number for each corner. The figures below are from ``make handoff`` in the
+release 1.0 run (commit ``d71b073``), with the lane by its timing view.
 
 ========= ======== ======================= ======================= ========================
 Clock     Corner   Registers (early, late) Mean arrival            Budget reference (early, late)
 ========= ======== ======================= ======================= ========================
-clk_core  slow     1.16, 2.47 ns           2.11 ns                 1.95, 2.26 ns
-clk_core  typical  0.83, 1.78 ns           1.48 ns                 1.36, 1.60 ns
-clk_core  fast     0.64, 1.39 ns           1.11 ns                 1.01, 1.20 ns
-hclk      slow     0.67, 0.77 ns           0.72 ns                 0.67, 0.77 ns
-hclk      typical  0.44, 0.52 ns           0.48 ns                 0.45, 0.51 ns
-hclk      fast     0.31, 0.38 ns           0.35 ns                 0.32, 0.37 ns
+clk_core  slow     1.16, 2.53 ns           2.12 ns                 1.98, 2.26 ns
+clk_core  typical  0.82, 1.81 ns           1.48 ns                 1.37, 1.58 ns
+clk_core  fast     0.61, 1.38 ns           1.10 ns                 1.02, 1.18 ns
+hclk      slow     0.73, 0.84 ns           0.78 ns                 0.73, 0.83 ns
+hclk      typical  0.48, 0.57 ns           0.52 ns                 0.49, 0.55 ns
+hclk      fast     0.34, 0.41 ns           0.37 ns                 0.35, 0.40 ns
 ========= ======== ======================= ======================= ========================
 
 The registers are the top's own, SRAMs included. The budget reference is
 the register nearest the mean, whose early and late arrival the SDC adds to
 every -min and -max port delay. Inside each lane the tree adds 0.80 to
 1.00 ns at the slow corner and 0.39 to 0.50 ns at the fast one. Across both
-levels, the flat timing of the README's commit (``make flat-timing``) gives
-at most 2.42 ns at the slow corner and 1.20 ns at the fast one, against the
-limit of 5.1 ns, with a skew of 0.40 ns.
+levels, the flat timing of the same run (``make flat-timing``) gives at
+most 2.53 ns at the slow corner and 1.38 ns at the fast one, against the
+limit of 5.1 ns, with a skew of 0.52 ns at the slow corner and 0.33 ns at
+the fast one.
 
 Resets
 ------
@@ -188,15 +189,12 @@ summed up in the power record of the runs.
 Open items
 ----------
 
-- The full-load bench run takes 50,908 clk_core cycles from reset against
-  the limit of 50,000, although its activity window is 46,450 cycles.
-- The lane's mutant score is 25 of 30 against 26, and so the top's levels
-  check stays open.
+- The zero-motion pair takes 726.7 cycles a point against the 725.5 of the
+  target (design review DR-1). The workload, on which the target is
+  measured, takes 696.1.
 - The timing view of the top leaves out the path exceptions given with
   ``-to``, which are the two clock-crossing bounds. Its arcs between the
   clocks are therefore tighter than the SDC.
 - The SPEF of each corner is one extraction with the kit's single rule set,
-  so the corners differ only in their libraries. Sign-off extracts with the
-  minimum and maximum rules.
-- The figures above are from the databases at hand, not from a signed-off
-  run.
+  so the corners differ only in their libraries. Sign-off scales the wire
+  capacitance by 1.12 at the slow corner and 0.88 at the fast one.

@@ -141,3 +141,47 @@ own in this folder.
      - 18,279
      - 11,559,201 (die)
      - signoff_top
+   * - top, channels 100 um, registers at bank pins, via R from LEF
+     - top
+     - GDS, layout checks
+     - +0.794
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 18,449
+     - 11,559,201 (die)
+     - top_congestion
+   * - top, routed repair, 25% capacitance margin
+     - top
+     - GDS, layout checks
+     - +0.688
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 18,688
+     - 11,559,201 (die)
+     - top_congestion
+   * - lane, whole sign-off with its own bench
+     - lane
+     - sign-off, release
+     - +1.209
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 31,317
+     - 1,449,198 (die)
+     - lane_mutants
+   * - release 1.0, clean make signoff
+     - both
+     - sign-off, release
+     - +0.688
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 31,317 + 18,688
+     - 11,559,201 (top die)
+     - signoff_release

@@ -14,8 +14,8 @@ ports:
 - ``res_pair`` without its reset keeps the tag of the last result through
   ``rst_core_n``, while ``res_valid`` is low.
 
-The bench of the top may not reach inside the design, so we added the
-lane's own bench (``ste_lane_bench``) as an extra bench of the lane's
+The bench of the top may not reach inside the design, so the
+lane's own bench (``ste_lane_bench``) is an extra bench of the lane's
 configuration. It drives the lane's ports as the gather and the accumulator
 do, checks each result against the known displacement of its windows, and
 checks the port rules of the specification's lane section in every cycle:
@@ -55,3 +55,9 @@ The two survivors change no lane output:
 
 Not run: the lane's whole sign-off, so the top's ``levels`` check stays
 open. A release run counts only the top's bench, which catches 25 of 30.
+
+Later runs: the lane's whole sign-off and its release run were made in the
+release 1.0 run (``runs/signoff_release.rst``). The whole run caught 28 of
+30 with the lane's own bench, with the two survivors above, and the release
+run, which counts only the top's bench, caught 26 of 30 (86.7% against the
+bar of 85%). The top's ``levels`` check passed in that run.
