@@ -20,7 +20,9 @@ fast corners, and every project check passed. `signoff run --release` passes
 at both levels. `signoff/pending` is empty. The zero-motion throughput
 figure, which is reported beside the target and is not a sign-off item,
 stays over the target (below). The run is recorded in
-`runs/signoff_release.rst`.
+`runs/signoff_release.rst`. The commits after `d71b073` change only
+documents and records (`git diff --stat d71b073`), none of the build's
+inputs, and the tag `v1.0` marks the commit that records the release.
 
 ## Targets and results
 
