@@ -90,3 +90,13 @@ The clk_core port feeds two repeaters, a root buffer and two branch
 buffers, and these drive the seven root gates and one ungated buffer, the
 extra level of DR-11. The trunk is held while the tree below the gates is
 balanced to the latency that the lanes' views give.
+
+Inside the lane, the register gates of the specification's clocking
+section are placed by the placer beside their registers, with the enable
+logic. The lane's tree takes the gates' clock pins as sinks, builds a
+subtree of at most 8 pins a buffer below each gate, and balances the
+levels, so that a gated register sees about the same latency as an
+ungated one. The lane's view then gives the top one latency for the lane,
+as before, and the top's tree is unchanged. Insertion delay, skew and the
+gating checks are measured on every run (``make flat-timing``, sign-off's
+``slack`` and ``clock_tree``).

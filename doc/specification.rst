@@ -233,9 +233,55 @@ Clocks
   its first window word and closes when its last result has been taken. It
   is also open for BIST and in test mode. The frame writer's gate opens on
   TVALID, and TREADY comes from an ungated flop that is low while the writer
-  is gated. Finer gates inside units are inferred by synthesis.
+  is gated.
+- Inside the lane, register groups that load in only a few cycles of a row
+  or a round have gates of their own, below the lane's root gate (next
+  section). No other gate is inferred by synthesis.
 - Each reset is asserted asynchronously and released through a synchronizer
   of its own domain. The synchronizers are bypassed in test mode.
+
+Register clock gates in the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has no enable flop, so a register that holds its value does so
+through a multiplexer from its own output and takes every clock edge. The
+groups below load in a few cycles of each row or round at full load, so
+each has a clock gate (``ste_clock_gate``) in place of that multiplexer.
+Its register then loads on every edge of the gated clock. The enable is the
+group's own load condition, taken from the lane's flops through at most a
+word decode, so it is known early in the cycle.
+
+=================================  =====  =====  ===================================
+Group                              Flops  Gates  Enable
+=================================  =====  =====  ===================================
+Staged row, one word an engine       64     12   ``stage_write`` and ``stage_word`` = k
+Next kernel row, one word a group    64      6   ``write`` and ``word`` = k
+Compare tree stage one              110      3   ``capture``
+Compare tree stage two               44      3   ``stage_one_valid``
+Row result (SAD, column, distance)   25      3   ``stage_two_valid``
+Column masks and round context       70      1   ``round_end``
+Round key (three searches)           93      1   ``end_pipe[4]``
+Running best, one search             31      3   ``round_valid`` of the search
+Buffer write data                    64      1   ``write_enable``
+=================================  =====  =====  ===================================
+
+The rules for every gate:
+
+- The gate's test enable is ``test_mode``, so every gate is open in scan
+  shift and capture. The chains keep their flops, lengths and order rules.
+- A gate drives at most 8 pins, as every other clock net does, so the tree
+  builder puts a subtree below each gate, and the gate's own clock pin is a
+  sink of the lane's tree.
+- Port registers stay ungated. Their clock arrival sets the lane's port
+  budgets, and a gate would move it by its own delay.
+- Groups that load in most cycles stay ungated: the search rows, the PEs,
+  the current kernel rows, the end-of-round pipeline and the schedule's
+  state. An idle engine's search row rotates and its PEs accumulate. Its
+  row minimum is not used, and stopping that activity is justified only by
+  the share that the measurement gives it.
+- A gated register holds its value while its gate is closed, so its
+  contents in the cycles between loads are those of its last load, as
+  before. No output of the lane changes in any cycle.
 
 Test
 ----
@@ -353,7 +399,15 @@ Budgets
 - Insertion delay at most 5.1 ns from the clk_core port to any flop or macro
   pin, and skew at most 0.7 ns across both levels. About 2.5 ns go from the
   port to a lane pin, including the gate and one extra buffer level, and
-  about 2 ns inside the lane.
+  about 2 ns inside the lane. A register gate in the lane adds its own
+  delay and one buffer level, about 0.4 ns at the slow corner, to the
+  registers below it. The lane's tree balances the gated subtrees against
+  the ungated sinks, so the extra level costs insertion delay and not skew.
+- A register gate's enable must settle before the rising edge at the gate's
+  clock pin, which comes one subtree delay (about 0.3 ns) before the edge at
+  its registers. Every enable starts at a lane flop, so the gating check
+  has most of a period in hand at the slow corner, and hold at the fast
+  corner is that of a register-to-register path.
 - Static IR drop of 2% a rail at 1.25 times full-load power is 1.6% at full
   load. The top takes 1.0%, from the six taps to the lane pins and its own
   cells, and the lane 0.6%, from its pins down.
