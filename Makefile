@@ -496,6 +496,7 @@ status=$$?; \
 endef
 
 include scripts/throughput.mk
+include scripts/load_fractions.mk
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad \
