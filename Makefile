@@ -319,8 +319,26 @@ views-top: $(TOP_HANDOFF)
 signoff-lane: gds-lane views-lane
 	signoff run signoff/ste_lane.toml -j $(SIGNOFF_CORES)
 
-signoff-top: gds-top views-top
+signoff-top: gds-top views-top check-ir-taps
 	signoff run signoff/ste_top.toml -j $(SIGNOFF_CORES)
+
+# IR SOURCES
+# The top's sign-off configuration names the six taps a rail as IR sources.
+# They move with the outline, so the grid stage writes them out and this
+# check holds the configuration to them; ir-taps rewrites it.
+IR_TAPS := $(TOP_DIR)/4_grid_taps.txt
+IR_TAPS_BAD_CASE := tests/cases/ir_taps_moved.txt
+.PHONY: check-ir-taps check-ir-taps-bad ir-taps
+
+check-ir-taps: $(TOP_DIR)/4_grid.odb
+	python3 scripts/ir_taps.py --taps $(IR_TAPS) --config signoff/ste_top.toml
+
+check-ir-taps-bad:
+	@python3 scripts/ir_taps.py --taps $(IR_TAPS_BAD_CASE) --config signoff/ste_top.toml > $(CHECK_DIR)/ir_taps_bad.log 2>&1; \
+	  $(call expect_failure,IR tap check,$(CHECK_DIR)/ir_taps_bad.log,VDD,$(IR_TAPS_BAD_CASE))
+
+ir-taps: $(TOP_DIR)/4_grid.odb
+	python3 scripts/ir_taps.py --taps $(IR_TAPS) --config signoff/ste_top.toml --write
 
 # ---------------------------------------------------------------------------
 # NETLIST SIMULATION CHECKS

@@ -43,9 +43,13 @@ proc size_of {inst units} {
 lassign [size_of [lindex $lanes 0] $units] lane_width lane_height
 lassign [size_of [lindex $banks 0] $units] bank_width bank_height
 set table [lindex $tables 0]
-# A manufacturing-grid step on each side keeps the channels whole after the
+# The channels beside the point table carry the wires that cross the spine.
+# At 80 um the release 1.1 lanes, narrower by 34 um, left global route two
+# tracks short at the table's north-west corner, so they take 90 um. A
+# manufacturing-grid step on each side keeps the channels whole after the
 # table is snapped.
-set spine_least [expr {max(250.0, $bank_height + 2 * (80.0 + 0.42))}]
+set spine_channel 90.0
+set spine_least [expr {max(250.0, $bank_height + 2 * ($spine_channel + 0.42))}]
 
 # OUTLINE
 # Height: two lanes and the spine between them, or the bank column of four
@@ -53,7 +57,7 @@ set spine_least [expr {max(250.0, $bank_height + 2 * (80.0 + 0.42))}]
 # pins, whichever is taller. Width: twice the height, with side margins
 # twice the top and bottom ones so that the core is 2:1 too. The strip
 # between the column and the lanes takes what is left. The spine holds the
-# point table with an 80 um channel on each side, in front of the lanes'
+# point table with a 90 um channel on each side, in front of the lanes'
 # ports.
 set row_height 3.78
 set site_width 0.48

@@ -54,6 +54,41 @@ fill.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.Add
 for path in cell_gds:
     layout.read(path, fill)
 
+# PIN MARKS ON THE GRID
+# The kit's SRAM layouts carry Metal1 pin marks with corners 1 nm off the
+# 5 nm drawing grid (the extra rule metal1_pin_Offgrid). A level that places
+# the SRAM as the kit's black box never sees them, but a level that places
+# this block reads them as its own. Pin marks (datatype 2) are not mask
+# data, so each offgrid one is shrunk onto the grid, inside its old outline.
+grid = int(round(0.005 / layout.dbu))
+snapped = 0
+pin_layers = [index for index in layout.layer_indexes() if layout.get_info(index).datatype == 2]
+for cell in layout.each_cell():
+    for index in pin_layers:
+        for shape in list(cell.shapes(index).each()):
+            if not shape.is_box():
+                continue
+            box = shape.box
+            if all(value % grid == 0 for value in (box.left, box.bottom, box.right, box.top)):
+                continue
+            left = -(-box.left // grid) * grid
+            bottom = -(-box.bottom // grid) * grid
+            right = (box.right // grid) * grid
+            top_edge = (box.top // grid) * grid
+            if right <= left or top_edge <= bottom:
+                sys.exit(f"gds_merge: pin mark {box} in {cell.name} is too small for the grid")
+            shape.box = pya.Box(left, bottom, right, top_edge)
+            snapped += 1
+for cell in layout.each_cell():
+    for index in pin_layers:
+        for shape in cell.shapes(index).each():
+            if shape.is_text():
+                continue
+            points = [shape.box.p1, shape.box.p2] if shape.is_box() else list(shape.polygon.each_point_hull())
+            if any(point.x % grid or point.y % grid for point in points):
+                sys.exit(f"gds_merge: pin shape off the grid in {cell.name} on {layout.get_info(index)}")
+print(f"gds_merge: {snapped} pin marks shrunk onto the {grid} dbu grid")
+
 replace = pya.LoadLayoutOptions()
 replace.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in block_gds:

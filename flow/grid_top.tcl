@@ -57,6 +57,7 @@ set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
 set tap_length [expr {int(30.0 * $units)}]
+set taps {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -80,9 +81,17 @@ foreach net_name {VDD VSS} {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_metal2 [expr {$x - $tap_length / 2}] [$segment yMin] [expr {$x + $tap_length / 2}] [$segment yMax]
       $pin setPlacementStatus FIRM
+      lappend taps [format "%s TopMetal2 %.2f %.2f" $net_name [expr {double($x) / $units}] \
+        [expr {([$segment yMin] + [$segment yMax]) / 2.0 / $units}]]
     }
   }
 }
+
+# The sign-off configuration names the taps as IR sources, so they are
+# written out for its check.
+set channel [open $::env(RESULTS_DIR)/4_grid_taps.txt w]
+puts $channel [join $taps \n]
+close $channel
 
 # CHECK
 foreach net {VDD VSS} {

@@ -113,10 +113,9 @@ names = ["htrans[0]", "hwdata[15]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "h
 reason = "the slave serves single transfers, so SEQ and NONSEQ need no telling apart; bits 15 and 31:26 are reserved in every register"
 
 # DECKS
-# The kit's extra rules take most of a run on a die of this size; a release
-# leaves them out over 10,000 cells, and so do these runs.
-[decks]
-extra_rules = false
+# The kit's extra rules run too, though they take most of a run on a die of
+# this size (86 minutes at release 1.0), since the chip receives this GDS.
+# A release leaves them out over 10,000 cells.
 
 # SCAN
 [[inserted]]
@@ -134,7 +133,8 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # The six taps a rail that the grid stage draws on the TopMetal2 ring, at a
-# sixth, a half and five sixths of the 4808.16 um die's width, north and
-# south. They move with the outline.
-sources.VDD = [["TopMetal2", 801.36, 2385.50], ["TopMetal2", 2404.08, 2385.50], ["TopMetal2", 4006.80, 2385.50], ["TopMetal2", 801.36, 18.58], ["TopMetal2", 2404.08, 18.58], ["TopMetal2", 4006.80, 18.58]]
-sources.VSS = [["TopMetal2", 801.36, 2371.50], ["TopMetal2", 2404.08, 2371.50], ["TopMetal2", 4006.80, 2371.50], ["TopMetal2", 801.36, 32.58], ["TopMetal2", 2404.08, 32.58], ["TopMetal2", 4006.80, 32.58]]
+# sixth, a half and five sixths of the die's width, north and south. They
+# move with the outline: make ir-taps writes them from the grid stage, and
+# make signoff-top checks them.
+sources.VDD = [["TopMetal2", 792.48, 2359.04], ["TopMetal2", 2377.44, 2359.04], ["TopMetal2", 3962.40, 2359.04], ["TopMetal2", 792.48, 18.58], ["TopMetal2", 2377.44, 18.58], ["TopMetal2", 3962.40, 18.58]]
+sources.VSS = [["TopMetal2", 792.48, 2345.04], ["TopMetal2", 2377.44, 2345.04], ["TopMetal2", 3962.40, 2345.04], ["TopMetal2", 792.48, 32.58], ["TopMetal2", 2377.44, 32.58], ["TopMetal2", 3962.40, 32.58]]
