@@ -47,10 +47,12 @@ Mutant    Proof of the release run                  Verdict here
 101       difference may show (frame 0)             survived
 ========= ======================================== ======================
 
-Every other mutant was caught by a run. Both levels stand one mutant above
-the 85% release bar, so one more survivor on the all-modules draw fails
-the release. Rerunning on a slower machine can fail the release without a
-change to the design or the bench.
+Every other mutant was caught by a run. At a release the bar is 85%, so
+26 of 30 and 17 of 20 are needed. This machine leaves one mutant to spare
+on the all-modules draw and none on control, and the slower machine left
+none on either. A rerun on a slower machine can therefore fail the release
+with no change to the design or the bench, if one more undecided proof
+runs out of time.
 
 Survivors and what shows them at the ports
 ------------------------------------------
@@ -81,9 +83,10 @@ Mutant    Change                                           Seen at the ports in 
 The record values of mutant 2 are the same once each pair is sorted by
 point number, and the TLAST flag moves with the last record. The interface
 leaves the order of results within a pair free, so a check of the order
-would test something that is not specified. Mutant 2 makes the lane
-subtract the wrong row count after a forward match with a row offset of 1
-or more, which changes only when its window buffers are retired. Mutant 27 keeps the accumulator's
+would test something that is not specified. Mutant 2 makes lane 0
+subtract a wrapped row count from a buffer's remaining rows after a
+forward match with a row offset of 1 or more. In these runs that moved
+only the timing of the lane and the order of records. Mutant 27 keeps the accumulator's
 clock gate open, which costs power and moves no value.
 
 So no check at the ports of the existing twelve runs can catch any of the
@@ -113,8 +116,9 @@ the design check:
             fail bench/inside: 1 places where the bench reaches inside the design: tests/bench/ste_bind_probe.sv:10 bind ste_frame_writer
     PASS  bench        16 of 16 items passed, 38 s
 
-The bench already lists twelve runs, the most that the command accepts,
-and they take 38 s of the 40 s aimed at. The testbench itself is locked,
+The bench already lists twelve runs, the most that the command accepts.
+Their simulation takes 6.6 s in all (``rtl_simulation_s``), so time is no
+obstacle, but the count is. The testbench itself is locked,
 and no listed run may take other plusargs. A new run of the bench at the
 ports is therefore not possible, and an extra bench does not count at a
 release. None of the six survivors is answered, and they stay survivors.
@@ -130,9 +134,23 @@ Runs
 - ``so/top_release`` and ``signoff/ste_top`` of the clean build at
   d71b073: the two runs on this machine that are compared above.
 - ``signoff run signoff/ste_top.toml --only design,bench --out
-  build/so_bench`` with the bind file: design failed, bench passed in 38 s.
+  build/so_bench`` with the bind file: design failed, bench passed.
 - ``signoff run signoff/ste_top.toml --only
   lock,design,bench,coverage,mutants --out build/so_top`` at this commit,
-  with the bench unchanged: see the table below.
+  with the bench unchanged: lock, design, bench, coverage and mutants
+  passed. Mutant 11 was proved again (17.07 s and 17.24 s, 23 s and 22 s
+  of wall time), and the survivors are the six above.
 
-The lane's run (``signoff/ste_lane.toml``) was not made.
+=============================== ================== ==================
+Draw                            Release 1.0 here   This commit here
+=============================== ================== ==================
+All modules, 85% at a release   27 of 30, 90%      27 of 30, 90%
+Control, 85% at a release       17 of 20, 85%      17 of 20, 85%
+Survivors                       2, 20, 27          2, 20, 27
+                                91, 92, 101        91, 92, 101
+=============================== ================== ==================
+
+The slower machine's rerun gave 26 of 30 (86.7%) with 11 as a fourth
+survivor, and 17 of 20. No new test was added, so there is no after
+figure from a better bench. The lane's run (``signoff/ste_lane.toml``) was
+not made.
