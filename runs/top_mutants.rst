@@ -4,9 +4,10 @@ Top, mutant draw at release 1.0 and its survivors
 The top's release run at d71b073 on this machine caught 27 of 30 mutants
 over all modules (90%) and 17 of 20 in control logic (85%). A clean rerun
 of the same commit on a machine about 1.9 times slower (4,135 s of wall
-time against 2,163 s) caught 26 of 30 (86.7%) and 17 of 20. Both draws
-hold the same mutants, because the draw follows each expression's text.
-They differ in one verdict only.
+time against 2,163 s) caught 26 of 30 (86.7%) and 17 of 20. Its survivors
+are this machine's six and mutant 11, which fits one draw on both
+machines, since the draw follows each expression's text. The runs differ
+in one verdict only.
 
 Cause of the difference
 -----------------------
@@ -24,9 +25,11 @@ nearby registers, under a CPU limit that grows with the model's size
     mutants/proofs/spread11.log         Property proved.  Time =    20.03 sec   (26 s wall, limit 37 s CPU)
     mutants/proofs/spread11_strict.log  Property proved.  Time =    19.33 sec   (25 s wall, limit 37 s CPU)
 
-With reading and preparing the model, each call takes about 26 s of CPU
-time here. At 1.9 times the time it needs about 50 s, so it stops at the
-37 s limit undecided, and an undecided mutant counts as a survivor. The
+With reading and preparing the model, each single-threaded call takes
+about 26 s here. At 1.9 times that it needs about 50 s, past the 37 s
+limit, so it ends undecided, and an undecided mutant counts as a
+survivor. The slower machine's proof logs were not available, so this
+last step is inferred from the times, not read from its logs. The
 limit is CPU time, not a count of proof steps, so the same commit gives
 a different figure on a slower machine. The other clean run on this
 machine (``/var/cache/ste-clean/signoff/ste_top``) proved it in 20.29 s and
