@@ -155,5 +155,11 @@ Survivors                       2, 20, 27          2, 20, 27
 
 The slower machine's rerun gave 26 of 30 (86.7%) with 11 as a fourth
 survivor, and 17 of 20. No new test was added, so there is no after
-figure from a better bench. The lane's run (``signoff/ste_lane.toml``) was
-not made.
+figure from a better bench.
+
+The lane's run at this commit (``signoff run signoff/ste_lane.toml --only
+lock,design,bench,mutants --out build/so_lane``) passed with 28 of 30 over
+all modules (93.3%), 86.7% by the design's own bench alone, and 20 of 20
+in control logic. Its survivors are 10 (``step_active[1]`` stuck at 1 in
+``step_valid``) and 27 (bit 3 of ``ROWS - forward_next[young]`` stuck at 0
+in ``run_b_count``), as in the lane's earlier record.
