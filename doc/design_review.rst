@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added the cases R-1 to R-4. Each row gives the
+second reading of the plan added the cases R-1 to R-4, and the plan of the
+lane's register clock gates for release 1.1 the cases CG-1 to CG-5. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -151,3 +152,56 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - Grid registers are staged and applied together by COMMIT at the next
        pair boundary, which reseeds the points and starts a new cycle.
      - ``commit``: grid committed mid-stream and count lowered mid-pair
+   * - CG-1
+     - Each gate's clock pin is a plain sink of the lane's tree, so a gated
+       register is clocked a gate and a buffer level (about 0.4 ns) after
+       an ungated one. Skew then reaches 0.52 + 0.4 = 0.92 ns against 0.7,
+       and hold from an ungated flop into a gated one shrinks by the same.
+     - serious
+     - The tree builder takes each gate's clock pin as a sink with the
+       latency of the subtree below it and balances the levels. The
+       routed 1.1 lane puts the latest sink behind a gate (compare tree
+       stage two), and the skew across both levels is 0.572 ns at the slow
+       corner.
+     - ``make flat-timing``: skew and insertion in every mode at both
+       corners, hold at the fast corner
+   * - CG-2
+     - The lane's latency from its pin rises with the gated subtrees while
+       the plan leaves the top's tree unchanged, so the top's registers
+       would be clocked early against the lanes.
+     - serious
+     - The top's tree is balanced to the latency that the lane's timing
+       views give, as in release 1.0, so it follows the lane. The lane's
+       port budgets count from the mean arrival at its port registers,
+       which stay ungated.
+     - ``make flat-timing``; sign-off's ``clocks`` and ``slack`` at both
+       levels
+   * - CG-3
+     - A gate may drive 8 pins, so groups of 64 to 110 flops need two buffer
+       levels below the gate, and the planned insertion of 2.5 + 2.0 +
+       0.7 ns exceeds 5.1 ns.
+     - minor
+     - The budget is taken from the measured tree (2.53 ns at release 1.0),
+       not from the plan's first split. With the subtrees the routed 1.1
+       design reads 2.687 ns, against 5.1 ns. The table gives flops a gate.
+     - ``make flat-timing``: insertion in every mode at both corners
+   * - CG-4
+     - The gates do nothing in idle, so the idle and one-lane ratios rise
+       when full load falls. A 10% lower full load needs idle at most 13.5%
+       and one lane at most 38.5% of the release 1.0 full load.
+     - minor
+     - Release 1.0 reads 1.6% idle and 30.5% for one lane, so both keep
+       their margin. The three power runs are measured again on 1.1.
+     - ``make power-ratio``
+   * - CG-5
+     - With the test enable on ``test_mode`` every gate is open in capture
+       too, so stuck-at faults on the enables and their decoders are not
+       observed by scan.
+     - minor
+     - No change: the gates open in test mode, as the specification's test
+       section requires for every gate, so the chains and capture behave as
+       in release 1.0. The enables are checked in simulation instead, by the
+       assertions beside each gate (``ste_gate_check``). The loss of
+       stuck-at coverage on about 33 enable nets a lane is not measured.
+     - every bench run, through ``ste_gate_check``; a gate forced open
+       fails the bench (run record of release 1.1)

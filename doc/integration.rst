@@ -155,6 +155,31 @@ store and the point table, so the engine restarts from its first frame with
 the points seeded from the active grid (interface note, Where requests
 meet).
 
+Design rule checks
+------------------
+
+The delivered GDS of release 1.0 was checked with the kit's KLayout decks,
+without metal fill, and density was not checked, since the chip fills the
+die and checks density.
+
+=========================== ======================= ========================================= =========
+Check                       GDS                     Scope                                     Result
+=========================== ======================= ========================================= =========
+Main rules                  top, lanes merged       SRAMs as the kit's black boxes (pins,     clean
+                                                    spacing and shorts to their metal)
+Main and extra rules        lane                    window buffers as black boxes             clean
+Extra rules                 top, lanes merged       run after the release                     one rule
+Stricter antenna deck       top, lanes merged       every antenna rule, lanes included        clean
+=========================== ======================= ========================================= =========
+
+The main rules and the lane's run are sign-off's ``drc`` in the release
+run. The top's extra rules were not part of the release run. Run later on
+the same GDS, they found 8,192 corners of Metal1 pin marks off the 5 nm
+grid, all inside the kit's 256x64 SRAM layouts in the lanes. Pin marks are
+not mask data. Release 1.1 puts them on the grid and runs the extra rules
+at the top in every sign-off run. The antenna deck is a stricter copy of
+the kit's (runs record of the release 1.0 findings).
+
 Hand-off files
 --------------
 

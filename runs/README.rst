@@ -185,3 +185,47 @@ own in this folder.
      - 31,317 + 18,688
      - 11,559,201 (top die)
      - signoff_release
+   * - release 1.0 top, kit's extra DRC rules after the release
+     - top
+     - drc only
+     - -
+     - -
+     - -
+     - -
+     - 8,192 (metal1_pin_Offgrid)
+     - -
+     - 11,559,201
+     - release_1_0_findings.rst
+   * - release 1.1 build, lane register gates, 80 um spine channels
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 2 tracks on 2 edges
+     - -
+     - 18,370
+     - -
+     - power_recovery.rst
+   * - release 1.1 build (2343fb1), lane sign-off
+     - lane
+     - signoff PASS
+     - +1.312
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 27,261
+     - 1,383,495
+     - power_recovery.rst
+   * - release 1.1 build (2343fb1), top sign-off without drc
+     - top
+     - signoff, drc not run
+     - +1.035
+     - 0.000
+     - +0.121
+     - 0
+     - not run
+     - 18,359
+     - 11,305,298
+     - power_recovery.rst

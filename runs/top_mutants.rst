@@ -32,7 +32,7 @@ survivor. The slower machine's proof logs were not available, so this
 last step is inferred from the times, not read from its logs. The
 limit is CPU time, not a count of proof steps, so the same commit gives
 a different figure on a slower machine. The other clean run on this
-machine (``/var/cache/ste-clean/signoff/ste_top``) proved it in 20.29 s and
+machine (the release run's own whole sign-off) proved it in 20.29 s and
 19.18 s. The checker gave no verdict within the limit for survivors 2, 20
 and 27, so those verdicts also rest on the limit, and a faster machine
 could still prove one of them equivalent. It found a difference that may

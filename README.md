@@ -13,21 +13,29 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean
-checkout at commit `d71b073` rebuilt both levels to GDS and gave SIGNOFF
-PASS at both, in the func, shift and mbist modes at the slow, typical and
-fast corners, and every project check passed. `signoff run --release` passes
-at both levels. `signoff/pending` is empty. The zero-motion throughput
-figure, which is reported beside the target and is not a sign-off item,
-stays over the target (below). The run is recorded in
-`runs/signoff_release.rst`. The commits after `d71b073` change only
-documents and records (`git diff --stat d71b073`), none of the build's
-inputs, and the tag `v1.0` marks the commit that records the release.
+**Status: release 1.0 is signed off; release 1.1 is built and measured,
+not signed off.** Release 1.0 is commit `d71b073` (tag `v1.0` on the
+commit that records it). One `make signoff` from a clean checkout rebuilt
+both levels to GDS and gave SIGNOFF PASS at both, in the func, shift and
+mbist modes at the slow, typical and fast corners, every project check
+passed, and `signoff run --release` passes at both levels
+(`runs/signoff_release.rst`). Its hand-off views and the integration notes'
+tables are that release's.
+
+Release 1.1 gates the clocks of the lane's rarely loading register groups
+(`runs/power_recovery.rst`). On the build of commit `2343fb1` (not a clean
+checkout) full-load standard-cell power is 122.4 mW against the target of
+133.5 mW, the lane's whole sign-off run gives SIGNOFF PASS, and the flat
+timing, power, scan, reset and BIST checks pass. Still open for 1.1: the
+top's sign-off with the kit's extra DRC rules, a clean `make signoff` and
+`make handoff`, and `signoff run --release` at both levels, at which the
+lane's mutant draw now reads 83.3% against the bar of 85% (What is open).
 
 ## Targets and results
 
-Figures are from the clean run at commit `d71b073` (`runs/signoff_release.rst`):
-the sign-off command's whole runs at both levels and the project's checks.
+Figures are from the clean run of release 1.0 at commit `d71b073`
+(`runs/signoff_release.rst`): the sign-off command's whole runs at both
+levels and the project's checks. Release 1.1's figures follow the table.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -64,6 +72,35 @@ Placed cells: lane 31,317 (26,928 after synthesis), top 18,688 of its own,
 144,000 in all against the plan's estimate of 82,000. The floorplan note
 explains the sizing.
 
+## Release 1.1 against 1.0
+
+Release 1.1 figures are from the build of commit `2343fb1` on this
+machine, not from a clean checkout (`runs/power_recovery.rst`): the lane's
+whole sign-off run, the top's sign-off run without its DRC, `make
+flat-timing`, `make power-ratio`, `make power-groups` and `make
+netlist-sims`.
+
+| Figure | Release 1.0 (`d71b073`) | Release 1.1 build (`2343fb1`) |
+|---|---|---|
+| Standard cells at full load (target 133.5 mW) | 148.3 mW | 122.4 mW |
+| Sequential, combinational, clock network | 88.8, 22.5, 37.0 mW | 72.9, 21.6, 27.9 mW |
+| Idle, one lane against full load | 1.6%, 30.5% | 2.0%, 31.7% |
+| Lane cells after synthesis, placed | 26,928, 31,317 | 22,900, 27,261 |
+| Placed cells in all | 143,956 | 127,403 |
+| Lane die | 1474.56 x 982.80 um, 1,449,198 um2 | 1440.96 x 960.12 um, 1,383,495 um2 |
+| Top die | 4808.16 x 2404.08 um, 11,559,201 um2 | 4754.88 x 2377.62 um, 11,305,298 um2 |
+| Worst setup, sign-off (lane, top) | +1.21, +0.69 ns | +1.31, +1.04 ns |
+| Worst hold, sign-off (lane, top) | +0.11, +0.12 ns | +0.08, +0.12 ns |
+| Flat setup, hold | +0.724, +0.104 ns | +1.014, +0.070 ns |
+| Insertion delay, skew (slow corner) | 2.526, 0.522 ns | 2.687, 0.572 ns |
+| Static IR, own maps at full load (top, lane) | 0.93%, 0.19% | 0.83%, 0.28% |
+| Scan, four-state reset, BIST on final netlists | 53, 15, 6 passed | 53, 15, 6 passed |
+| Sign-off | PASS at both, release PASS at both | lane PASS; top 29 passed, drc not run |
+
+The top's sign-off run of 1.1 left out drc, since with the kit's extra
+rules it takes about 86 minutes at this size. Release 1.0 is rebuilt with
+`git checkout v1.0` and `make signoff handoff` in a clean checkout.
+
 ## Pictures
 
 Floorplan pictures are drawn by `make pictures` from the routed layouts
@@ -79,8 +116,9 @@ The grid and the static drop at full load have pictures of their own.
 
 ## RTL freeze
 
-The RTL is frozen at commit `4155629`. No RTL has changed since. Outlines
-for the die-area goals:
+Release 1.0's RTL was frozen at commit `4155629`. Release 1.1 changes the
+lane's RTL for its register clock gates (commits `73c987a` and `fdf84a8`),
+and its outlines follow the new cell area. Outlines of release 1.0:
 
 | Level | Die (um) | Area (um2) |
 |---|---|---|
@@ -98,8 +136,28 @@ for the die-area goals:
   point has eight forward rows, which three engines never reach. Neither
   changes a port (`runs/lane_mutants.rst`). A release counts only the top's
   bench, under which four survive (86.7%, against the bar of 85%).
-- The placed design has about 144,000 cells against the plan's 82,000,
-  at the lowest `LANE_ENGINES` setting.
+- The placed design has about 127,000 cells in release 1.1 (144,000 in
+  1.0) against the plan's 82,000, at the lowest `LANE_ENGINES` setting.
+- Release 1.1 is not signed off. Not yet run: the top's DRC with the
+  kit's extra rules on a 1.1 GDS, one clean `make signoff` and `make
+  handoff`, and `signoff run --release` at both levels.
+- At a release only the design's own bench counts for mutants. The 1.1
+  lane reads 83.3% by that bench (bar 85%), with survivors such as the
+  SRAM wrapper's `compare_pipe` without reset and a column mask bit. The
+  1.1 top reads 26 of 30 and 16 of 20 control mutants (bar 85% at a
+  release), with survivors that include enables of the new gates
+  (`stage_word == 2'(word)` stuck at 1) and a gate's clock pin inverted.
+  The gate assertions (`ste_gate_check`) do not count there, because the
+  sign-off command simulates mutants on the RTL without its assertions.
+  The bench cannot take a new run (it has the command's maximum of twelve)
+  or a bind into the design (`runs/top_mutants.rst`), so these survivors
+  are unanswered.
+- The top's mutant figure depends on machine speed: one mutant is proved
+  equivalent within a CPU-time limit here and not on a machine 1.9 times
+  slower, which gave 86.7% for release 1.0 against 90% here
+  (`runs/top_mutants.rst`).
+- The stricter antenna deck reports no marker on either release's merged
+  top GDS, but not the worst ratio (`runs/release_1_0_findings.rst`).
 
 ## Building
 
