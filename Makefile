@@ -334,6 +334,7 @@ check-ir-taps: $(TOP_DIR)/4_grid.odb
 	python3 scripts/ir_taps.py --taps $(IR_TAPS) --config signoff/ste_top.toml
 
 check-ir-taps-bad:
+	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/ir_taps.py --taps $(IR_TAPS_BAD_CASE) --config signoff/ste_top.toml > $(CHECK_DIR)/ir_taps_bad.log 2>&1; \
 	  $(call expect_failure,IR tap check,$(CHECK_DIR)/ir_taps_bad.log,VDD,$(IR_TAPS_BAD_CASE))
 
