@@ -516,10 +516,11 @@ endef
 
 include scripts/throughput.mk
 include scripts/load_fractions.mk
+include scripts/port_trace.mk
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad \
-	  throughput-run throughput-run-bad
+	  throughput-run throughput-run-bad check-ir-taps-bad port-trace port-trace-bad
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES
