@@ -39,7 +39,14 @@ def bench_runs(design):
     return runs
 
 
-def simulate(out_dir, name, sources, plusargs, timeout):
+def bench_top(design):
+    top = json.loads(Path(design).read_text())["bench"]["top"]
+    if not top:
+        raise CannotRun(f"{design}: the bench names no top")
+    return top
+
+
+def simulate(out_dir, name, top, sources, plusargs, timeout):
     command = os.environ.get("SIM_COMMAND", "").strip()
     if not command:
         raise CannotRun("SIM_COMMAND is not set")
@@ -49,7 +56,7 @@ def simulate(out_dir, name, sources, plusargs, timeout):
     arguments = out_dir / f"{name}.args"
     arguments.write_text("".join(f"{item}\n" for item in [*sources, *plusargs]))
     log_path = out_dir / f"{name}.log"
-    environment = dict(os.environ, SIM_TOP="ste_tb", SIM_ARGS=str(arguments.resolve()))
+    environment = dict(os.environ, SIM_TOP=top, SIM_ARGS=str(arguments.resolve()))
     with open(log_path, "w") as log:
         process = subprocess.Popen(["bash", "-c", command], stdout=log, stderr=subprocess.STDOUT,
                                    env=environment, start_new_session=True)
@@ -63,24 +70,25 @@ def simulate(out_dir, name, sources, plusargs, timeout):
     return (status, lines), None
 
 
-def run_all(runs, sources, plusargs, out_dir, jobs, timeout):
+def run_all(runs, top, sources, plusargs, out_dir, jobs, timeout):
     out_dir.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {run: pool.submit(simulate, out_dir, run, sources, [f"+test={run}", *plusargs,
+        futures = {run: pool.submit(simulate, out_dir, run, top, sources, [f"+test={run}", *plusargs,
                                                                       f"+period_ns={PERIOD_NS}"], timeout)
                    for run in runs}
         return {run: future.result() for run, future in futures.items()}
 
 
 def write_expected(args, runs):
-    results = run_all(runs, args.sources, ["+port_trace_print"], args.out_dir, args.jobs, args.timeout)
+    results = run_all(runs, args.top, args.sources, ["+port_trace_print"], args.out_dir, args.jobs, args.timeout)
     rows = []
     for run in runs:
         result, problem = results[run]
         if problem:
             raise CannotRun(f"{run}: {problem}")
         status, lines = result
-        traces = [TRACE_LINE.match(line) for line in lines if line.startswith("PORT TRACE")]
+        traces = [TRACE_LINE.match(line) for line in lines if line.startswith("PORT TRACE ")
+                  and line.strip() != "PORT TRACE printing"]
         if status != 0 or "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
             raise CannotRun(f"{run}: the run did not pass (status {status}, log {args.out_dir / run}.log)")
         if len(traces) != 1 or traces[0] is None:
@@ -99,7 +107,9 @@ def write_expected(args, runs):
 
 
 def check_expected(args, runs):
-    results = run_all(runs, args.sources, [f"+port_trace_file={args.check}"], args.out_dir, args.jobs, args.timeout)
+    results = run_all(runs, args.top, args.sources, [f"+port_trace_file={args.check}"], args.out_dir, args.jobs,
+                      args.timeout)
+    announce = f"PORT TRACE comparing with {args.check}"
     failed = 0
     for run in runs:
         result, problem = results[run]
@@ -110,7 +120,10 @@ def check_expected(args, runs):
         status, lines = result
         errors = [line for line in lines if TRACE_ERROR in line]
         last = lines[-1] if lines else ""
-        if errors:
+        if announce not in [line.strip() for line in lines]:
+            print(f"FAIL {run}: the checker did not run (no line '{announce}')")
+            failed += 1
+        elif errors:
             print(f"FAIL {run}: {errors[0].strip()}")
             failed += 1
         elif status != 0 or "BENCH PASS" not in lines:
@@ -138,6 +151,7 @@ def main():
     args = parser.parse_args()
     try:
         runs = bench_runs(args.design)
+        args.top = bench_top(args.design)
         if args.runs:
             unknown = sorted(set(args.runs) - set(runs))
             if unknown:

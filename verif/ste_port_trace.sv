@@ -57,6 +57,21 @@ module ste_port_trace (
     return (hash ^ {32'd0, word}) * HASH_PRIME;
   endfunction
 
+  // The run's log names the checker's mode before the bench prints
+  // anything else, so that a run without the checker is told apart.
+  initial begin
+    string announce_path;
+    if ($test$plusargs("port_trace_print")) begin
+      $display("PORT TRACE printing");
+    end
+    else begin
+      if (!$value$plusargs("port_trace_file=%s", announce_path)) begin
+        announce_path = DEFAULT_FILE;
+      end
+      $display("PORT TRACE comparing with %s", announce_path);
+    end
+  end
+
   initial begin
     core_hash = HASH_START;
     bus_hash = HASH_START;
