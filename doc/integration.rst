@@ -12,7 +12,7 @@ note, and the budgets behind the figures below in the specification
 Outline and pins
 ----------------
 
-The die is 4808.16 x 2404.08 um with its origin at the lower left. The
+The die is 4754.88 x 2377.62 um with its origin at the lower left. The
 block uses Metal1 to TopMetal2, and its abstract blocks all seven layers over
 the whole outline, so the chip routes nothing across it and meets each
 signal at its pin on the edge. Every signal pin is a 0.20 x 0.72 um shape
@@ -22,12 +22,12 @@ that reaches the die edge.
 Edge    Ports                                          Span (um)            Layers                Pitch (um)
 ======= ============================================== ==================== ===================== ===========
 West    ``s_axis_frame_*``, AHB-Lite, ``clk_core``,    y = 1037.40 to       Metal3, Metal5        0.84
-        ``hclk``, ``rst_core_n``, ``hresetn``          1375.92
-East    ``m_axis_disp_*``                              y = 1050.84 to       Metal3, Metal5        0.84
-                                                       1234.80
+        ``hclk``, ``rst_core_n``, ``hresetn``          1349.04
+East    ``m_axis_disp_*``                              y = 1060.92 to       Metal3, Metal5        0.84
+                                                       1227.24
 South   ``scan_in[7:0]``                               x = 878.40 to 881.28 Metal2, Metal4        0.96
-South   ``test_mode``, ``scan_en``, ``scan_in[43:8]``, x = 1672.32 to       Metal2, Metal4        0.96
-        ``scan_out[43:0]``                             1740.48
+South   ``test_mode``, ``scan_en``, ``scan_in[43:8]``, x = 1686.72 to       Metal2, Metal4        0.96
+        ``scan_out[43:0]``                             1753.92
 ======= ============================================== ==================== ===================== ===========
 
 The pin placer interleaves the buses of one edge, and the two layers share
@@ -39,20 +39,20 @@ Supply
 ------
 
 VDD and VSS enter only at six TopMetal2 taps a rail, each 30 x 10 um, at
-x = 801.36, 2404.08 and 4006.80 um (the centres):
+x = 792.48, 2377.44 and 3962.40 um (the centres):
 
 ==== ============================== ==============================
 Rail North taps, centre y (um)      South taps, centre y (um)
 ==== ============================== ==============================
-VDD  2385.50                        18.58
-VSS  2371.50                        32.58
+VDD  2359.04                        18.58
+VSS  2345.04                        32.58
 ==== ============================== ==============================
 
 The chip's grid must reach all twelve taps on TopMetal2. The block's own
 grid carries them on 24 um TopMetal2 straps running east-west at a 60.48 um
 pitch over the whole die, with TopMetal1 straps below. The lanes take their
-supply from TopMetal1 pins, 24 a rail at a 60.48 um pitch, which the top's
-grid covers. The static drop is shared out as the specification gives
+supply from TopMetal1 pins at a 60.48 um pitch, 23 for VDD and 24 for
+VSS, which the top's grid covers. The static drop is shared out as the specification gives
 (Budgets): 1.0% for the top from its taps and 0.6% for the lane from its
 pins. The drop that the chip's grid leaves at the taps comes on top of the
 block's own, which the power record of the runs gives.
@@ -63,29 +63,32 @@ Clocks
 clk_core (8.695 ns) and hclk (20 ns) are asynchronous. Both run at 40 ns in
 scan shift. Each port budget counts from the mean clock arrival at the
 block's registers, so the chip must deliver its own launching and capturing
-registers balanced to that arrival. The hand-off SDC states the arrival as a
-number for each corner. The figures below are from ``make handoff`` in the
-release 1.0 run (commit ``d71b073``), with the lane by its timing view.
+registers balanced to that arrival. The hand-off SDC states that arrival as
+a number for each corner, taken at the register nearest the mean. The
+figures below are from ``make handoff`` in the release 1.1 run (commit
+``3f9f394``), with the lane by its timing view.
 
-========= ======== ======================= ======================= ========================
-Clock     Corner   Registers (early, late) Mean arrival            Budget reference (early, late)
-========= ======== ======================= ======================= ========================
-clk_core  slow     1.16, 2.53 ns           2.12 ns                 1.98, 2.26 ns
-clk_core  typical  0.82, 1.81 ns           1.48 ns                 1.37, 1.58 ns
-clk_core  fast     0.61, 1.38 ns           1.10 ns                 1.02, 1.18 ns
-hclk      slow     0.73, 0.84 ns           0.78 ns                 0.73, 0.83 ns
-hclk      typical  0.48, 0.57 ns           0.52 ns                 0.49, 0.55 ns
-hclk      fast     0.34, 0.41 ns           0.37 ns                 0.35, 0.40 ns
-========= ======== ======================= ======================= ========================
+========= ======== ============================ =================================================
+Clock     Corner   Reference arrival            Reference register
+                   (early, late)
+========= ======== ============================ =================================================
+clk_core  slow     2.090, 2.364 ns              ``u_frame_writer.write_address[5]``
+clk_core  typical  1.459, 1.652 ns              ``u_frame_writer.write_data[19]``
+clk_core  fast     1.086, 1.234 ns              ``u_frame_writer.write_data[19]``
+hclk      slow     0.649, 0.737 ns              ``u_ahb_slave.request_data[5]``
+hclk      typical  0.436, 0.497 ns              ``u_ahb_slave.hrdata[19]``
+hclk      fast     0.314, 0.359 ns              ``u_ahb_slave.hrdata[3]``
+========= ======== ============================ =================================================
 
-The registers are the top's own, SRAMs included. The budget reference is
-the register nearest the mean, whose early and late arrival the SDC adds to
-every -min and -max port delay. Inside each lane the tree adds 0.80 to
-1.00 ns at the slow corner and 0.39 to 0.50 ns at the fast one. Across both
+The SDC adds the early arrival to every -min and the late one to every
+-max port delay. Inside each lane the mean clock arrival at its registers
+is 1.23 ns at the slow corner and 0.51 ns at the fast one (the lane's
+sign-off). Across both
 levels, the flat timing of the same run (``make flat-timing``) gives at
-most 2.53 ns at the slow corner and 1.38 ns at the fast one, against the
-limit of 5.1 ns, with a skew of 0.52 ns at the slow corner and 0.33 ns at
-the fast one.
+most 2.687 ns at the slow corner and 1.460 ns at the fast one, against the
+limit of 5.1 ns, with a skew of 0.572 ns at the slow corner and 0.354 ns at
+the fast one. Release 1.1 adds one gating level inside the lanes for the
+rarely loading register groups; each gate opens in ``test_mode``.
 
 Resets
 ------
@@ -158,27 +161,30 @@ meet).
 Design rule checks
 ------------------
 
-The delivered GDS of release 1.0 was checked with the kit's KLayout decks,
+The delivered GDS of release 1.1 was checked with the kit's KLayout decks,
 without metal fill, and density was not checked, since the chip fills the
-die and checks density.
+die and checks density. Each level's check takes the blocks below it as
+black boxes (their pins, and spacing and shorts to their metal), so every
+shape is checked once, at the level that draws it.
 
 =========================== ======================= ========================================= =========
 Check                       GDS                     Scope                                     Result
 =========================== ======================= ========================================= =========
-Main rules                  top, lanes merged       SRAMs as the kit's black boxes (pins,     clean
-                                                    spacing and shorts to their metal)
-Main and extra rules        lane                    window buffers as black boxes             clean
-Extra rules                 top, lanes merged       run after the release                     one rule
+Main and extra rules        lane                    window buffers as the kit's black boxes   clean
+Main and extra rules        top, lanes merged       lanes and the top's SRAMs as black boxes  clean
 Stricter antenna deck       top, lanes merged       every antenna rule, lanes included        clean
 =========================== ======================= ========================================= =========
 
-The main rules and the lane's run are sign-off's ``drc`` in the release
-run. The top's extra rules were not part of the release run. Run later on
-the same GDS, they found 8,192 corners of Metal1 pin marks off the 5 nm
-grid, all inside the kit's 256x64 SRAM layouts in the lanes. Pin marks are
-not mask data. Release 1.1 puts them on the grid and runs the extra rules
-at the top in every sign-off run. The antenna deck is a stricter copy of
-the kit's (runs record of the release 1.0 findings).
+Both runs with the extra rules are sign-off's ``drc`` in the release 1.1
+run (the runs record of release 1.1). At release 1.0 the top's extra rules
+were run only after the release, on the GDS with the lanes read inside,
+and found 8,192 corners of Metal1 pin marks 1 nm off the 5 nm grid, all in
+the kit's 256x64 SRAM layouts inside the lanes. Pin marks are not mask
+data; from 1.1 the GDS merge puts them on the grid and stops if a pin shape
+is still off it. The antenna deck is a stricter copy of the kit's, which
+counts no diode. On the 1.1 top its largest cumulative metal ratio is
+200.0 to one decimal against a limit of 200, with no marker (runs record
+of the release 1.0 findings).
 
 Hand-off files
 --------------

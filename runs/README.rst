@@ -229,3 +229,36 @@ own in this folder.
      - 18,359
      - 11,305,298
      - power_recovery.rst
+   * - release 1.1 build (2343fb1), top drc with the kit's extra rules
+     - top
+     - drc only
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 11,305,298
+     - release_1_0_findings.rst
+   * - port trace beside the bench, mutant draw at 29e4dc4
+     - both
+     - bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - port_trace.rst
+   * - release 1.1, clean make signoff at 3f9f394
+     - both
+     - sign-off, release
+     - +1.035
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 27,261 + 18,359
+     - 11,305,298 (top die)
+     - signoff_release_1_1.rst

@@ -18,8 +18,8 @@ Runs
   window, the cycles in which each group's load condition is true and the
   cycles in which any of its bits changes. Both runs end in BENCH PASS.
   The window holds 40,773 clk_core cycles.
-- ``make power-groups POWER_GROUPS_BUILD=/var/cache/ste-clean`` took the
-  release 1.0 build (commit d71b073): the final netlists, typical
+- ``make power-groups POWER_GROUPS_BUILD=DIR``, with DIR the build folder
+  of a clean clone at commit d71b073, took the release 1.0 build: the final netlists, typical
   parasitics and the full-load activity of the netlist run, with the same
   analysis as the power ratio check (typical corner). It gives each
   group's flop power for the lane that draws most (u_lane3) and for the

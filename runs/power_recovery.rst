@@ -129,11 +129,12 @@ needs. The top's draw has survivors 2, 24, 27 and 30 (26 of 30) and 91, 92,
 gate's clock pin inverted. The gate assertions do not see them, because the
 sign-off command simulates each mutant on the RTL read without its
 assertions, and the bench can take neither a new run nor a bind (top
-mutants record). Both draws therefore miss the release bar.
+mutants record). The lane's draw therefore misses its release bar. The
+top's does not, since a release holds control mutants to 70%; this record
+first said that both missed.
 
-Not run for 1.1: the top's DRC with the kit's extra rules (86 minutes on
-the 1.0 top), ``make check-targets`` and ``make throughput-run``, a clean
-``make signoff`` and ``make handoff``, and ``signoff run --release`` at
-either level. Release 1.1 is therefore not
-signed off, and the hand-off views and integration notes stay those of
-release 1.0.
+Later runs: the top's DRC with the kit's extra rules passed on this
+build (release 1.0 findings record), and the clean release run of commit
+``3f9f394`` repeated the power, timing, outline and check figures above, with SIGNOFF PASS at both levels,
+every project check passing and the release run passing at the top and
+failing at the lane on its mutant bar (release 1.1 record).

@@ -34,8 +34,24 @@ Fix in release 1.1: the GDS merge shrinks every offgrid pin mark onto the
 the grid. Pin marks are not mask data, so no drawn shape moves. The
 merge now reports one mark shrunk in each SRAM layout, and the lane's GDS
 has no offgrid Metal1 pin corner left (it had 2,048). The 1.1 top
-configuration runs the extra rules in every whole run. Not yet run: the
-top's DRC with the extra rules on a 1.1 GDS.
+configuration runs the extra rules in every whole run.
+
+On the 1.1 top GDS of commit 2343fb1's build (the same layout as the
+release 1.1 run, whose flow inputs are unchanged since), ``signoff run
+signoff/ste_top.toml --only drc`` with the extra rules passed in 2,088 s::
+
+    PASS  drc          3 of 3 items passed, 2088 s
+            note: black boxes, not checked inside: ste_lane (passed in build/signoff/ste_lane/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+This run took the lanes as black boxes, since the lane's own whole run
+with the extra rules had passed in the same build folder, and was
+therefore shorter than the 1.0 run, which read the lanes inside. The
+lanes' extra rules come from the lane's own run, which takes its 256x64
+buffers as the kit's black boxes, and the lane's merged GDS has no
+offgrid pin corner left. The release 1.1 run repeats both (the release
+1.1 record).
 
 Antennas across the lane boundary
 ---------------------------------
@@ -53,9 +69,25 @@ Release 1.1    ``build/flow/ste_top/final.gds`` 0     13.2 min
 ============== ============================== ======= ========
 
 Every rule of the deck (Ant.a to Ant.i, each metal and via layer) reported
-no marker. The deck reports only ratios above its limits, so the worst
-ratio is known only to lie under them (200 for the gate ratios); its value
-was not extracted.
+no marker. The deck reports only ratios above its limits, so a second
+run-time copy of the strict deck (not committed) also printed the largest
+cumulative metal ratios, Metal1 to TopMetal2 over the gate area, of every
+gate on the 1.1 top GDS (18.0 min, 4,513,529 gates, 0 markers again):
+
+============ =================================== =============================
+Ratio        Gate (top coordinates, um)          Limit
+============ =================================== =============================
+200.0        (3406.44, 1218.04), two gates       under 200, since the rule
+                                                 marks 200 and more and marked
+                                                 none
+199.8        eight gates, at (3406.2, 1187.5),
+             (862.9, 2128.7), (2941.2, 1807.4)
+             and (2941.2, 569.5) among them
+============ =================================== =============================
+
+The worst ratio lies at the limit without passing it. The strict copy
+counts no diode for any gate, so every gate is held to 200. The closing
+notes of the sign-off command let a ratio of up to 220 stand.
 
 DRC scope for chip integration
 ------------------------------

@@ -37,7 +37,7 @@ LVS check passes. The mutant score is one catch short.
     PASS  gatesim      24 of 24 items passed, 766 s
     PASS  drc          3 of 3 items passed, 975 s
     FAIL  mutants      1 of 2 items passed, 997 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (9 others proved equivalent); see /var/cache/ste-build/signoff/ste_lane/mutants/mutants.csv
+            fail all: 83.333 % (at least 85), 25 of 30 caught (9 others proved equivalent); see build/signoff/ste_lane/mutants/mutants.csv
             note: survivor 1 (all): rtl/ste_lane.sv:500: win_work[6] stuck at 1 (Yosys's $aldff, pin Q, bit 6 of 7)
             note: survivor 10 (all): rtl/ste_lane.sv:407: u_schedule.step_active[1] stuck at 1 in 'round_active && step_active[engine]', in the logic of g_engine[1]
             note: survivor 27 (all): rtl/ste_lane_schedule.sv:210: bit 3 of 'ROWS - forward_next[young]' stuck at 0 in 'if (forward_next[head] < ROWS) begin', in th

@@ -163,3 +163,13 @@ all modules (93.3%), 86.7% by the design's own bench alone, and 20 of 20
 in control logic. Its survivors are 10 (``step_active[1]`` stuck at 1 in
 ``step_valid``) and 27 (bit 3 of ``ROWS - forward_next[young]`` stuck at 0
 in ``run_b_count``), as in the lane's earlier record.
+
+Release 1.1
+-----------
+
+The checks that the survivors above needed at the ports now exist for the
+timing: the bench's top holds the locked bench and a cycle-exact port
+trace beside it, and the top's draw of release 1.1 catches 2 and 27 with
+it (``runs/port_trace.rst``). The release 1.1 run gives 28 of 30 over all
+modules and 16 of 20 in control logic, and the top's release run passes.
+Mutant 11 is proved equivalent again in that run.

@@ -13,74 +13,71 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.0 is signed off; release 1.1 is built and measured,
-not signed off.** Release 1.0 is commit `d71b073` (tag `v1.0` on the
-commit that records it). One `make signoff` from a clean checkout rebuilt
-both levels to GDS and gave SIGNOFF PASS at both, in the func, shift and
-mbist modes at the slow, typical and fast corners, every project check
-passed, and `signoff run --release` passes at both levels
-(`runs/signoff_release.rst`). Its hand-off views and the integration notes'
-tables are that release's.
+**Status: release 1.1 is signed off at both levels, and its release run
+passes at the top but not at the lane.** Release 1.1 is commit `3f9f394`.
+One `make signoff` from a clean checkout rebuilt both levels to GDS and
+gave SIGNOFF PASS at both, the top with the kit's extra DRC rules, in the
+func, shift and mbist modes at the slow, typical and fast corners; every
+project check passed, and `make handoff` wrote the hand-off views
+(`runs/signoff_release_1_1.rst`). `signoff run --release` passes at the
+top and fails at the lane on one bar only: the lane's mutant draw reads
+83.3% by the design's own bench against 85% (What is open). Release 1.0
+is commit `d71b073`, signed off and released at both levels
+(`runs/signoff_release.rst`).
 
 Release 1.1 gates the clocks of the lane's rarely loading register groups
-(`runs/power_recovery.rst`). On the build of commit `2343fb1` (not a clean
-checkout) full-load standard-cell power is 122.4 mW against the target of
-133.5 mW, the lane's whole sign-off run gives SIGNOFF PASS, and the flat
-timing, power, scan, reset and BIST checks pass. Still open for 1.1: the
-top's sign-off with the kit's extra DRC rules, a clean `make signoff` and
-`make handoff`, and `signoff run --release` at both levels, at which the
-lane's mutant draw now reads 83.3% against the bar of 85% (What is open).
+(`runs/power_recovery.rst`): full-load standard-cell power is 122.4 mW
+against 148.3 mW in release 1.0 and the target of 133.5 mW, with the same
+cycles at every port (`runs/port_trace.rst`).
 
 ## Targets and results
 
-Figures are from the clean run of release 1.0 at commit `d71b073`
-(`runs/signoff_release.rst`): the sign-off command's whole runs at both
-levels and the project's checks. Release 1.1's figures follow the table.
+Figures are from the clean run of release 1.1 at commit `3f9f394`
+(`runs/signoff_release_1_1.rst`): the sign-off command's whole runs and
+release runs at both levels, and the project's checks.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.21 ns, top +0.69 ns, flat +0.72 ns | signoff `slack`, `make flat-timing` |
-| Hold, fast corner, every mode | >= 0 | lane +0.11 ns, top +0.12 ns, flat +0.10 ns | signoff `slack`, `make flat-timing` |
-| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.53 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.52 ns | `make flat-timing` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.31 ns, top +1.04 ns, flat +1.01 ns | signoff `slack`, `make flat-timing` |
+| Hold, fast corner, every mode | >= 0 | lane +0.08 ns, top +0.12 ns, flat +0.07 ns | signoff `slack`, `make flat-timing` |
+| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.69 ns | `make flat-timing` |
+| Skew within clk_core across both levels | 0.7 ns | 0.57 ns | `make flat-timing` |
+| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 122.4 mW | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
-| Idle standard-cell power / full load | 15% | 2.37 / 148.3 mW = 1.6% | `make power-ratio` |
-| One lane tracking / full load | 40% | 45.2 / 148.3 mW = 30.5% | `make power-ratio` |
+| Ports cycle for cycle as release 1.0 | all twelve runs | 12 of 12 match | `make port-trace`, signoff `bench` |
+| Idle standard-cell power / full load | 15% | 2.46 / 122.4 mW = 2.0% | `make power-ratio` |
+| One lane tracking / full load | 40% | 38.8 / 122.4 mW = 31.7% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,386, partial 39,068, full 45,232 | `make power-ratio` |
-| Static IR drop, top, six TopMetal2 taps | 1.0% | 0.96% | signoff `ir` |
+| Static IR drop, top, six TopMetal2 taps | 1.0% | 0.79% | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.03% | signoff `ir` |
-| IR drop at 1.25 x full load, both levels added | 2% | 1.24% (sign-off), 1.41% (own maps) | signoff `ir`, `make handoff` |
+| IR drop at 1.25 x full load, both levels added | 2% | 1.03% (sign-off), 1.38% (own maps) | signoff `ir`, `make power-ratio` |
 | Memory BIST, all 17 macros, final netlists | pass | BIST_RESULT 0 | `make bist-sim` |
-| Lane outline | 1.5:1, 53% | 1474.56 x 982.80 um, 52.7% | signoff `placement`, `make check-targets` |
-| Top outline | 2:1 | 4808.16 x 2404.08 um | signoff `goals`, `make check-targets` |
+| Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 53.1% | signoff `placement`, `make check-targets` |
+| Top outline | 2:1 | 4754.88 x 2377.62 um | signoff `goals`, `make check-targets` |
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
 | Scan chains | about 600 flops at most | lane 567, top 366, hclk chain 93 | `make scan-sim` |
-| Coverage (lines, branches) | 90%, 90% | top 98.9%, 97.2%; lane 99.5%, 97.8% | signoff `coverage` |
-| Mutants (all, control) | 85%, 70% | top 90%, 85%; lane 93%, 100% with its own bench (86.7%, 100% by the design's bench alone, which a release counts) | signoff `mutants` |
-| DRC, LVS | clean | clean at both levels | signoff `drc`, `lvs` |
+| Coverage (lines, branches) | 90%, 90% | top 98.9%, 97.2%; lane 99.5%, 97.7% | signoff `coverage` |
+| Mutants (all, control) | 85%, 70% at a release | top 93.3%, 80%; lane 83.3%, 100% by the design's bench (miss), 90%, 100% with its own bench | signoff `mutants` |
+| DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 
 The IR figure at the specification's load adds the two levels' worst
-drops and scales them to 1.25 times full load: sign-off's top 0.96% and
-lane 0.03% give 1.24%. The project's own maps, which feed the lane where
-the top's TopMetal2 straps cross its pins, give 11.20 mV and 2.33 mV on
-VDD, 16.91 mV at 1.25 times, so 1.41% (`runs/power_reports.rst`).
+drops and scales them to 1.25 times full load: sign-off's top 0.79% and
+lane 0.03% give 1.03%. The project's own maps, which feed the lane where
+the top's TopMetal2 straps cross its pins, give 9.93 mV and 3.36 mV on
+VDD, 16.61 mV at 1.25 times, so 1.38% (`runs/power_reports.rst`).
 Both lie under the 2% a rail of the requirements.
 
-Placed cells: lane 31,317 (26,928 after synthesis), top 18,688 of its own,
-144,000 in all against the plan's estimate of 82,000. The floorplan note
+Placed cells: lane 27,261 (22,900 after synthesis), top 18,359 of its own,
+127,403 in all against the plan's estimate of 82,000. The floorplan note
 explains the sizing.
 
 ## Release 1.1 against 1.0
 
-Release 1.1 figures are from the build of commit `2343fb1` on this
-machine, not from a clean checkout (`runs/power_recovery.rst`): the lane's
-whole sign-off run, the top's sign-off run without its DRC, `make
-flat-timing`, `make power-ratio`, `make power-groups` and `make
-netlist-sims`.
+Both columns are clean runs of their release commit on this machine.
 
-| Figure | Release 1.0 (`d71b073`) | Release 1.1 build (`2343fb1`) |
+| Figure | Release 1.0 (`d71b073`) | Release 1.1 (`3f9f394`) |
 |---|---|---|
 | Standard cells at full load (target 133.5 mW) | 148.3 mW | 122.4 mW |
 | Sequential, combinational, clock network | 88.8, 22.5, 37.0 mW | 72.9, 21.6, 27.9 mW |
@@ -95,11 +92,11 @@ netlist-sims`.
 | Insertion delay, skew (slow corner) | 2.526, 0.522 ns | 2.687, 0.572 ns |
 | Static IR, own maps at full load (top, lane) | 0.93%, 0.19% | 0.83%, 0.28% |
 | Scan, four-state reset, BIST on final netlists | 53, 15, 6 passed | 53, 15, 6 passed |
-| Sign-off | PASS at both, release PASS at both | lane PASS; top 29 passed, drc not run |
+| Top DRC with the kit's extra rules | not in the release run; 8,192 offgrid pin corners after it | clean in the release run |
+| Sign-off | PASS at both, release PASS at both | PASS at both; release PASS at the top, FAIL at the lane (mutants) |
 
-The top's sign-off run of 1.1 left out drc, since with the kit's extra
-rules it takes about 86 minutes at this size. Release 1.0 is rebuilt with
-`git checkout v1.0` and `make signoff handoff` in a clean checkout.
+Release 1.0 is rebuilt with `git checkout d71b073` and `make signoff
+handoff` in a clean checkout.
 
 ## Pictures
 
@@ -127,37 +124,42 @@ and its outlines follow the new cell area. Outlines of release 1.0:
 
 ## What is open
 
+- **Lane release run: mutants 83.3% against 85%.** At a release only the
+  design's own bench counts, which for the lane is the system bench with
+  the lane at `tb.dut.u_lane0`. It catches 25 of 30 (all control mutants).
+  Survivors: `win_work[6]` stuck at 1 and `res_pair` without its reset,
+  which only the lane's own bench catches, in its run that resets one lane
+  in the middle of a pair; the SRAM wrapper's `compare_pipe` without its
+  reset; an engine stepping in rounds where it has no row; and a column
+  mask bit stuck at 1. The cycle-exact port trace sees every defined
+  output in every cycle and changes none of these verdicts, so each needs
+  stimulus that the twelve runs lack. The locked bench already has the
+  command's maximum of twelve runs and may not change them, and an extra
+  bench does not count at a release (`runs/port_trace.rst`,
+  `runs/lane_mutants.rst`). Two approaches were run: the lane's own bench
+  (90% over all modules, not counted at a release) and the port trace
+  (no change in the lane's draw).
+- The top's release run passes with 28 of 30 over all modules and 16 of
+  20 control mutants. Its six survivors change no port in any of the
+  twelve runs (`runs/port_trace.rst`); among them are a staged-row gate
+  enable stuck open and a gate's clock pin inverted. The gate assertions
+  (`ste_gate_check`) would see both but do not count, since the sign-off
+  command simulates mutants on the RTL without its assertions.
+- The top's mutant figure depends on machine speed: one mutant is proved
+  equivalent within a CPU-time limit here and may not be on a slower
+  machine, which gave 86.7% for release 1.0 against 90% here
+  (`runs/top_mutants.rst`). The 1.1 top has two mutants to spare over all
+  modules.
 - The zero-motion pair takes 726.7 cycles a point against 725.5 (design
   review DR-1). Its 34 rows of 256 / 3 cycles take 2901 cycles a lane
   against 2902, and the wait for each forward minimum adds about 6, so a
   lane takes 2907 cycles a point. The workload meets the target.
-- Two of the lane's 30 mutants survive every bench: an engine stepping in
-  rounds where it has no row, and a row count that only matters once a young
-  point has eight forward rows, which three engines never reach. Neither
-  changes a port (`runs/lane_mutants.rst`). A release counts only the top's
-  bench, under which four survive (86.7%, against the bar of 85%).
 - The placed design has about 127,000 cells in release 1.1 (144,000 in
   1.0) against the plan's 82,000, at the lowest `LANE_ENGINES` setting.
-- Release 1.1 is not signed off. Not yet run: the top's DRC with the
-  kit's extra rules on a 1.1 GDS, one clean `make signoff` and `make
-  handoff`, and `signoff run --release` at both levels.
-- At a release only the design's own bench counts for mutants. The 1.1
-  lane reads 83.3% by that bench (bar 85%), with survivors such as the
-  SRAM wrapper's `compare_pipe` without reset and a column mask bit. The
-  1.1 top reads 26 of 30 and 16 of 20 control mutants (bar 85% at a
-  release), with survivors that include enables of the new gates
-  (`stage_word == 2'(word)` stuck at 1) and a gate's clock pin inverted.
-  The gate assertions (`ste_gate_check`) do not count there, because the
-  sign-off command simulates mutants on the RTL without its assertions.
-  The bench cannot take a new run (it has the command's maximum of twelve)
-  or a bind into the design (`runs/top_mutants.rst`), so these survivors
-  are unanswered.
-- The top's mutant figure depends on machine speed: one mutant is proved
-  equivalent within a CPU-time limit here and not on a machine 1.9 times
-  slower, which gave 86.7% for release 1.0 against 90% here
-  (`runs/top_mutants.rst`).
-- The stricter antenna deck reports no marker on either release's merged
-  top GDS, but not the worst ratio (`runs/release_1_0_findings.rst`).
+- The stricter antenna deck finds no marker on either release's merged
+  top GDS. Its largest cumulative metal ratio on the 1.1 top is 200.0 to
+  one decimal, at the limit of 200 without passing it
+  (`runs/release_1_0_findings.rst`).
 
 ## Building
 
@@ -165,18 +167,19 @@ The project needs these installed tools: `signoff` (the sign-off command),
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, and the IHP
 SG13G2 kit in `$PDK_ROOT`. `build/` may be a link to a cache folder. The
-test command, which CI runs through `.ci/run`, is `make ci`. Release 1.0
-is rebuilt with `make signoff handoff` from a clean checkout; chip
-integration is described in `doc/integration.rst`.
+test command, which CI runs through `.ci/run`, is `make ci`. A release
+is rebuilt with `make signoff handoff` from a clean checkout of its
+commit; chip integration is described in `doc/integration.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, model tests, bench at both levels, coverage and mutants at the top, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan and scan checks |
+| `make ci` | The test command: lock, model tests, bench at both levels, coverage and mutants at the top, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, and the IR tap and port-trace checks on their bad inputs |
 | `make place-lane`, `make place-top` | Synthesis to detailed placement |
 | `make gds-lane views-lane gds-top views-top` | Routing, GDS and the views the top is built on |
 | `make signoff` | Both levels from a clean checkout, the sign-off command on each, the project's own checks and the pictures |
 | `make signoff-lane`, `make signoff-top` | The sign-off command on one level |
-| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, flat timing, power ratios and IR maps, targets, the 512-point run |
+| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, flat timing, power ratios and IR maps, targets, the 512-point run, IR taps, the port trace |
+| `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
 | `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps) |
 | `make pictures` | The pictures in `doc/images/` |
 
@@ -188,6 +191,7 @@ integration is described in `doc/integration.rst`.
 | `rtl/`, `tb/`, `model/` | RTL, benches, Python reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | Layout stages, tool layer |
+| `verif/` | Bench additions beside the locked bench: the port trace, the load monitor |
 | `scripts/`, `tests/` | Own checks, hand-off scripts, their bad inputs |
 | `signoff/` | Sign-off configurations, locked limits, pending items |
 | `runs/` | Table of runs and records |
