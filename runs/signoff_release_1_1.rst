@@ -196,3 +196,11 @@ Hand-off
 ``make handoff`` wrote 50 files under ``build/handoff`` and rewrote the
 generated ``runs/power_reports.rst`` from that build, now committed with
 release 1.1's figures. The pictures in ``doc/images`` are this run's.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``a1fe479`` (this record's first commit,
+with the release commit's design and flow), with an empty HOME, on this
+machine: 13 steps passed, 0 failed, in 7 min 44 s. It now includes the IR
+tap and port-trace checks on their bad inputs.

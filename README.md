@@ -14,7 +14,8 @@ store, gather, point table, drift correction and control. The design holds
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
 **Status: release 1.1 is signed off at both levels, and its release run
-passes at the top but not at the lane.** Release 1.1 is commit `3f9f394`.
+passes at the top but not at the lane.** Release 1.1 is commit `3f9f394`;
+later commits change only documents and records.
 One `make signoff` from a clean checkout rebuilt both levels to GDS and
 gave SIGNOFF PASS at both, the top with the kit's extra DRC rules, in the
 func, shift and mbist modes at the slow, typical and fast corners; every
@@ -27,8 +28,9 @@ is commit `d71b073`, signed off and released at both levels
 
 Release 1.1 gates the clocks of the lane's rarely loading register groups
 (`runs/power_recovery.rst`): full-load standard-cell power is 122.4 mW
-against 148.3 mW in release 1.0 and the target of 133.5 mW, with the same
-cycles at every port (`runs/port_trace.rst`).
+against 148.3 mW in release 1.0 and the target of 133.5 mW, and every port
+moves in the same cycles with the same values as in release 1.0 in all
+twelve runs of the bench (`runs/port_trace.rst`).
 
 ## Targets and results
 
@@ -114,8 +116,9 @@ The grid and the static drop at full load have pictures of their own.
 ## RTL freeze
 
 Release 1.0's RTL was frozen at commit `4155629`. Release 1.1 changes the
-lane's RTL for its register clock gates (commits `73c987a` and `fdf84a8`),
-and its outlines follow the new cell area. Outlines of release 1.0:
+lane's RTL for its register clock gates (commits `73c987a` and `fdf84a8`)
+and leaves it unchanged after those; its outlines follow the new cell
+area. Outlines of release 1.0:
 
 | Level | Die (um) | Area (um2) |
 |---|---|---|
