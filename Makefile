@@ -377,7 +377,8 @@ bist-sim-bad:
 	@$(call netlist_check,bist_sim) --fault tests/cases/bist_stuck_bit.txt
 
 netlist-sims:
-	@MAKE="$(MAKE)" bash scripts/ci.sh scan-sim scan-sim-bad xprop-sim xprop-sim-bad bist-sim bist-sim-bad
+	@MAKE="$(MAKE)" bash scripts/ci.sh scan-sim scan-sim-bad xprop-sim xprop-sim-bad bist-sim bist-sim-bad flat-bench \
+	  flat-bench-bad
 
 # ---------------------------------------------------------------------------
 # FLAT TIMING, POWER AND TARGETS
