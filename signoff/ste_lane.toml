@@ -9,14 +9,9 @@ gds = "build/flow/ste_lane/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The bench holds the lane where it stands in the top, with the frame store.
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# LANE BENCH
-# The lane's own bench drives its ports as the gather and the accumulator do
-# and checks every output in every cycle, which the bench of the top cannot
-# see without reaching inside the design.
+# EXTRA BENCH
+# The design bench (verif/ste_lane_tb.sv) signs the lane off. The first
+# lane bench keeps its two runs here, beside it.
 [[extra_bench]]
 top = "ste_lane_bench"
 files = ["tb/ste_ref_pkg.sv", "tb/ste_lane_monitor.sv", "tb/ste_lane_bench.sv"]
@@ -69,10 +64,10 @@ stage = "layout"
 reason = "muxed-D scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
 # POWER
-# Full load is the workload run: four lanes matching, the gather at full
-# rate. The window runs from the first frame beat to the last record, which
-# leaves out the set-up over the bus.
+# Full load is the lane bench's full run: windows loaded as fast as the lane
+# frees a buffer, results taken within two cycles. The window runs from the
+# first window word to the last result.
 [power]
-workload = "test=workload"
+workload = "test=full,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
