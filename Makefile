@@ -515,13 +515,33 @@ status=$$?; \
   echo "the $(1) caught every fault of $(4)"
 endef
 
+# ANTENNA RATIOS
+# The kit's antenna deck in its stricter reading, on the merged top, which
+# holds the lanes and the memories too. The worst cumulative metal ratio is
+# held to 180, a tenth inside the kit's 200. The bad log is release 1.1's.
+ANTENNA_DIR := $(CHECK_DIR)/antenna
+ANTENNA_LIMIT := 180
+ANTENNA_BAD_CASE := tests/cases/antenna_ratio_bad.log
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+.PHONY: antenna-strict antenna-strict-bad
+
+antenna-strict: $(TOP_DIR)/final.gds
+	@python3 scripts/antenna_strict.py --limit $(ANTENNA_LIMIT) --kit-deck $(KIT_ANTENNA_DECK) --gds $< --top ste_top \
+	  --out-dir $(ANTENNA_DIR) --threads $(CHECK_THREADS)
+
+antenna-strict-bad:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/antenna_strict.py --limit $(ANTENNA_LIMIT) --log $(ANTENNA_BAD_CASE) > $(CHECK_DIR)/antenna_bad.log 2>&1; \
+	  $(call expect_failure,antenna ratio check,$(CHECK_DIR)/antenna_bad.log,antenna_ratio,$(ANTENNA_BAD_CASE))
+
 include scripts/throughput.mk
 include scripts/load_fractions.mk
 include scripts/port_trace.mk
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad \
-	  throughput-run throughput-run-bad check-ir-taps-bad port-trace port-trace-bad
+	  throughput-run throughput-run-bad check-ir-taps-bad port-trace port-trace-bad antenna-strict antenna-strict-bad
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES

@@ -100,3 +100,92 @@ set scan_output_port scan_out
 set test_ports {test_mode scan_en scan_in* scan_out*}
 set scan_max_length 600
 set scan_synchronizer_first_stages {*.first_stage*}
+
+# ANTENNA DIODES
+proc add_diode {net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  set name "antenna_diode_[incr ::diode_count]"
+  while {[$block findInst $name] ne "NULL"} {
+    set name "antenna_diode_[incr ::diode_count]"
+  }
+  set diode [odb::dbInst_create $block $master $name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+set ::diode_count 0
+
+# The stricter reading of the kit's antenna rules credits a driver only from
+# the metal on which it joins the net. Long runs on one layer to a small gate
+# then read ratios of 196 to 200 in release 1.1, where the flow's own check
+# credits the driver and passes them. The run that reaches a gate can be as
+# long as its net's extent, since a trunk to a far sink may pass the gate
+# below the layer where the driver joins. A sink, a memory's input pin too,
+# gets a diode beside it when 0.25 um2 of metal for each um of that extent
+# (a 0.2 um wire and a quarter more for detours) would take its gate past a
+# ratio of 150, unless a diode of its net already stands within 20 um.
+proc add_far_sink_diodes {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set far_ratio 150.0
+  set metal_per_um 0.25
+  set share [expr {20.0 * $units}]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set diodes {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} {
+        lappend diodes [[$iterm getInst] getLocation]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set model [[$load getMTerm] getDefaultAntennaModel]
+      if {$model eq "NULL" || [llength [$model getGateArea]] == 0} {
+        continue
+      }
+      set gate_area [lindex [$model getGateArea] 0 0]
+      lassign [$load getAvgXY] found x y
+      if {$metal_per_um * $extent <= $far_ratio * $gate_area} {
+        continue
+      }
+      set shared 0
+      foreach diode $diodes {
+        if {abs($x - [lindex $diode 0]) + abs($y - [lindex $diode 1]) <= $share} {
+          set shared 1
+          break
+        }
+      }
+      if {!$shared} {
+        add_diode $net [expr {int($x)}] [expr {int($y)}]
+        lappend diodes [list $x $y]
+        incr added
+      }
+    }
+  }
+  return $added
+}
