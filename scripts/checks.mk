@@ -26,10 +26,11 @@ ci:
 ci-lock:
 	signoff lock
 
+# Each level's bench with its coverage and mutants: the lane by its own
+# bench, the top by the system bench with the lanes as RTL.
 ci-lane-bench:
-	signoff run signoff/ste_lane.toml --only lock,design,bench
+	signoff run signoff/ste_lane.toml --only lock,design,bench,coverage,mutants -j 8
 
-# Coverage and mutants run at the top, whose bench holds every module.
 ci-top-bench:
 	signoff run signoff/ste_top.toml --only lock,design,bench,coverage,mutants -j 8
 
