@@ -177,10 +177,12 @@ cycles since the last reset (``LANE_ENGINES`` less ``res_idle_engines``,
 summed over the cycles) are 256 x (34 - abs(fdy)) summed over the results
 it has raised.
 
-The bench of the top does not reach inside the design, so these rules are
-checked in every cycle by the lane's own bench (``ste_lane_bench``, runs
-``tracking`` and ``resets``), which drives the lane's ports as the gather
-and the accumulator do.
+The lane is signed off by a bench of its own ports (``ste_lane_tb``),
+which drives them as the gather and the accumulator do and checks these
+rules in every cycle, with every result against the reference matcher.
+The system bench, which cannot reach inside the design, tests the lanes
+where they stand: on the RTL in the top's sign-off and on the flat final
+netlist among the project's netlist simulations.
 
 Accumulator, drift and formatter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

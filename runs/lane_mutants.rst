@@ -61,3 +61,93 @@ release 1.0 run (``runs/signoff_release.rst``). The whole run caught 28 of
 30 with the lane's own bench, with the two survivors above, and the release
 run, which counts only the top's bench, caught 26 of 30 (86.7% against the
 bar of 85%). The top's ``levels`` check passed in that run.
+
+Release 1.1: the lane's own bench as its design bench
+------------------------------------------------------
+
+At a release only the design's bench counts. Until now that was the
+system bench with the lane at ``tb.dut.u_lane0``, which caught 25 of 30
+(83.3% against 85%). The lane is a hardened block with its own ports and
+sign-off, so it is now signed off by a bench of those ports,
+``ste_lane_tb`` in ``verif/ste_lane_tb.sv``. It reuses the reference
+package and the lane monitor, checks every result against the reference
+matcher or the known motion, and has eleven runs:
+
+============== ==============================================================
+Run            What it drives
+============== ==============================================================
+tracking       Texture moved by every dx and dy from -8 to +8, and the four
+               corners, acknowledged at once and after random delays
+matching (x2)  Windows whose results come from the reference matcher: noise,
+               stripes for the tie rule, disturbed texture, and windows whose
+               best backward candidate would lie outside the allowed columns
+               or rows if the range were wrong
+full           Full load, the lane's power workload: loads as soon as
+               win_ready allows, results taken within a cycle, 16 points
+stalls         Acknowledges held for over 4,000 cycles
+resets         Resets with a pair-1 result shown, with a result held, inside
+               a load and at random times
+bist           BIST on an idle lane, loads, BIST again, loads
+bist_resets    Resets at several points of a BIST run with bist_run held
+bist_gated     A reset while the lane's gated clock is stopped in a BIST run
+gating         Forty clock stops at random points outside loads
+test_mode      test_mode raised on an idle lane, then tracking
+============== ==============================================================
+
+The bench found two faults of the RTL, both mended before this draw:
+``bist_done`` rose for one cycle at a second BIST start from the done of
+the run before, and the assertion on the macros' enables fired at the
+first edge after a reset applied with the clock stopped.
+
+Run: ``signoff run signoff/ste_lane.toml --only lock,design,bench,coverage,mutants``
+at commit ``88ab5de``, the figures by the design's bench alone::
+
+    PASS  coverage     3 of 3 items passed
+            note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.7% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 10 (all): rtl/ste_clock_gate.sv:9: u_merge.round_valid[2] inverted at pin GATE of u_merge.g_best[2].u_gate.u_gate
+            note: survivor 11 (all): rtl/ste_lane.sv:426: u_schedule.step_active[1] stuck at 1 in 'round_active && step_active[engine]', in the logic of g_engine[1].u_engine.step_valid
+            note: survivor 37 (all): rtl/ste_lane_merge.sv:152: u_merge.column_high[3] stuck at 1 (Yosys's $dff, pin Q, bit 3 of 5)
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+======================== ============================ ==========================
+Draw                     System bench (design bench)  Lane bench (design bench)
+======================== ============================ ==========================
+All modules (26 needed)  25 of 30                     27 of 30
+Control (14 needed)      20 of 20                     20 of 20
+======================== ============================ ==========================
+
+The five survivors of the system bench's draw:
+
+- ``win_work[6]`` stuck at 1 is caught by run ``resets``, which checks
+  ``win_work`` against the points in the lane after each reset.
+- ``res_pair`` without its reset is caught by run ``resets``, which resets
+  the lane while it shows a result of pair tag 1.
+- ``compare_pipe`` without its reset is caught by run ``bist_gated``. A
+  reset applied between two edges leaves the compare pipeline of the
+  window buffer's BIST as it was, and the next BIST start then records a
+  mismatch. With the clock running through a reset of two cycles or more
+  the pipeline empties, so only a stopped clock shows it. Whether the stop
+  lands inside a compare depends on the seed: seeds 1 and 8 catch it,
+  2 and 4 do not.
+- ``step_active[1]`` stuck at 1 in engine 1's step enable still survives,
+  and no output can show it: the engine then also captures a row minimum
+  in rounds where it has no row, but the merge takes a minimum only from
+  an engine that the round's context marks active (``context_active``),
+  and ``res_idle_engines`` is counted from ``step_active`` itself.
+- ``column_high[3]`` stuck at 1 still survives, and no output can show it:
+  the high column bound of a backward search is 16 + fdx for negative fdx,
+  8 to 15, whose bit 3 is already 1, and 16 otherwise, which the mutant
+  makes 24, above the last column of 16.
+
+New in this draw is survivor 10, the running best of search 2 (the
+backward search) clocked when ``round_valid[2]`` is low instead of high.
+We read it, without a proof, as a load one cycle late: the round's key
+stays registered until the next round, so the minimum is taken a cycle
+later, and no output reads the running best that early. Neither the
+stalls run nor the poor matches of the matching runs show it.
+
+The figure that binds at a release is 90.0% over all modules and 100% of
+control mutants, against 85% and 70%.
