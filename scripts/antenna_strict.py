@@ -130,7 +130,7 @@ def main():
         args.out_dir.mkdir(parents=True, exist_ok=True)
         deck = args.out_dir / "strict.drc"
         write_deck(args.kit_deck, deck)
-        report = args.out_dir / "antenna.lyrdb"
+        report = (args.out_dir / "antenna.lyrdb").resolve()
         log = args.out_dir / "antenna.log"
         seconds = run_deck(deck, Path(args.gds).resolve(), args.top, report, log, args.threads, args.timeout)
         print(f"deck run on {args.gds}: {seconds:.0f} s, log {log}")
