@@ -262,3 +262,69 @@ own in this folder.
      - 27,261 + 18,359
      - 11,305,298 (top die)
      - signoff_release_1_1.rst
+   * - antenna attempt 1, repair with a 15% ratio margin
+     - both
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - no diode added
+     - -
+     - antenna_ratios.rst
+   * - antenna attempt 2, diodes by distance from the driver
+     - both
+     - GDS, stricter antenna deck
+     - +0.466 (top, flow)
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - lane 30,214, top 23,706
+     - -
+     - antenna_ratios.rst
+   * - antenna attempt 3, diodes by net extent, memory pins, repair buffers
+     - both
+     - GDS, stricter antenna deck
+     - +0.215 (top, flow)
+     - 0
+     - +0.144
+     - 1 (top, cleared by detailed route)
+     - 0
+     - lane 34,560, top 29,059
+     - -
+     - antenna_ratios.rst
+   * - lane bench, eleven runs, with the lane's BIST fixes
+     - lane
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane_mutants.rst
+   * - whole runs for the record at 7565ad3 (top without drc)
+     - both
+     - sign-off
+     - +0.389 (top), +1.231 (lane)
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - lane 34,425, top 28,549
+     - 1,383,495 (lane die)
+     - signoff.csv
+   * - release 1.1, clean make signoff at 7565ad3
+     - both
+     - sign-off, release
+     - +0.389 (top), -0.015 (flat)
+     - -0.015 (flat)
+     - +0.092
+     - 1 (top, cleared by detailed route)
+     - 0
+     - 34,425 + 28,549
+     - 11,305,298 (top die)
+     - signoff_release_1_1.rst

@@ -62,4 +62,6 @@ that run:
 - 183.1, ``hold11937`` at (648.5, 1289.0), a hold buffer that the routed
   repair adds after the last diode pass.
 
-The clean release run's figure is in the release 1.1 record.
+The clean release run at ``7565ad3`` read 194.7, at (263.9, 1233.9) um in
+the column gap, over the limit of 180. The target stays open with that
+figure after these three attempts.

@@ -1,206 +1,141 @@
 Release 1.1, clean make signoff
 ===============================
 
-The release run was made from a fresh clone of commit ``3f9f394`` with an
+The release run was made from a fresh clone of commit ``7565ad3`` with an
 empty ``build/``, in a folder with no lock beside it (so the lock check
 reads N/A): ``make signoff`` (both levels from synthesis to GDS and views,
-the sign-off command's whole run on each, the netlist simulations, the
-project checks and the pictures), then ``make handoff``. The two
-``signoff run --release`` runs started beside it once the top's GDS and
-views were built, each with its own ``--out``. The sign-off command's
-record check compares each level's figures with ``runs/signoff.csv`` and
-passed at both (lane 24 of 24 items, top 26 of 26).
+the sign-off command's whole run on each, the netlist simulations and the
+project checks), then ``make handoff``. The two ``signoff run --release``
+runs started beside it once the lane had passed and the top's GDS and
+views were built, each with its own ``--out``. ``make pictures``, which
+``make signoff`` did not reach because three project checks failed, was
+run afterwards in the same clone. The record check compared each level's
+figures with ``runs/signoff.csv`` and passed at both (lane 18 of 18 items,
+top 26 of 26).
 
-A first clean run of the same flow at ``29e4dc4`` gave the same verdicts
-and, in both levels' reports, the same figures except the simulation
-time, but its ``make port-trace-bad`` passed on its bad input: the
-project's port-trace runs did not start at the bench's top and compared
-nothing. ``3f9f394`` fixes that script, which no flow stage reads, and
-this record is of its run.
+Since the earlier clean run of release 1.1 at ``3f9f394`` the lane is
+signed off by its own bench (``ste_lane_tb``), the lane's RTL has two BIST
+fixes that the bench found, both levels carry antenna diodes at far sinks,
+and the system bench also runs on the flat final netlist.
 
-Wall time on this machine: 4,229 s (70 min) for ``make signoff``, with the
-two release runs beside it for part of that time (1,269 s for the lane
-and 1,483 s for the top), and 448 s for ``make handoff``. The
-top's DRC with the kit's extra rules took 2,533 s of its run.
+Wall time on this machine: 4,738 s (79 min) for ``make signoff``, with the
+two release runs beside it for part of that time (658 s for the lane and
+1,364 s for the top), and 528 s for ``make handoff``. The top's DRC with
+the kit's extra rules took 2,174 s of its run, and the stricter antenna
+deck 1,073 s.
 
 Verdicts
 --------
 
 ::
 
-  SIGNOFF PASS ste_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-  SIGNOFF PASS ste_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS ste_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ste_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-  release runs:
-  SIGNOFF FAIL ste_lane (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
-  SIGNOFF PASS ste_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+Release runs (``--release``)::
 
-The lane's release run fails only its mutant bar, which at a release
-counts the design's own bench alone::
+    SIGNOFF PASS ste_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ste_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-  FAIL  mutants      1 of 2 items passed, 1266 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught (8 others proved equivalent)
-          note: survivor 1 (all): rtl/ste_lane.sv:518: win_work[6] stuck at 1 (Yosys's $aldff, pin Q, bit 6 of 7)
-          note: survivor 4 (all): rtl/ste_sram_256x64.sv:69: g_buffer[0].u_sram.compare_pipe is never reset
-          note: survivor 11 (all): rtl/ste_lane.sv:424: u_schedule.step_active[1] stuck at 1 in 'round_active && step_active[engine]', in the logic of g_engine[1].u_engine.step_valid
-          note: survivor 31 (all): rtl/ste_lane.sv:475: res_pair is never reset
-          note: survivor 37 (all): rtl/ste_lane_merge.sv:152: u_merge.column_high[3] stuck at 1 (Yosys's $dff, pin Q, bit 3 of 5)
-
-Why these survive is in the port trace record. The top's release run
-caught 28 of 30 mutants over all modules and 16 of 20 in control logic,
-against 85% and 70%.
-
-Checks of each level
---------------------
-
-The sign-off command's check lines from the ``make signoff`` run, in the
-order it printed them (checks run side by side):
-
-::
-
-  ste_lane
-  N/A   frozen       the configuration freezes nothing
-  N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
-  PASS  design       14 of 14 items passed, 1 s
-  PASS  size         2 of 2 items passed, 4 s
-  PASS  structure    6 of 6 items passed, 14 s
-  PASS  placement    3 of 3 items passed, 24 s
-  PASS  crossings    4 of 4 items passed, 46 s
-  PASS  equiv        6 of 6 items passed, 88 s
-  PASS  rtl          6 of 6 items passed, 98 s
-  PASS  grid         7 of 7 items passed, 140 s
-  PASS  bench        15 of 15 items passed, 144 s
-  PASS  antenna      1 of 1 items passed, 173 s
-  PASS  parasitics   3 of 3 items passed, 181 s
-  PASS  electrical   28 of 28 items passed, 182 s
-  PASS  corners      15 of 15 items passed, 182 s
-  PASS  slack        63 of 63 items passed, 182 s
-  PASS  coverage     3 of 3 items passed, 217 s
-  PASS  macros       7 of 7 items passed, 244 s
-  PASS  constrained  26 of 26 items passed, 292 s
-  PASS  clocks       15 of 15 items passed, 292 s
-  PASS  exceptions   3 of 3 items passed, 292 s
-  PASS  sdc          29 of 29 items passed, 292 s
-  PASS  lvs          10 of 10 items passed, 298 s
-  PASS  routing      6 of 6 items passed, 332 s
-  PASS  power        3 of 3 items passed, 459 s
-  PASS  ir           2 of 2 items passed, 512 s
-  PASS  gatesim      24 of 24 items passed, 589 s
-  PASS  drc          3 of 3 items passed, 1002 s
-  PASS  mutants      2 of 2 items passed, 1020 s
-  N/A   levels       no macro is a hardened block with a gds and no netlist
-  PASS  goals        1 of 1 items passed, 0 s
-  N/A   faults       no [[fault]] is listed for this run
-  PASS  record       24 of 24 items passed, 0 s
-
-  ste_top
-  N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
-  N/A   frozen       the configuration freezes nothing
-  PASS  size         2 of 2 items passed, 3 s
-  PASS  design       14 of 14 items passed, 4 s
-  PASS  structure    7 of 7 items passed, 13 s
-  PASS  crossings    9 of 9 items passed, 41 s
-  PASS  equiv        6 of 6 items passed, 53 s
-  PASS  grid         7 of 7 items passed, 141 s
-  PASS  antenna      1 of 1 items passed, 188 s
-  PASS  placement    3 of 3 items passed, 188 s
-  PASS  parasitics   3 of 3 items passed, 193 s
-  PASS  electrical   28 of 28 items passed, 194 s
-  PASS  slack        72 of 72 items passed, 196 s
-  PASS  corners      15 of 15 items passed, 199 s
-  PASS  bench        16 of 16 items passed, 282 s
-  PASS  clocks       24 of 24 items passed, 300 s
-  PASS  constrained  26 of 26 items passed, 300 s
-  PASS  exceptions   3 of 3 items passed, 300 s
-  PASS  sdc          33 of 33 items passed, 304 s
-  PASS  coverage     3 of 3 items passed, 306 s
-  PASS  macros       11 of 11 items passed, 320 s
-  PASS  power        4 of 4 items passed, 447 s
-  PASS  gatesim      24 of 24 items passed, 472 s
-  PASS  routing      6 of 6 items passed, 490 s
-  PASS  rtl          7 of 7 items passed, 544 s
-  PASS  ir           2 of 2 items passed, 567 s
-  PASS  lvs          11 of 11 items passed, 805 s
-  PASS  mutants      2 of 2 items passed, 1060 s
-  PASS  drc          3 of 3 items passed, 2533 s
-  PASS  levels       1 of 1 items passed, 0 s
-  PASS  goals        2 of 2 items passed, 0 s
-  N/A   faults       no [[fault]] is listed for this run
-  PASS  record       26 of 26 items passed, 0 s
-
-The top's ``drc`` ran the kit's main and extra rules, with the lanes and
-the kit's SRAMs as black boxes; the lane's ran both with its window
-buffers as black boxes. Density was not checked at either level.
+At a release the lane's bars are counted on its own bench alone: 90.0%
+of 30 mutants and 100% of 20 control mutants, 99.5% of lines and 97.7% of
+branches, every run on the synthesized and final netlists. The survivors
+and their causes are in ``lane_mutants.rst``. The top's release run caught
+93.3% and 80.0%.
 
 Worst paths
 -----------
 
-Setup at the slow corner and hold at the fast corner, with 5% OCV, from the
-sign-off command's timing reports of each mode (``scripts/worst_paths.py``
-on each level's ``timing`` folder):
+From each level's sign-off timing reports (``scripts/worst_paths.py``)::
 
-::
+    ste_lane func  setup slow +1.231  rst_core_n -> u_schedule.load_pointer[3]  [asynchronous]
+    ste_lane func  hold  fast +0.092  g_engine[0].u_engine.staged_row[245] -> g_engine[0].u_engine.staged_row[130]
+    ste_lane shift setup slow +21.520 g_buffer[1].u_sram.dout[24] -> scan_out[0]
+    ste_lane shift hold  fast +0.092  (as func)
+    ste_lane mbist setup slow +1.231  (as func)
+    ste_lane mbist hold  fast +0.092  (as func)
+    ste_top  func  setup slow +0.389  s_axis_frame_tvalid -> u_clock_control.accumulator_clock_enable
+    ste_top  func  hold  fast +0.129  u_point_table.macro_address[1] -> u_point_table.u_table.u_macro
+    ste_top  shift setup slow +2.674  u_ahb_slave.request_address[1] -> u_control.staged_count[8]
+    ste_top  shift hold  fast +0.129  (as func)
+    ste_top  mbist setup slow +0.389  (as func)
+    ste_top  mbist hold  fast +0.129  (as func)
 
-  ste_lane func  setup slow +1.312  win_data[13] -> win_data_q[13]$_DFF_P_  [clk_core]
-  ste_lane func  hold  fast +0.086  g_kernel[0].u_kernel.current_row[191]$_DFFE_PP_ -> g_kernel[0].u_kernel.next_row[191]$_DFF_P_  [clk_core]
-  ste_lane shift setup slow +21.225  g_engine[1].u_engine.search_row[93]$_DFF_P_ -> scan_out[5]  [clk_core]
-  ste_lane shift hold  fast +0.079  scan_in[2] -> g_engine[2].u_engine.u_tree.result_sad[3]$_DFF_P_  [clk_core]
-  ste_lane mbist setup slow +1.312  win_data[13] -> win_data_q[13]$_DFF_P_  [clk_core]
-  ste_lane mbist hold  fast +0.086  g_kernel[0].u_kernel.current_row[191]$_DFFE_PP_ -> g_kernel[0].u_kernel.next_row[191]$_DFF_P_  [clk_core]
-  ste_top  func  setup slow +1.035  u_point_table.u_table.u_macro -> u_point_table.u_table.dout[19]$_DFF_PP0_  [clk_core]
-  ste_top  func  hold  fast +0.121  u_point_table.macro_address[4]$_DFFE_PP0P_ -> u_point_table.u_table.u_macro  [clk_core]
-  ste_top  shift setup slow +2.872  u_ahb_slave.request_address[9]$_DFFE_PP_ -> u_control.staged_count[8]$_DFFE_PP0P_  [path]
-  ste_top  shift hold  fast +0.121  u_point_table.macro_address[4]$_DFFE_PP0P_ -> u_point_table.u_table.u_macro  [clk_core]
-  ste_top  mbist setup slow +1.035  u_point_table.u_table.u_macro -> u_point_table.u_table.dout[19]$_DFF_PP0_  [clk_core]
-  ste_top  mbist hold  fast +0.121  u_point_table.macro_address[4]$_DFFE_PP0P_ -> u_point_table.u_table.u_macro  [clk_core]
-
-- The lane's worst setup path is a window data input into its register,
-  against the lane's input budget. Its worst functional hold path runs
-  between two kernel row registers, the second now behind a register
-  gate; in shift, from a scan input port into the first flop of a chain.
-- The top's worst setup path is the point table's read into its output
-  register, and its worst hold path the table's address register into
-  the macro, as at release 1.0. Shift mode times scan paths at 40 ns.
+The top's setup slack fell from +1.035 ns in the run at ``3f9f394``: its
+worst path now runs from the frame stream's valid input through the
+clock-enable logic, whose nets carry far-sink diodes.
 
 Project checks
 --------------
 
-Each check also ran once on its bad inputs and failed on each, as it must
-(``*-bad`` targets in the same run).
+Netlist simulations: 8 passed, 0 failed. Scan shift 53 of 53, four-state
+reset 15 of 15, BIST 6 of 6 (BIST_RESULT 0, all 17 macros), and the
+system bench's twelve runs on the flat final netlist with the port trace,
+12 of 12 (``flat-bench``); every bad input was caught.
 
-=================== ===================================================================
-Check               Result
-=================== ===================================================================
-scan-sim            53 passed: every chain of both netlists, 727 shift cycles
-xprop-sim           15 passed: no unknown output after either reset
-bist-sim            6 passed: BIST_RESULT 0 on all 17 macros
-flat-timing         37 of 37: setup +1.014, hold +0.070 ns, insertion 2.687 ns, skew
-                    0.572 ns (slow corner), 1.460 and 0.354 ns (fast)
-power-ratio         13 of 13: full load 122.409 mW, idle 2.456 mW (2.0%), one lane
-                    38.799 mW (31.7%); own IR maps top 0.83%, lane 0.28%
-check-targets       15 of 16 met, 1 missed: the zero-motion figure (726.7 x 51 =
-                    37,062, design review DR-1), which the target check reports
-                    beside the workload figure
-throughput-run      512 records equal; 698.6 x 51 = 35,629 and 710.8 x 51 = 36,251
-check-ir-taps       the top's IR sources equal the grid stage's taps (before
-                    ``signoff-top``)
-port-trace          12 of 12 runs match the expected port traces
-handoff-sdc-check   37 of 37: each stand-alone SDC alone gives the project's slacks
-=================== ===================================================================
+Own checks: 10 passed, 3 failed::
 
-Hand-off
---------
+    FAIL setup_func_slow: wns -0.015 ns, tns -0.015 ns        (flat-timing, also mbist)
+    FAIL lane_utilization: 56.0% (cells 563533 um2, macros 186361 um2) against 53% within 1 points
+    FAIL antenna_ratio: no report build/checks/antenna/antenna.lyrdb
 
-``make handoff`` wrote 50 files under ``build/handoff`` and rewrote the
-generated ``runs/power_reports.rst`` from that build, now committed with
-release 1.1's figures. The pictures in ``doc/images`` are this run's.
+- Flat timing: the same path as the top's worst, from
+  ``s_axis_frame_tvalid`` to ``u_clock_control.accumulator_clock_enable``,
+  misses by 15 ps when both levels are timed together. The top's own
+  sign-off, which times the lanes by their views, gives it +0.389 ns. The
+  difference is the flat run's port budget, taken from the mean clock
+  arrival of both levels' registers. Hold, insertion (2.781 ns) and skew
+  (0.686 ns against 0.7 ns) pass.
+- Lane utilization: the far-sink diodes (6,023 in each lane, 5.4 um2 each)
+  count as cell area and raise the lane's 53.1% to 56.0%. The outline
+  itself is unchanged.
+- Antenna ratio: the deck ran (1,073 s), but wrote its report relative to
+  the GDS's folder, so the check stopped before judging. Its log gives a
+  worst cumulative ratio of 194.7 at (263.9, 1233.9) um, over the limit
+  of 180, and the deck writes no marker at 200. The check's script is
+  fixed after the release commit (``antenna_ratios.rst``).
 
-CI
---
+Passed: flat-timing-bad, power-ratio and its bad input, check-targets-bad,
+the 512-point run and its bad input (698.6 x 51 = 35,629, with the fill
+710.8 x 51 = 36,251), check-ir-taps-bad, port-trace (12 of 12), port-trace-bad
+and antenna-strict-bad. check-targets reported the zero-motion figure as a
+miss, as before (726.7 x 51 = 37,062).
 
-``.ci/run`` on a fresh clone of ``a1fe479`` (this record's first commit,
-with the release commit's design and flow), with an empty HOME, on this
-machine: 13 steps passed, 0 failed, in 7 min 44 s. It now includes the IR
-tap and port-trace checks on their bad inputs.
+Power
+-----
+
+From ``make power-ratio`` (typical corner, flat analysis, the system
+workload): standard cells 124.3 mW at full load (target 133.5 mW),
+sequential 69.8, combinational 26.8, clock network 27.7 mW; idle 2.41 mW
+(1.9%), one lane 39.15 mW (31.5%). IR drop by the project's maps at full
+load: top 0.83%, lane 0.21%; sign-off's ``ir``: top 0.81%, lane 0.03%.
+
+The lane's power workload is now its own bench's full run. The lane's
+sign-off power with it, beside the busiest lane's share of the system
+workload:
+
+============================================== =========
+Figure                                         Power
+============================================== =========
+Lane sign-off, own bench's full run            36.62 mW
+Lane sign-off at ``3f9f394``, system workload   35.34 mW
+u_lane3 in the flat analysis, this run          29.35 mW
+u_lane3 in the flat analysis, ``3f9f394``        28.81 mW
+============================================== =========
+
+The flat figures are at the typical corner with standard cells and
+memories (28.20 + 1.15 mW in this run). The sign-off command's power
+analysis is its own, so its figures are compared with each other: the
+lane's own full run draws 3.6% more than the system workload gave the
+lane, and more than u_lane3's share in either analysis.
+
+Earlier runs
+------------
+
+The release 1.1 build at ``3f9f394`` was run clean before: SIGNOFF PASS
+at both levels, every project check passing, and release runs that passed
+at the top and failed at the lane on its mutant bar (83.3% by the system
+bench). Its record is this file at commit ``a1fe479``. A first clean run
+at ``29e4dc4`` had given the same verdicts, but its ``make port-trace-bad``
+passed on its bad input, since the project's port-trace runs did not start
+at the bench's top; ``3f9f394`` fixed that script.
