@@ -66,18 +66,18 @@ block's registers, so the chip must deliver its own launching and capturing
 registers balanced to that arrival. The hand-off SDC states that arrival as
 a number for each corner, taken at the register nearest the mean. The
 figures below are from ``make handoff`` in the release 1.1 run (commit
-``3f9f394``), with the lane by its timing view.
+``7565ad3``), with the lane by its timing view.
 
 ========= ======== ============================ =================================================
 Clock     Corner   Reference arrival            Reference register
                    (early, late)
 ========= ======== ============================ =================================================
-clk_core  slow     2.090, 2.364 ns              ``u_frame_writer.write_address[5]``
-clk_core  typical  1.459, 1.652 ns              ``u_frame_writer.write_data[19]``
-clk_core  fast     1.086, 1.234 ns              ``u_frame_writer.write_data[19]``
-hclk      slow     0.649, 0.737 ns              ``u_ahb_slave.request_data[5]``
-hclk      typical  0.436, 0.497 ns              ``u_ahb_slave.hrdata[19]``
-hclk      fast     0.314, 0.359 ns              ``u_ahb_slave.hrdata[3]``
+clk_core  slow     1.987, 2.298 ns              ``u_gather.table_read_point[7]``
+clk_core  typical  1.380, 1.604 ns              ``u_frame_store.gen_bank[6].u_bank.bist_mismatch``
+clk_core  fast     1.023, 1.200 ns              ``u_frame_store.gen_bank[6].u_bank.bist_mismatch``
+hclk      slow     0.695, 0.790 ns              ``u_ahb_slave.pending_address[9]``
+hclk      typical  0.468, 0.535 ns              ``u_ahb_slave.request_address[7]``
+hclk      fast     0.339, 0.391 ns              ``u_ahb_slave.request_data[17]``
 ========= ======== ============================ =================================================
 
 The SDC adds the early arrival to every -min and the late one to every
@@ -172,7 +172,7 @@ Check                       GDS                     Scope                       
 =========================== ======================= ========================================= =========
 Main and extra rules        lane                    window buffers as the kit's black boxes   clean
 Main and extra rules        top, lanes merged       lanes and the top's SRAMs as black boxes  clean
-Stricter antenna deck       top, lanes merged       every antenna rule, lanes included        clean
+Stricter antenna deck       top, lanes merged       every antenna rule, lanes included        no marker
 =========================== ======================= ========================================= =========
 
 Both runs with the extra rules are sign-off's ``drc`` in the release 1.1
@@ -182,9 +182,12 @@ and found 8,192 corners of Metal1 pin marks 1 nm off the 5 nm grid, all in
 the kit's 256x64 SRAM layouts inside the lanes. Pin marks are not mask
 data; from 1.1 the GDS merge puts them on the grid and stops if a pin shape
 is still off it. The antenna deck is a stricter copy of the kit's, which
-counts no diode. On the 1.1 top its largest cumulative metal ratio is
-200.0 to one decimal against a limit of 200, with no marker (runs record
-of the release 1.0 findings).
+credits a diode only from the metal on which it joins the net. It writes no
+marker on the merged top of the release 1.1 run at ``7565ad3``, and its
+largest cumulative metal ratio there is 194.7 against the kit's 200 and
+the project's 180 (the antenna ratios record). Both levels place antenna
+diodes beside far sinks, lane inputs and the top's gates that a lane
+drives.
 
 Hand-off files
 --------------
