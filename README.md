@@ -25,7 +25,7 @@ system bench's twelve runs on the flat final netlist among them. Of the
 project checks, flat timing misses by 15 ps on one path, the lane's
 utilization reads 56.0% against 53% with its antenna diodes, and the
 stricter antenna deck's worst ratio is 194.7 against 180 (What is open),
-so the design is not signed off in full. Release 1.0 is commit `d71b073`,
+so the design is not signed off in full; they stand in `signoff/pending`. Release 1.0 is commit `d71b073`,
 signed off and released at both levels (`runs/signoff_release.rst`).
 
 The lane is signed off by a bench of its own ports (`ste_lane_tb` in
