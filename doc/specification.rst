@@ -155,6 +155,11 @@ before ``res_valid`` rises, until the next one is loaded, whether
 While ``rst_core_n`` is low every lane output is 0, so the result fields
 read 0 from a reset until the lane's first result.
 
+A reset ends a BIST run at once. The lane's register of ``bist_run``
+resets to 0, so a ``bist_run`` held high through the reset starts a new
+run after it, and that run passes on good memories whatever the reset
+interrupted, with the lane's clock stopped too.
+
 A point is in the lane from its first window word at the port until the
 lane raises its result. ``win_work`` counts the rows that the points in the
 lane still need:

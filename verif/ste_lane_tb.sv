@@ -1048,6 +1048,62 @@ module ste_lane_tb;
     expect_equal(bist_runs, 3, "BIST runs done");
   endtask
 
+  // rst_core_n with the lane's clock stopped just after a BIST read, with bist_run held high: the run that
+  // starts when the clock returns must pass. Stops are counted in lane edges from the rise of bist_run.
+  // Edges 1024 and 1025 fall in r1 w0 up on the solid background, where reads and writes alternate, and
+  // the last 256 edges of the march are the checkerboard r0, which reads in every cycle.
+  task automatic run_bist_reset_compare();
+    longint start_edge;
+    longint length;
+    longint stop_edge;
+    int runs;
+    ack_mode = ACK_RANDOM;
+    ack_drop_limit = 2;
+
+    // uninterrupted run, for its length
+    bist_run = 1'b1;
+    start_edge = lane_edges;
+    while (bist_done !== 1'b1 && lane_edges - start_edge < BIST_MAX_CYCLES) begin
+      step();
+    end
+    length = lane_edges - start_edge;
+    expect_true(bist_done === 1'b1 && length >= BIST_MIN_CYCLES,
+                $sformatf("bist_done %0d edges after bist_run rose", length));
+    bist_run = 1'b0;
+    repeat (BIST_DROP_LIMIT + 2) step();
+
+    // reset with a compare in flight
+    for (int i = 0; i < 3; i++) begin
+      stop_edge = (i < 2) ? 1024 + i : length - 128;
+      bist_run = 1'b1;
+      start_edge = lane_edges;
+      while (lane_edges - start_edge < stop_edge) begin
+        step();
+      end
+      clock_enable = 1'b0;
+      repeat (2) step();
+      expect_equal(bist_done, 0, "bist_done with the run stopped");
+      rst_core_n = 1'b0;
+      repeat (RESET_CYCLES) step();
+      rst_core_n = 1'b1;
+      repeat (2) step();
+      clock_enable = 1'b1;
+      runs = bist_runs;
+      start_edge = lane_edges;
+      while (bist_runs == runs && lane_edges - start_edge < BIST_MAX_CYCLES + 100) begin
+        step();
+      end
+      expect_true(bist_runs > runs, $sformatf("bist_done after a reset at BIST edge %0d", stop_edge));
+      expect_equal(bist_fail, 0, $sformatf("bist_fail after a reset at BIST edge %0d", stop_edge));
+      bist_run = 1'b0;
+      repeat (BIST_DROP_LIMIT + 2) step();
+    end
+
+    load(maker.moved_point(-6, 4, 1'b1));
+    drain("after a reset with a BIST compare in flight");
+    expect_equal(bist_runs, 4, "BIST runs done");
+  endtask
+
   // The lane's clock stopped at random points outside loads, with points in flight and with none.
   task automatic run_gating();
     ack_mode = ACK_RANDOM;
@@ -1167,6 +1223,7 @@ module ste_lane_tb;
       "bist": run_bist();
       "bist_resets": run_bist_resets();
       "bist_gated": run_bist_gated();
+      "bist_reset_compare": run_bist_reset_compare();
       "gating": run_gating();
       "test_mode": run_test_mode();
       default: fail($sformatf("no run is named %s", test_name));
