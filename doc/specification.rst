@@ -97,6 +97,8 @@ step of its last forward round. The first backward round therefore holds
 only candidate row 8, the one row that every backward search contains, and
 its search row (reference row 8) is read during the last forward round. The
 other engines of that round take the younger point's forward rows. The
+remaining backward rows follow in order from row 9 up to the last row, then
+from the lowest row up to row 7. The
 first kernel word is read in the cycle that the minimum is known, so the
 turnaround from the forward minimum to the first backward accumulate is 7
 cycles when fdx is a multiple of 8 and 8 otherwise, against a limit of 12.

@@ -618,6 +618,57 @@ module ste_lane_tb;
                          $sformatf("constant %0d against %0d", reference_value, search_value));
     endfunction
 
+    // Rows of one level each over a column texture, so only candidates at px = 8 + dx (forward) and px = 8
+    // (backward) line up, and a block's SAD is 16 times its summed row level differences. Search rows
+    // outside the block at (dx, dy) are raised by 64, so the forward search takes that block although it
+    // differs from the kernel. Its bump at block row 7 matches the reference block at row winner, and at
+    // row loser too if one is given, and its dip at block row 8 keeps the backward SAD above 0.
+    function lane_point backward_point(int dx, int dy, int winner, int loser, bit pair);
+      ste_frame reference;
+      ste_frame search;
+      lane_point entry;
+      int column;
+      int level;
+      int u;
+      int v;
+      int block_row;
+      reference = new();
+      search = new();
+      for (int pixel = 0; pixel < WINDOW * WINDOW; pixel++) begin
+        v = pixel / WINDOW;
+        u = pixel % WINDOW;
+        column = texture(u + 500, 900) / 2;
+        level = 40;
+        if (v == winner + 7 || (loser >= 0 && v == loser + 7)) begin
+          level += 8;
+        end
+        reference.pixel[v][u] = byte'(column + level);
+        column = texture(u - dx + 500, 900) / 2;
+        block_row = v - 8 - dy;
+        level = 40;
+        if (block_row < 0 || block_row > 15) begin
+          level += 64;
+        end
+        else if (block_row == 7) begin
+          level += 8;
+        end
+        else if (block_row == 8) begin
+          level -= 2;
+        end
+        search.pixel[v][u] = byte'(column + level);
+      end
+      entry = frame_point(reference, search, 8, 8, pair,
+                          (loser < 0) ? $sformatf("backward minimum in row %0d", winner)
+                                      : $sformatf("backward minimum in row %0d, tied with row %0d", winner, loser));
+      expect_true(entry.fdx == dx && entry.fdy == dy && entry.bdx == -dx && entry.bdy == winner - 8 - dy,
+                  {"the stimulus puts the backward minimum where it was built: ", entry.describe()});
+      if (loser >= 0) begin
+        expect_equal(block_sad(search, 8 + dx, 8 + dy, reference, 8, loser, 1 << 30), entry.bsad,
+                     {"SAD of the tied backward candidate: ", entry.describe()});
+      end
+      return entry;
+    endfunction
+
     // Quadrants of the texture moved apart, so a window across their corner matches only in part.
     function lane_point quadrant_point(bit pair);
       ste_frame reference;
@@ -823,6 +874,30 @@ module ste_lane_tb;
       load(points[i]);
     end
     drain("matching");
+  endtask
+
+  // Backward minima in the last backward round of a point. The order of the backward rows after row 8
+  // is open, so with fdy = 8 the minimum steps through rows 9 to 16 and one of those eight points has it
+  // in the last round whatever the order. The scheduler issues row 7 last for fdy below 8, with rows 5
+  // and 6 in the same round at fdy = -1. Three points tie row 7 or 6 by SAD with a row of an earlier
+  // round that the tie rule ranks lower (rows 9 and 10 on py, row 3 on distance).
+  task automatic run_backward_last();
+    lane_point points [$];
+    int motion_x [8] = '{-8, 5, -3, 8, 0, -6, 2, 7};
+    ack_mode = ACK_RANDOM;
+    ack_drop_limit = 2;
+    for (int row = 9; row <= 16; row++) begin
+      points.push_back(maker.backward_point(motion_x[row - 9], 8, row, -1, 1'(row)));
+    end
+    points.push_back(maker.backward_point(3, 0, 7, 9, 1'b0));
+    points.push_back(maker.backward_point(-4, -1, 5, -1, 1'b1));
+    points.push_back(maker.backward_point(6, -1, 6, 10, 1'b0));
+    points.push_back(maker.backward_point(-2, -8, 7, 3, 1'b1));
+    foreach (points[i]) begin
+      $display("NOTE %s", points[i].describe());
+      load(points[i]);
+    end
+    drain("backward_last");
   endtask
 
   // Full load: the workload pair at the spec's grid points that move, loaded as soon as the lane takes
@@ -1217,6 +1292,7 @@ module ste_lane_tb;
     case (test_name)
       "tracking": run_tracking();
       "matching": run_matching();
+      "backward_last": run_backward_last();
       "full": run_full();
       "stalls": run_stalls();
       "resets": run_resets();
