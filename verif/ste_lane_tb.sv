@@ -1095,7 +1095,9 @@ module ste_lane_tb;
   // high: the lane starts a fresh run when the clock returns, and it passes.
   task automatic run_bist_gated();
     int runs;
+    int runs_before;
     ack_mode = ACK_RANDOM;
+    runs_before = bist_runs;
     ack_drop_limit = 2;
     for (int i = 0; i < 3; i++) begin
       rst_core_n = 1'b0;
@@ -1120,20 +1122,22 @@ module ste_lane_tb;
     end
     load(maker.moved_point(3, -7, 1'b0));
     drain("after a reset with the clock stopped");
-    expect_equal(bist_runs, 3, "BIST runs done");
+    expect_equal(bist_runs - runs_before, 3, "BIST runs done");
   endtask
 
   // rst_core_n with the lane's clock stopped just after a BIST read, with bist_run held high: the run that
   // starts when the clock returns must pass. Stops are counted in lane edges from the rise of bist_run.
   // Edges 1024 and 1025 fall in r1 w0 up on the solid background, where reads and writes alternate, and
   // the last 256 edges of the march are the checkerboard r0, which reads in every cycle.
-  task automatic run_bist_reset_compare();
+  task automatic run_bist_reset_compare(bit final_load);
     longint start_edge;
     longint length;
     longint stop_edge;
     int runs;
+    int runs_before;
     ack_mode = ACK_RANDOM;
     ack_drop_limit = 2;
+    runs_before = bist_runs;
 
     // uninterrupted run, for its length
     bist_run = 1'b1;
@@ -1174,9 +1178,11 @@ module ste_lane_tb;
       repeat (BIST_DROP_LIMIT + 2) step();
     end
 
-    load(maker.moved_point(-6, 4, 1'b1));
-    drain("after a reset with a BIST compare in flight");
-    expect_equal(bist_runs, 4, "BIST runs done");
+    if (final_load) begin
+      load(maker.moved_point(-6, 4, 1'b1));
+      drain("after a reset with a BIST compare in flight");
+    end
+    expect_equal(bist_runs - runs_before, 4, "BIST runs done");
   endtask
 
   // The lane's clock stopped at random points outside loads, with points in flight and with none.
@@ -1298,8 +1304,13 @@ module ste_lane_tb;
       "resets": run_resets();
       "bist": run_bist();
       "bist_resets": run_bist_resets();
-      "bist_gated": run_bist_gated();
-      "bist_reset_compare": run_bist_reset_compare();
+      // The lane monitor sees a reset only at an edge of the lane's clock, so the resets with the
+      // clock stopped come before any result is shown.
+      "bist_gated": begin
+        run_bist_reset_compare(1'b0);
+        run_bist_gated();
+      end
+      "bist_reset_compare": run_bist_reset_compare(1'b1);
       "gating": run_gating();
       "test_mode": run_test_mode();
       default: fail($sformatf("no run is named %s", test_name));
