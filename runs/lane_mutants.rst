@@ -151,3 +151,70 @@ stalls run nor the poor matches of the matching runs show it.
 
 The figure that binds at a release is 90.0% over all modules and 100% of
 control mutants, against 85% and 70%.
+
+Release 1.1.1: two directed cases
+---------------------------------
+
+Two survivors of the 1.1 draw are now caught at every seed by directed
+cases written from the specification.
+
+- ``round_valid[2]`` inverted at the backward search's running-best gate
+  is not unobservable, as we had read it. With the gate open in every
+  cycle but the one that brings the round's key, the key of a point's last
+  backward round is loaded one cycle late, in the same edge that the
+  result register samples the running best. The result then carries the
+  best of the earlier rounds. A simulation of twelve noise points showed
+  it on one point (``res_backward_dy`` and ``res_backward_sad`` wrong).
+  The tracking points never show it, since their backward minimum is
+  always row 8, in the first backward round. The new run ``backward_last``
+  builds windows whose backward minimum lies in rows 9 to 16 and in the
+  last round's rows at fdy of -1, 0 and -8, with the specification's tie
+  rules. It fails on the mutant at seeds 1, 2, 4, 8 and 12 and passes on
+  the RTL, in both simulators. The specification now gives the order of
+  the backward rows, which the scheduler's comment had stated wrongly.
+- ``compare_pipe`` without its reset is now caught by a directed part of
+  run ``bist_gated``: the lane's clock is stopped after BIST edges 1024
+  (a read of r1 w0 up) and 5003 (the last r0), with ``bist_run`` held, a
+  reset of eight cycles is applied, and the restarted run must pass. It
+  fails on the mutant at seeds 1 to 40. It stands first in the run, ahead
+  of the old part, because the lane monitor sees a reset only at an edge
+  of the lane's clock: once a result has been shown, a reset that falls
+  and rises while the clock is stopped leaves the monitor's result-holding
+  check with the old fields, and it reports a false replacement.
+
+The sign-off command takes at most twelve runs, so the lane bench has
+twelve: ``backward_last`` is new, and the stopped-clock BIST resets open
+``bist_gated``.
+
+Run: ``signoff run signoff/ste_lane.toml --only lock,design,bench,coverage,mutants``
+at commit ``c4a0eb4``::
+
+    PASS  bench        15 of 15 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 84 s
+            note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.7% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 254 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 11 (all): rtl/ste_lane.sv:426: u_schedule.step_active[1] stuck at 1 in 'round_active && step_active[engine]', in the logic of g_engine[1].u_engine.step_valid
+            note: survivor 37 (all): rtl/ste_lane_merge.sv:152: u_merge.column_high[3] stuck at 1 (Yosys's $dff, pin Q, bit 3 of 5)
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+The two survivors are the ones shown above to change no lane output.
+
+Weaknesses seen and left:
+
+- The lane monitor (part of the locked bench) clears its state only at
+  an edge of the lane's clock, so its "outputs at 0 in reset" check never
+  runs for a reset inside a clock stop.
+- ``ste_gate_check`` compares the toggle of a gated clock with its value
+  at the last edge by ``$past``. A reset that falls and rises while the
+  clock is stopped clears the toggle but not the sample, so the check
+  reports a gated clock that did not run. The directed part is placed so
+  that no gate has toggled an odd number of times before its resets. The
+  check writes no logic, and the fix (samples that the reset clears) is
+  not in this release.
+- The content of the random runs depends on the simulator's event order,
+  since the acknowledge thread and the point makers share one generator.
+  Run ``stalls`` at seed 4 catches the ``round_valid[2]`` mutant in one
+  simulator by chance and not in the other. ``backward_last`` uses no
+  random content.
