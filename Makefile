@@ -98,7 +98,7 @@ define run_layout_stage
 @rm -f $(@D)/$(1).rpt
 @echo "$(DESIGN): $(1)"
 @start=$$(date +%s); \
-  if ! $(run_layout) $(FLOW_DIR)/$(2).tcl > $(@D)/$(1).log 2>&1; then tail -20 $(@D)/$(1).log; exit 1; fi; \
+  if ! $(3) $(run_layout) $(FLOW_DIR)/$(2).tcl > $(@D)/$(1).log 2>&1; then tail -20 $(@D)/$(1).log; exit 1; fi; \
   echo "$(1) $$(($$(date +%s) - $$start)) s" >> $(@D)/run_times.txt
 @$(check_layout_log) $(@D)/$(1).log || { rm -f $@; exit 1; }
 endef
@@ -219,7 +219,30 @@ CORNER_SCRIPTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/corners.tcl $(LAYOUT_HOOKS)
 %/12_fill.odb: %/12_fill.stamp
 	$(call run_layout_stage,12_fill,fill)
 
-%/final.stamp: %/12_fill.odb FORCE
+# ANTENNA ECO
+# The stricter antenna deck reads every gate's ratio from this level's own
+# GDS, merged as the GDS step below merges it, and each gate over the limit
+# gets a diode by an incremental round on the routed database. It is the
+# last stage that changes the layout; the top's reads the lanes' GDS.
+ANTENNA_LIMIT := 180
+ANTENNA_SCRIPT := scripts/antenna_strict.py
+CELL_GATES_SCRIPT := scripts/cell_gates.py
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ECO_GDS_INPUTS = $(FLOW_DIR)/gds_merge.py $(KLAYOUT_TECH) $(GDS_LAYER_MAP) $(CELL_GDS_FILES) $(BLOCK_GDS_FILES) \
+  $(CELL_GATES_SCRIPT)
+eco_environment = KLAYOUT_TECH='$(KLAYOUT_TECH)' GDS_LAYER_MAP='$(GDS_LAYER_MAP)' CELL_GDS_FILES='$(CELL_GDS_FILES)' \
+  BLOCK_GDS_FILES='$(BLOCK_GDS_FILES)' SRAM_EMPTY_CELLS='$(SRAM_EMPTY_CELLS)' ANTENNA_LIMIT=$(ANTENNA_LIMIT) \
+  ANTENNA_SCRIPT=$(ANTENNA_SCRIPT) KIT_ANTENNA_DECK=$(KIT_ANTENNA_DECK) CELL_GATES_SCRIPT=$(CELL_GATES_SCRIPT) \
+  CELL_GDS=$(CELL_GDS)
+
+%/13_antenna_eco.stamp: %/12_fill.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/antenna_eco.tcl $(CORNER_VIEWS) $(ANTENNA_SCRIPT) \
+	  $(KIT_ANTENNA_DECK) $(ECO_GDS_INPUTS),$(LAYOUT_SETTINGS) $(FILL_CELLS) $(ANTENNA_CELL) $(ANTENNA_LIMIT))
+
+%/13_antenna_eco.odb: %/13_antenna_eco.stamp
+	$(call run_layout_stage,13_antenna_eco,antenna_eco,$(eco_environment))
+
+%/final.stamp: %/13_antenna_eco.odb FORCE
 	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(CORNER_VIEWS) $(RCX_RULES),$(LAYOUT_SETTINGS))
 
 %/final.odb: %/final.stamp
@@ -297,6 +320,7 @@ $(TOP_DIR)/%: CELL_GDS_FILES := $(CELL_GDS) $(call sram_gds,$(TOP_MACROS) $(LANE
 $(TOP_DIR)/%: BLOCK_GDS_FILES := $(LANE_DIR)/final.gds
 $(TOP_DIR)/9_clock_tree.stamp: $(LANE_HANDOFF)
 $(TOP_DIR)/final_gds.stamp: $(LANE_DIR)/final.gds
+$(TOP_DIR)/13_antenna_eco.stamp: $(LANE_DIR)/final.gds
 
 # SIGN-OFF
 SIGNOFF_CORES := 8
@@ -520,9 +544,7 @@ endef
 # holds the lanes and the memories too. The worst cumulative metal ratio is
 # held to 180, a tenth inside the kit's 200. The bad log is release 1.1's.
 ANTENNA_DIR := $(CHECK_DIR)/antenna
-ANTENNA_LIMIT := 180
 ANTENNA_BAD_CASE := tests/cases/antenna_ratio_bad.log
-KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
 .PHONY: antenna-strict antenna-strict-bad
 
@@ -569,14 +591,18 @@ pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(TOP_DIR)/final.def
 # ---------------------------------------------------------------------------
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and views, the sign-off command
-# on each, then the project's own checks. The lane runs first, since the
-# top's levels check reads the lane's report.
+# on each, then the project's own checks. The lane's sign-off runs while
+# the top is built on the lane's views, and ends first, since the top's
+# levels check reads the lane's report.
 signoff:
-	$(MAKE) signoff-lane
+	$(MAKE) gds-lane views-lane
+	$(MAKE) -j 2 signoff-lane top-layout
 	$(MAKE) signoff-top
 	$(MAKE) netlist-sims project-checks pictures
 
-.PHONY: signoff
+top-layout: gds-top views-top
+
+.PHONY: signoff top-layout
 
 # ---------------------------------------------------------------------------
 # HAND-OFF

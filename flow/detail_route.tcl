@@ -11,20 +11,6 @@ set top_layer [lindex [split $::signal_layers -] 1]
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
   -output_drc $::env(RESULTS_DIR)/11_detail_route_drc.rpt -verbose 1
 
-# FAR SINK DIODES
-# Repair on the global routes adds buffers, and one at the far end of a net
-# gets its diode here, with a second route of the nets it joins, ahead of
-# the routed repair that then times the diodes too.
-global_route -start_incremental
-set far_diodes [add_far_sink_diodes]
-detailed_placement
-global_route -end_incremental
-report_to 11_detail_route.rpt "far sink diodes for repair buffers: $far_diodes"
-if {$far_diodes > 0} {
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
-    -output_drc $::env(RESULTS_DIR)/11_detail_route_drc.rpt -verbose 1
-}
-
 # ROUTED REPAIR
 # The last slew, capacitance and hold misses are mended on the extracted
 # routes, since a few nets route longer than their global routes promised.

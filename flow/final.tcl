@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-load_stage_corners 12_fill
+load_stage_corners 13_antenna_eco
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches from the database it works on.

@@ -48,10 +48,9 @@ if {$::env(LEVEL) ne "lane"} {
   }
 }
 
-set far_diodes [add_far_sink_diodes]
 global_connect
 detailed_placement
-report_to 10_global_route.rpt "boundary diodes: $diodes, far sink diodes: $far_diodes"
+report_to 10_global_route.rpt "boundary diodes: $diodes"
 
 # GLOBAL ROUTE
 # Metal2 carries most pin access, so it keeps the most room in hand. Three

@@ -23,18 +23,30 @@ SUBSTITUTIONS = [
      "\"put('#{ratio_name}', area(d) > 0.16 ? 0 : area(#{var}) / area)\""),
 ]
 RATIO_REPORT = """
-worst_ratios = []
-ar_all_layers.data.each do |shape|
+gate_floor = ($gate_floor || "1e9").to_f
+report_floor = [gate_floor, 100.0].min
+layer_ratios = %w[m1_ratio m2_ratio m3_ratio m4_ratio m5_ratio tm1_ratio tm2_ratio]
+high = ar_all_layers.selected_if("value('sum_m1_tm2') >= #{report_floor}")
+high = ar_all_layers if high.count == 0
+ratios = []
+high.data.each do |shape|
   props = shape.respond_to?(:properties) ? shape.properties : {}
   value = props['sum_m1_tm2'] || props[:sum_m1_tm2]
-  worst_ratios << [value.to_f, shape.bbox.to_s] if value
+  next unless value
+  by_layer = layer_ratios.map { |name| [(props[name] || props[name.to_sym]).to_f, name] }.max
+  ratios << [value.to_f, shape.bbox.to_s, by_layer]
 end
-worst_ratios.sort_by! { |entry| -entry[0] }
-logger.info("WORST RATIO count #{worst_ratios.size}")
-worst_ratios.first(20).each { |entry| logger.info("WORST RATIO #{'%.1f' % entry[0]} at #{entry[1]}") }
+ratios.sort_by! { |entry| -entry[0] }
+logger.info("WORST RATIO count #{ar_all_layers.count}")
+ratios.first(20).each { |entry| logger.info("WORST RATIO #{'%.1f' % entry[0]} at #{entry[1]}") }
+ratios.each do |entry|
+  next if entry[0] < gate_floor
+  logger.info("GATE RATIO #{'%.1f' % entry[0]} layer #{entry[2][1]} #{'%.1f' % entry[2][0]} at #{entry[1]}")
+end
 """
 COUNT_LINE = re.compile(r"WORST RATIO count (\d+)")
 RATIO_LINE = re.compile(r"WORST RATIO (\d+\.\d) at \((-?\d+),(-?\d+);(-?\d+),(-?\d+)\)")
+GATE_LINE = re.compile(r"GATE RATIO (\d+\.\d) layer (\w+) (\d+\.\d) at \((-?\d+),(-?\d+);(-?\d+),(-?\d+)\)")
 
 
 class CannotRun(Exception):
@@ -58,9 +70,11 @@ def write_deck(kit_deck, out):
     out.write_text(text)
 
 
-def run_deck(deck, gds, top, report, log, threads, timeout):
+def run_deck(deck, gds, top, report, log, threads, timeout, gate_floor):
     command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={top}",
                "-rd", f"report={report}", "-rd", f"threads={threads}"]
+    if gate_floor is not None:
+        command += ["-rd", f"gate_floor={gate_floor}"]
     start = time.time()
     with open(log, "w") as handle:
         try:
@@ -76,6 +90,28 @@ def markers(report):
     if not Path(report).is_file():
         raise CannotRun(f"no report {report}")
     return Path(report).read_text().count("<item>")
+
+
+def write_gates(log, gate_floor, out):
+    """Writes every gate at or over the floor as a table in um, worst first."""
+    lines = Path(log).read_text(errors="replace").splitlines()
+    gates = []
+    for line in lines:
+        if "GATE RATIO" not in line:
+            continue
+        match = GATE_LINE.search(line)
+        if not match:
+            raise CannotRun(f"unreadable gate line: {line.strip()}")
+        ratio, layer, layer_ratio = float(match.group(1)), match.group(2), float(match.group(3))
+        box = [int(match.group(index)) / 1000.0 for index in range(4, 8)]
+        gates.append((ratio, layer, layer_ratio, box))
+    gates.sort(key=lambda gate: -gate[0])
+    with open(out, "w") as handle:
+        handle.write(f"# gates at or over a cumulative ratio of {gate_floor}, from {log}\n")
+        handle.write("ratio\tlayer\tlayer_ratio\tx1\ty1\tx2\ty2\n")
+        for ratio, layer, layer_ratio, box in gates:
+            handle.write(f"{ratio:.1f}\t{layer}\t{layer_ratio:.1f}\t" + "\t".join(f"{v:.3f}" for v in box) + "\n")
+    print(f"gates at or over {gate_floor}: {len(gates)}, written to {out}")
 
 
 def judge(log, limit, marker_count):
@@ -119,9 +155,13 @@ def main():
     parser.add_argument("--out-dir", type=Path)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--gates", type=Path, help="write every gate at or over --gate-floor to this table")
+    parser.add_argument("--gate-floor", type=float, default=150.0)
     args = parser.parse_args()
     try:
         if args.log:
+            if args.gates:
+                write_gates(args.log, args.gate_floor, args.gates)
             return judge(args.log, args.limit, None)
         if not (args.kit_deck and args.gds and args.top and args.out_dir):
             raise CannotRun("--kit-deck, --gds, --top and --out-dir are needed to run the deck")
@@ -132,8 +172,11 @@ def main():
         write_deck(args.kit_deck, deck)
         report = (args.out_dir / "antenna.lyrdb").resolve()
         log = args.out_dir / "antenna.log"
-        seconds = run_deck(deck, Path(args.gds).resolve(), args.top, report, log, args.threads, args.timeout)
+        floor = args.gate_floor if args.gates else None
+        seconds = run_deck(deck, Path(args.gds).resolve(), args.top, report, log, args.threads, args.timeout, floor)
         print(f"deck run on {args.gds}: {seconds:.0f} s, log {log}")
+        if args.gates:
+            write_gates(log, args.gate_floor, args.gates)
         return judge(log, args.limit, markers(report))
     except (OSError, CannotRun) as problem:
         print(f"FAIL antenna_ratio: {problem}")

@@ -48,7 +48,7 @@ class CannotRun(Exception):
 # still holds the hashes of the databases and chain table it was built
 # from, since the flow redoes a stage by content and leaves dates behind.
 FLOW_STAGES = ["6_scan_stitch", "7_detail_place", "9_clock_tree", "10_global_route",
-               "11_detail_route", "12_fill", "final"]
+               "11_detail_route", "12_fill", "13_antenna_eco", "final"]
 
 
 def file_hash(path):
