@@ -73,9 +73,8 @@ proc measure_ratios {name} {
 # A gate of the table is the channel under a polysilicon finger, in
 # microns. Its cell is the instance whose outline holds the gate's centre.
 # The kit's cell layouts give each input pin's channels, and the centre,
-# taken back into the cell's own frame, falls in one of them. A memory or
-# a lane has no such table, and there the input pin nearest to the gate is
-# taken. Instances are binned on a 20 um grid for the look-up.
+# taken back into the cell's own frame, falls in one of them. A memory has
+# no such table. Instances are binned on a 20 um grid for the look-up.
 exec klayout -zz -r $::env(CELL_GATES_SCRIPT) -rd gds=$::env(CELL_GDS) -rd out=$eco_dir/cell_gates.tsv \
   > $eco_dir/cell_gates.log 2>@1
 array set channels {}
@@ -124,6 +123,40 @@ proc channel_pin {inst x y} {
   return ""
 }
 
+proc layer_length {net layer} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    }
+    if {$op ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_POINT]} {
+      if {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set last ""
+      }
+      continue
+    }
+    if {[catch {lassign [$decoder getPoint] x y}]} {
+      set last ""
+      continue
+    }
+    set current [$decoder getLayer]
+    if {$last ne "" && $current ne "NULL" && [$current getName] eq $layer} {
+      lassign $last lx ly
+      set length [expr {$length + abs($x - $lx) + abs($y - $ly)}]
+    }
+    set last [list $x $y]
+  }
+  return $length
+}
+
 proc gate_pin {gate} {
   lassign $gate ratio layer layer_ratio x1 y1 x2 y2
   set x [expr {round(($x1 + $x2) / 2.0 * $::units)}]
@@ -148,22 +181,51 @@ proc gate_pin {gate} {
     if {[info exists ::channels([[$inst getMaster] getName])]} {
       return [list $inst NULL none]
     }
+    # A memory's input gate usually lies beside its pin, so the nearest input
+    # pin is tried first. Where a diode there left the gate's ratio as it
+    # was, the next round takes, of the pins not tried, the one whose net
+    # carries the most wire on the layer that the deck names as the gate's
+    # worst, since the memory's select gates lie far inside.
+    set key "[$inst getName] $x1 $y1"
+    set tried [expr {[info exists ::tried($key)] ? $::tried($key) : {}}]
     set best NULL
-    set best_distance 1e18
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
+    if {![llength $tried]} {
+      set best_distance 1e18
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set dx [expr {max([$pin xMin] - $x, $x - [$pin xMax], 0)}]
+        set dy [expr {max([$pin yMin] - $y, $y - [$pin yMax], 0)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance < $best_distance} {
+          set best $iterm
+          set best_distance $distance
+        }
       }
-      set pin [$iterm getBBox]
-      set dx [expr {max([$pin xMin] - $x, $x - [$pin xMax], 0)}]
-      set dy [expr {max([$pin yMin] - $y, $y - [$pin yMax], 0)}]
-      set distance [expr {hypot($dx, $dy)}]
-      if {$distance < $best_distance} {
-        set best $iterm
-        set best_distance $distance
+      set how nearest
+    } else {
+      set worst_layer [dict get {m1_ratio Metal1 m2_ratio Metal2 m3_ratio Metal3 m4_ratio Metal4 m5_ratio Metal5
+        tm1_ratio TopMetal1 tm2_ratio TopMetal2} $layer]
+      set best_length 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+            || [[$iterm getMTerm] getName] in $tried} {
+          continue
+        }
+        set length [layer_length [$iterm getNet] $worst_layer]
+        if {$length > $best_length} {
+          set best $iterm
+          set best_length $length
+        }
       }
+      set how "wire on $worst_layer"
     }
-    return [list $inst $best nearest]
+    if {$best ne "NULL"} {
+      lappend ::tried($key) [[$best getMTerm] getName]
+    }
+    return [list $inst $best $how]
   }
   return [list NULL NULL none]
 }
@@ -214,7 +276,9 @@ proc join_layer {net iterm} {
 # cells held where they stand while the diodes are legalised, the touched
 # nets' wires destroyed, a detailed route, and the fill back in. A diode is
 # placed beside its gate's pin in the gate's row; one diode of a round serves
-# every gate of its net within 10 um.
+# every gate of its net within 10 um. The touched nets are routed from
+# Metal2 up: a run of Metal1 joins the gate below the diode's join and kept
+# a top gate at 184.4 through three rounds.
 set lane_master [expr {[info exists ::env(LANE_MASTER)] ? $::env(LANE_MASTER) : ""}]
 set diodes {}
 proc repair_round {round gates} {
@@ -236,6 +300,12 @@ proc repair_round {round gates} {
       continue
     }
     set net [$iterm getNet]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[info exists ::repaired($pin_name)] && $::repaired($pin_name) < $round} {
+      report_to $::report "round $round: $pin_name has the diode of round $::repaired($pin_name)\
+        and still reads [lindex $gate 0]; no second diode"
+      continue
+    }
     lassign [$iterm getAvgXY] ok x y
     set shared 0
     foreach entry $placed {
@@ -249,6 +319,7 @@ proc repair_round {round gates} {
       continue
     }
     lappend placed [list [$net getName] $x $y]
+    set ::repaired($pin_name) $round
     lappend targets [list $inst $iterm $net $gate $x [lindex [$inst getLocation] 1] $how]
     if {[lsearch -exact $touched $net] < 0} {
       lappend touched $net
@@ -285,7 +356,7 @@ proc repair_round {round gates} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::top_layer \
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer $::top_layer \
     -output_drc $::env(RESULTS_DIR)/13_antenna_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
