@@ -25,17 +25,17 @@ ste_top,bench_partial_point_cycles,2805.4
 ste_top,bench_point_cycles,696.1
 ste_top,bench_zero_idle_cycles,9655
 ste_top,bench_zero_point_cycles,726.7
-ste_top,cell_area_um2,316961
+ste_top,cell_area_um2,318890
 ste_top,core_area_um2,1.05266e+07
 ste_top,die_area_um2,1.13053e+07
 ste_top,excepted_endpoints,770
 ste_top,exceptions,18
-ste_top,hold_slack_ns,0.10341
+ste_top,hold_slack_ns,0.099406
 ste_top,max_delays_ns,8.695
 ste_top,period_ns,8.695
 ste_top,point_cycles_times_pes,35501.1
-ste_top,power_mw,162.823
-ste_top,setup_slack_ns,1.04436
+ste_top,power_mw,161.266
+ste_top,setup_slack_ns,0.729496
 ste_top,synth_cells,11874
 ste_top,timed_endpoints,28198
-ste_top,wire_length_um,3.22853e+06
+ste_top,wire_length_um,3.26176e+06
