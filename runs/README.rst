@@ -328,3 +328,36 @@ own in this folder.
      - 34,425 + 28,549
      - 11,305,298 (top die)
      - signoff_release_1_1.rst
+   * - far-sink diode pass removed, boundary diodes only
+     - both
+     - GDS, stricter antenna deck
+     - +1.418 (lane, flow), +0.912 (top, flow)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - lane 27,318, top 19,091
+     - -
+     - antenna_ratios.rst
+   * - antenna stage, first build (1ab6db5)
+     - both
+     - GDS, stricter antenna deck
+     - +1.418 (lane, flow), +1.022 (top, flow)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - lane 27,333, top 18,562
+     - -
+     - antenna_ratios.rst
+   * - release 1.1.1, clean make signoff at 137e726, record renewed at e9c5e7b
+     - both
+     - sign-off, release
+     - +0.730 (top), +1.458 (lane), +0.792 (flat)
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 27,333 + 18,681
+     - 11,305,298 (top die)
+     - signoff_release_1_1_1.rst

@@ -65,3 +65,80 @@ that run:
 The clean release run at ``7565ad3`` read 194.7, at (263.9, 1233.9) um in
 the column gap, over the limit of 180. The target stays open with that
 figure after these three attempts.
+
+Release 1.1.1: repair by the figures
+------------------------------------
+
+The far-sink pass predicted risk from a net's extent and never read a
+ratio, so it put diodes on thousands of nets and missed the few gates
+that needed one. Release 1.1.1 removes it and keeps only the boundary
+diodes (beside each lane input, each gate that a lane drives and each of
+the top's input ports). The repair is now a stage of its own,
+``13_antenna_eco`` (``flow/antenna_eco.tcl``), after the fill and before
+the final extraction, and no repair or hold fix follows it.
+
+- It writes the level's DEF, merges the GDS as the GDS step does (the top
+  with the lanes' GDS), and runs the stricter deck, which lists every gate
+  at or over a ratio of 100 with its per-layer worst.
+- A gate is mapped to its cell by the instance whose outline holds the
+  gate's centre, and to its pin by the channels of each input pin in the
+  kit's cell layouts (``scripts/cell_gates.py``, 597 channels in 75
+  cells). A memory's gate takes its nearest input pin first.
+- Each gate at or over 180 gets a diode beside that pin, the touched nets
+  are routed again by an incremental round (fillers out, incremental
+  global route, the nets' wires destroyed, detailed route from Metal2 up,
+  fill back in), and the deck runs again, up to three rounds.
+- The report (``13_antenna_eco.rpt``) lists each diode with its gate,
+  pin, net, the layers on which the net reaches the diode and the gate,
+  and the ratio before and after.
+
+A first build of the stage (commit ``1ab6db5``) showed three faults that
+the released stage mends:
+
+- A pin chosen as the one nearest to the gate was wrong in complex cells,
+  where an input's fingers lie beside another pin's Metal1; two cells got
+  a diode on each of two pins. The cell-layout channels replaced it.
+- ``load_slew8268`` kept 184.4 through three rounds. Its whole ratio was
+  Metal1: the router had reached the gate by a run of Metal1, and the
+  diode joined the net from Metal2. Touched nets are now routed from
+  Metal2 up; a trial of that round took the gate under 100.
+- The same pin got a diode again in each round when the first did not
+  lower its gate. A pin now gets one diode at most, and a memory gate
+  whose nearest pin did not help takes, of the pins not tried, the one
+  whose net carries the most wire on the gate's worst layer.
+
+The figures, with the diodes of each level (boundary diodes included) and
+the deck's worst gate on each level's own GDS, the top's with the lanes
+merged in:
+
+=================================== ============== ============== ============= ==============
+Build                               Lane diodes    Top diodes     Lane worst    Merged top
+                                                                                worst
+=================================== ============== ============== ============= ==============
+Release 1.1 (``7565ad3``)           6,023          9,198          122.8         194.7
+Baseline: far-sink pass removed,    91             521            197.8         199.8
+no antenna stage
+First build of the stage, three     91 + 15        521 + 70       177.0         184.4
+rounds (``1ab6db5``)
+Release 1.1.1 (``137e726``),        91 + 15        521 + 68       177.0         179.1
+lane round 1; top rounds 1 and 2
+=================================== ============== ============== ============= ==============
+
+In the release run the lane's stage gave 15 diodes in one round (197.8 to
+177.0). The top's read 199.3 before its first round, with the lanes'
+diodes already in, gave 66 diodes on 59 nets (199.3 to 183.0), and two
+more on one net in its second round (183.0 to 179.1): the first round's
+routes had taken two memory data inputs of that net over the limit. Every
+one of the 68 gates read under 100 after its diode. 20 of the 68 diodes
+serve gates inside the frame-store memories, at the nearest data input.
+The lanes' placed cells fall from 34,425 to 27,333 and the top's own from
+28,549 to 18,681.
+
+Still open: a trial of the first build's three stubborn top gates with
+the released stage's choice for memories was not run to its end; in the
+release run no memory select gate read 180. The merged-top figure of the
+first build, 180.8 on a select gate inside a frame-store memory, came
+with a gate that KLayout's extraction of the memory's own layout places
+on a net of its control block with no pin, where the memory alone reads
+at most 122.0. We did not find how the merged top joins that gate to the
+top's Metal5, and leave it listed.
