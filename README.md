@@ -13,107 +13,112 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.1 passes the sign-off command and its release run at
-both levels; three of the project's own checks miss.** Release 1.1 is commit
-`7565ad3`; later commits change only documents, records and the antenna
-check's script. One `make signoff` from a clean checkout rebuilt both
-levels to GDS and gave SIGNOFF PASS at both, the top with the kit's extra
-DRC rules, in the func, shift and mbist modes at the slow, typical and fast
-corners, and `signoff run --release` gave SIGNOFF PASS at both
-(`runs/signoff_release_1_1.rst`). The netlist simulations passed, the
-system bench's twelve runs on the flat final netlist among them. Of the
-project checks, flat timing misses by 15 ps on one path, the lane's
-utilization reads 56.0% against 53% with its antenna diodes, and the
-stricter antenna deck's worst ratio is 194.7 against 180 (What is open),
-so the design is not signed off in full; they stand in `signoff/pending`. Release 1.0 is commit `d71b073`,
-signed off and released at both levels (`runs/signoff_release.rst`).
+**Status: release 1.1.1 is signed off at both levels, and every project
+check passes.** Release 1.1.1 is commit `e9c5e7b`; later commits change
+only documents and records. One `make signoff` from a clean checkout of
+`137e726`, which differs from it only in the sign-off record, rebuilt both
+levels to GDS with the antenna stage and gave SIGNOFF PASS at the lane.
+At the top every check passed, the kit's extra DRC rules among them, but
+the record, whose top figures had come from a trial build of the antenna
+stage. With the record renewed from this build, `signoff run --release`
+gave SIGNOFF PASS at both levels and the top's whole run SIGNOFF PASS, in
+the func, shift and mbist modes at the slow, typical and fast corners
+(`runs/signoff_release_1_1_1.rst`). The netlist simulations (8 of 8) and
+the project's own checks (13 of 13) passed, flat timing, the lane's
+utilization and the stricter antenna deck among them, and `make handoff`
+passed. Release 1.1 is commit `7565ad3` (`runs/signoff_release_1_1.rst`)
+and release 1.0 is commit `d71b073` (`runs/signoff_release.rst`).
+
+Release 1.1.1 repairs antennas where the figures show a problem. The
+far-sink diode pass of 1.1, which put 33,290 diodes on nets that never
+needed one, is gone. A stage of its own on the routed database,
+`13_antenna_eco`, reads each gate's ratio under the stricter reading of
+the kit's antenna deck from the level's GDS and gives a diode only to the
+gates at or over 180 (`runs/antenna_ratios.rst`). Function, ports and
+outlines are those of release 1.1.
 
 The lane is signed off by a bench of its own ports (`ste_lane_tb` in
 `verif/`), since it is a hardened block with its own ports, budgets and
-sign-off, and at a release only the design's bench counts. It catches
-90% of the drawn mutants by itself, where the system bench, which reaches
-the lane only through the top, caught 83.3% (`runs/lane_mutants.rst`).
-The system bench still tests the lanes where they stand: on the RTL in
-the top's sign-off, and on the flat final netlist with the cycle-exact
-port trace (`make flat-bench`).
+sign-off, and at a release only the design's bench counts. With two
+directed cases added in 1.1.1 it catches 93.3% of the drawn mutants by
+itself (`runs/lane_mutants.rst`). The system bench still tests the lanes
+where they stand: on the RTL in the top's sign-off, and on the flat final
+netlist with the cycle-exact port trace (`make flat-bench`).
 
 Release 1.1 gates the clocks of the lane's rarely loading register groups
-(`runs/power_recovery.rst`): full-load standard-cell power is 124.3 mW
-against 148.3 mW in release 1.0 and the target of 133.5 mW, and every port
-moves in the same cycles with the same values as in release 1.0 in all
-twelve runs of the bench (`runs/port_trace.rst`).
+(`runs/power_recovery.rst`), and every port moves in the same cycles with
+the same values as in release 1.0 in all twelve runs of the bench
+(`runs/port_trace.rst`).
 
 ## Targets and results
 
-Figures are from the clean run of release 1.1 at commit `7565ad3`
-(`runs/signoff_release_1_1.rst`): the sign-off command's whole runs and
+Figures are from the clean run of release 1.1.1 at commit `137e726`, the
+build of the release commit `e9c5e7b`
+(`runs/signoff_release_1_1_1.rst`): the sign-off command's whole runs and
 release runs at both levels, and the project's checks.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.23 ns, top +0.39 ns, flat -0.015 ns (miss) | signoff `slack`, `make flat-timing` |
-| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.13 ns, flat +0.04 ns | signoff `slack`, `make flat-timing` |
-| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.78 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.69 ns | `make flat-timing` |
-| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 124.3 mW | `make power-ratio` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.46 ns, top +0.73 ns, flat +0.792 ns | signoff `slack`, `make flat-timing` |
+| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.10 ns, flat +0.051 ns | signoff `slack`, `make flat-timing` |
+| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.784 ns | `make flat-timing` |
+| Skew within clk_core across both levels | 0.7 ns | 0.590 ns | `make flat-timing` |
+| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 122.8 mW | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
 | Ports cycle for cycle as release 1.0 | all twelve runs | 12 of 12 match, on the RTL and on the flat final netlist | `make port-trace`, `make flat-bench` |
-| Idle standard-cell power / full load | 15% | 2.41 / 124.3 mW = 1.9% | `make power-ratio` |
-| One lane tracking / full load | 40% | 39.2 / 124.3 mW = 31.5% | `make power-ratio` |
+| Idle standard-cell power / full load | 15% | 2.55 / 122.8 mW = 2.1% | `make power-ratio` |
+| One lane tracking / full load | 40% | 39.0 / 122.8 mW = 31.8% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,386, partial 39,068, full 45,232; lane full run 45,304 | `make power-ratio`, lane bench `full` |
-| Static IR drop, top, six TopMetal2 taps | 1.0% | 0.81% | signoff `ir` |
+| Static IR drop, top, six TopMetal2 taps | 1.0% | 0.80% | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.03% | signoff `ir` |
-| IR drop at 1.25 x full load, both levels added | 2% | 1.05% (sign-off), 1.30% (own maps) | signoff `ir`, `make power-ratio` |
-| Stricter antenna deck, worst cumulative ratio | 180 | 194.7 (miss; 200.0 in the earlier 1.1 run) | `make antenna-strict` |
+| IR drop at 1.25 x full load, both levels added | 2% | 1.04% (sign-off), 1.57% (own maps) | signoff `ir`, `make power-ratio` |
+| Stricter antenna deck, worst cumulative ratio | 180 | 179.1 on the merged top (177.0 in the lane), 0 markers | `13_antenna_eco`, `make antenna-strict` |
 | Memory BIST, all 17 macros, final netlists | pass | BIST_RESULT 0 | `make bist-sim` |
-| Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um; 56.0% with antenna diodes (miss), 53.1% without | signoff `placement`, `make check-targets` |
+| Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 52.9% with every diode counted | signoff `placement`, `make check-targets` |
 | Top outline | 2:1 | 4754.88 x 2377.62 um | signoff `goals`, `make check-targets` |
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
 | Scan chains | about 600 flops at most | lane 567, top 366, hclk chain 93 | `make scan-sim` |
 | Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.9%, 97.2% | signoff `coverage` |
-| Mutants (all, control) | 85%, 70% at a release | lane 90.0%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
+| Mutants (all, control) | 85%, 70% at a release | lane 93.3%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
 | DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 
 The IR figure at the specification's load adds the two levels' worst
-drops and scales them to 1.25 times full load: sign-off's top 0.81% and
-lane 0.03% give 1.05%. The project's own maps give 10.00 mV on the top's
-VDD and 2.47 mV in the lane, 15.6 mV at 1.25 times, so 1.30%
+drops and scales them to 1.25 times full load: sign-off's top 0.80% and
+lane 0.03% give 1.04%. The project's own maps give 12.90 mV on the top's
+VDD and 2.13 mV in the lane, 18.8 mV at 1.25 times, so 1.57%
 (`runs/power_reports.rst`). Both lie under the 2% a rail of the
 requirements.
 
-Placed cells: lane 34,425 (22,906 after synthesis), top 28,549 of its
-own, 166,249 in all against the plan's estimate of 82,000. Of these,
-33,290 are antenna diodes (6,023 in each lane and 9,198 in the top),
-which serve no logic. The floorplan note explains the sizing.
+Placed cells: lane 27,333 (22,906 after synthesis), top 18,681 of its own,
+128,013 in all against the plan's estimate of 82,000. Of these, 1,013 are
+antenna diodes: 91 at the lane's inputs and 15 from its antenna stage in
+each lane, and 521 at the top's inputs and lane outputs and 68 from its
+antenna stage in the top. The floorplan note explains the sizing.
 
-## Release 1.1 against 1.0
+## Release 1.1.1 against 1.1
 
-Both columns are clean runs of their release commit on this machine.
+Both columns are clean runs on this machine. That of 1.1.1 was made at
+`137e726`, which differs from its release commit only in the sign-off
+record.
 
-| Figure | Release 1.0 (`d71b073`) | Release 1.1 (`7565ad3`) |
+| Figure | Release 1.1 (`7565ad3`) | Release 1.1.1 (`e9c5e7b`) |
 |---|---|---|
-| Standard cells at full load (target 133.5 mW) | 148.3 mW | 124.3 mW |
-| Sequential, combinational, clock network | 88.8, 22.5, 37.0 mW | 69.8, 26.8, 27.7 mW |
-| Idle, one lane against full load | 1.6%, 30.5% | 1.9%, 31.5% |
-| Lane cells after synthesis, placed | 26,928, 31,317 | 22,906, 34,425 (6,023 antenna diodes) |
-| Placed cells in all | 143,956 | 166,249 (33,290 antenna diodes) |
-| Lane die | 1474.56 x 982.80 um, 1,449,198 um2 | 1440.96 x 960.12 um, 1,383,495 um2 |
-| Top die | 4808.16 x 2404.08 um, 11,559,201 um2 | 4754.88 x 2377.62 um, 11,305,298 um2 |
-| Worst setup, sign-off (lane, top) | +1.21, +0.69 ns | +1.23, +0.39 ns |
-| Worst hold, sign-off (lane, top) | +0.11, +0.12 ns | +0.09, +0.13 ns |
-| Flat setup, hold | +0.724, +0.104 ns | -0.015, +0.038 ns |
-| Insertion delay, skew (slow corner) | 2.526, 0.522 ns | 2.781, 0.686 ns |
-| Static IR, own maps at full load (top, lane) | 0.93%, 0.19% | 0.83%, 0.21% |
-| Stricter antenna deck, worst ratio | no margin recorded | 194.7 (200.0 at `3f9f394`) |
-| Lane's design bench | system bench (lane 0) | lane bench `ste_lane_tb` |
-| Scan, four-state reset, BIST on final netlists | 53, 15, 6 passed | 53, 15, 6 passed; flat system bench 12 of 12 |
-| Top DRC with the kit's extra rules | not in the release run; 8,192 offgrid pin corners after it | clean in the release run |
-| Sign-off | PASS at both, release PASS at both | PASS at both, release PASS at both; 3 project checks miss |
+| Antenna diodes (each lane, top) | 6,023, 9,198 | 106 (91 + 15), 589 (521 + 68) |
+| Placed cells (each lane, top, in all) | 34,425, 28,549, 166,249 | 27,333, 18,681, 128,013 |
+| Lane utilization (target 53% within 1) | 56.0% | 52.9% |
+| Worst setup, sign-off (lane, top) | +1.23, +0.39 ns | +1.46, +0.73 ns |
+| Worst hold, sign-off (lane, top) | +0.09, +0.13 ns | +0.09, +0.10 ns |
+| Flat setup, hold | -0.015, +0.038 ns | +0.792, +0.051 ns |
+| Insertion delay, skew (slow corner) | 2.781, 0.686 ns | 2.784, 0.590 ns |
+| Stricter antenna deck, worst ratio (merged top) | 194.7 | 179.1 |
+| Standard cells at full load | 124.3 mW | 122.8 mW |
+| Lane mutants by its own bench | 90.0% | 93.3% |
+| Sign-off | PASS at both, release PASS at both; 3 project checks miss | PASS at both, release PASS at both; every project check passes |
 
-Release 1.0 is rebuilt with `git checkout d71b073` and `make signoff
-handoff` in a clean checkout.
+Releases 1.0 (`d71b073`) and 1.1 (`7565ad3`) are rebuilt with `git
+checkout` of their commit and `make signoff handoff` in a clean checkout.
 
 ## Pictures
 
@@ -135,7 +140,9 @@ lane's RTL for its register clock gates (commits `73c987a` and `fdf84a8`)
 and for two BIST faults that the lane bench found (`281c6a1`: a stale
 `bist_done` cycle at a second BIST start, and an assertion that fired
 after a reset with the clock stopped); its outlines follow the new cell
-area. Outlines of release 1.0:
+area. Release 1.1.1 changes only a comment of the lane's scheduler, which
+stated the order of the backward rows wrongly (`c744704`). Outlines of
+release 1.0:
 
 | Level | Die (um) | Area (um2) |
 |---|---|---|
@@ -144,29 +151,19 @@ area. Outlines of release 1.0:
 
 ## What is open
 
-- **Flat setup, -0.015 ns.** With both levels timed together, the path
-  from `s_axis_frame_tvalid` to `u_clock_control.accumulator_clock_enable`
-  misses by 15 ps in func and mbist at the slow corner. The top's own
-  sign-off gives it +0.389 ns; the flat run takes the port budget from the
-  mean clock arrival of both levels. The path's nets carry far-sink
-  antenna diodes, and the top's worst setup fell from +1.035 ns with them.
-  Not yet mended (`runs/signoff_release_1_1.rst`).
-- **Lane utilization 56.0% against 53%.** The lane's 6,023 antenna diodes
-  count as cell area; without them it is 53.1%, and the outline is
-  unchanged.
-- **Stricter antenna deck: 194.7 against 180.** Three attempts were made:
-  repair with a ratio margin (no effect, since the flow's own antenna
-  check credits the driver's diffusion), diodes at sinks far from their
-  drivers, and diodes by net extent including memory pins and repair
-  buffers. The lane alone reads 122.8 with the last. In the top, a
-  Metal1 island of the detailed route in the bank column's gap and hold
-  buffers from the routed repair, which comes after the last diode pass,
-  remain. The deck writes no marker at 200 (`runs/antenna_ratios.rst`).
-  The check's report path was fixed after the release commit.
-- The lane draw's survivors (3 of 30): an engine stepping in rounds where
-  it has no row and a column mask bit stuck at 1, which no output can
-  show, and the running best of the backward search clocked a cycle late,
-  which we read as unobservable without a proof (`runs/lane_mutants.rst`).
+- **Skew margin.** Flat skew at the slow corner is 0.590 ns against
+  0.7 ns (0.522 ns in 1.0). It is set by the top's own tree: its earliest
+  register (`u_sequencer.queue_rwave[1]`, 2.194 ns) is 0.59 ns ahead of
+  the lanes' latest, while the lanes and their memories span 0.14 ns.
+  Recovering it needs a change to the top's tree and is not in this
+  release (`runs/signoff_release_1_1_1.rst`).
+- The lane draw's two survivors, an engine stepping in rounds where it
+  has no row and a column mask bit stuck at 1, change no lane output
+  (`runs/lane_mutants.rst`). The lane monitor, part of the locked bench,
+  sees a reset only at an edge of the lane's clock, and `ste_gate_check`
+  reports a gated clock that did not run after a reset applied and
+  released with the clock stopped; the lane bench orders its runs around
+  both, and neither is mended.
 - The top's release run passes with 28 of 30 over all modules and 16 of
   20 control mutants. Its six survivors change no port in any of the
   twelve runs (`runs/port_trace.rst`); among them are a staged-row gate
@@ -180,9 +177,15 @@ area. Outlines of release 1.0:
   review DR-1). Its 34 rows of 256 / 3 cycles take 2901 cycles a lane
   against 2902, and the wait for each forward minimum adds about 6, so a
   lane takes 2907 cycles a point. The workload meets the target.
-- The placed design has about 166,000 cells in release 1.1, 33,290 of
-  them antenna diodes (144,000 in 1.0), against the plan's 82,000, at the
-  lowest `LANE_ENGINES` setting.
+- The placed design has 128,013 cells in release 1.1.1 (166,249 in
+  1.1 and 143,956 in 1.0), against the plan's 82,000, at the lowest
+  `LANE_ENGINES` setting.
+- In the first build of the antenna stage a select gate inside a
+  frame-store memory read 180.8 on the merged top, where the memory's own
+  layout reads at most 122.0 and the gate lies on a net of the memory's
+  control block with no pin. The release run shows no such gate over 180,
+  but how the merged top joins it to the top's wiring is not understood
+  (`runs/antenna_ratios.rst`).
 
 ## Building
 
@@ -205,6 +208,32 @@ commit; chip integration is described in `doc/integration.rst`.
 | `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
 | `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps) |
 | `make pictures` | The pictures in `doc/images/` |
+
+## Flow stages
+
+Each level runs the same stages, one script of `flow/` each, and saves a
+database, DEF and netlist after each under `build/flow/LEVEL/`. A stage is
+redone when the content of its inputs changes.
+
+| Stage | Script | What it does |
+|---|---|---|
+| `1_synth` | `tools/synth.tcl` | Synthesis at the slow corner, registers kept by name |
+| `2_floorplan` | `floorplan_lane.tcl`, `floorplan_top.tcl` | Outline, macros, pins, tracks, keep-outs |
+| `3_scan_swap` | `scan_swap.tcl` | Flops swapped for their scan twins |
+| `4_grid` | `grid_lane.tcl`, `grid_top.tcl` | Power grid and taps |
+| `5_global_place`, `6_scan_stitch`, `7_detail_place` | | Placement, scan chains stitched by location |
+| `9_clock_tree` | `clock_tree.tcl` | Clock tree, timing repair against the views' latencies |
+| `10_global_route` | `global_route.tcl` | Boundary diodes, global route, repair, the flow's antenna repair |
+| `11_detail_route` | `detail_route.tcl` | Detailed route, routed repair of limits and hold |
+| `12_fill` | `fill.tcl` | Fill cells |
+| `13_antenna_eco` | `antenna_eco.tcl` | The stricter antenna deck on the level's GDS, a diode beside each gate at or over 180, an incremental route of the touched nets, and the deck again, up to three rounds |
+| `final` | `final.tcl` | Extraction and final reports |
+| `final.gds` | `gds_merge.py` | GDS merged with the cells, SRAMs and, at the top, the lanes |
+
+No repair or hold fix follows the antenna stage. Its report
+(`13_antenna_eco.rpt`) lists each diode with its gate, pin, net, the
+layers on which the net reaches the diode and the gate, and the gate's
+ratio before and after.
 
 ## Layout of the repository
 
