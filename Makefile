@@ -31,6 +31,7 @@ FLOW_DIR := flow
 FLOW_BUILD := build/flow
 LANE_DIR := $(FLOW_BUILD)/ste_lane
 TOP_DIR := $(FLOW_BUILD)/ste_top
+ECO_TOP_DIR := build/eco/ste_top
 LANE_SDC := constraints/ste_lane_flow.sdc
 TOP_SDC := constraints/ste_top_flow.sdc
 LANE_SDC_INPUTS := $(LANE_SDC) constraints/ste_lane_common.sdc $(SDC_HELPER_DIR)/sdc.tcl
@@ -372,12 +373,16 @@ ir-taps: $(TOP_DIR)/4_grid.odb
 # Each *-bad target runs its check on the bad input under tests/cases and
 # passes only when the check fails there as that input says it must.
 include tools/sim.mk
+#
+# Release 1.2 delivers the top as ECO 1 left it, so the checks read that
+# top unless CHECK_TOP_DIR names another.
+CHECK_TOP_DIR ?= $(ECO_TOP_DIR)
 
 SIM_CELL_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SIM_SRAM_MODELS := $(foreach macro,$(TOP_MACROS) $(LANE_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v) \
   $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_TIMEOUT := 300
-netlist_check = SIM_COMMAND='$(run_netlist_sim)' python3 scripts/$(1).py --lane-dir $(LANE_DIR) --top-dir $(TOP_DIR) \
+netlist_check = SIM_COMMAND='$(run_netlist_sim)' python3 scripts/$(1).py --lane-dir $(LANE_DIR) --top-dir $(CHECK_TOP_DIR) \
   --out-dir $(CHECK_DIR) --cell-models "$(SIM_CELL_MODELS)" --sram-models "$(SIM_SRAM_MODELS)" --timeout $(SIM_TIMEOUT)
 
 .PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad bist-sim bist-sim-bad netlist-sims
@@ -413,9 +418,9 @@ netlist-sims:
 include tools/activity.mk
 
 CHECK_THREADS := 4
-TOP_NETLIST := $(TOP_DIR)/ste_top.v
+TOP_NETLIST := $(CHECK_TOP_DIR)/ste_top.v
 LANE_NETLIST := $(LANE_DIR)/ste_lane.v
-top_spef = $(TOP_DIR)/ste_top_$(1).spef
+top_spef = $(CHECK_TOP_DIR)/ste_top_$(1).spef
 lane_spef = $(LANE_DIR)/ste_lane_$(1).spef
 all_sram_libs = $(call sram_corner_libs,$(TOP_MACROS) $(LANE_MACROS),$(1))
 
@@ -468,7 +473,7 @@ POWER_INPUTS = POWER_TOOL='$(run_layout)' POWER_THREADS=$(CHECK_THREADS) \
   POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_LANE_NETLIST=$(LANE_NETLIST) POWER_LIBS="$(POWER_LIBS)" \
   POWER_TOP_SPEF=$(call top_spef,typ) POWER_LANE_SPEF=$(call lane_spef,typ) \
   POWER_TOP_SDC=constraints/ste_top_func.sdc POWER_LANE_SDC=constraints/ste_lane_func.sdc \
-  POWER_TOP_DATABASE=$(TOP_DIR)/final.odb POWER_LANE_DATABASE=$(LANE_DIR)/final.odb \
+  POWER_TOP_DATABASE=$(CHECK_TOP_DIR)/final.odb POWER_LANE_DATABASE=$(LANE_DIR)/final.odb \
   POWER_TOP_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TOP_MACROS)) $(LANE_DIR)/ste_lane.lef" \
   POWER_LANE_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(LANE_MACROS))" \
   POWER_TOP_BLOCK_LIBS=$(LANE_DIR)/ste_lane_typ.lib \
@@ -509,10 +514,10 @@ power-ratio-bad: $(POWER_RUNS)
 	  $(call expect_failure,power ratio,$(CHECK_DIR)/power_ratio_bad.log,$(POWER_BAD_FAULTS),$(POWER_BAD_CASE))
 
 check-targets: $(BENCH_RUN_DIR)/zero.log $(BENCH_RUN_DIR)/workload.log
-	@$(TARGET_INPUTS) TARGET_STE_LANE_DIR=$(LANE_DIR) TARGET_STE_TOP_DIR=$(TOP_DIR) \
+	@$(TARGET_INPUTS) TARGET_STE_LANE_DIR=$(LANE_DIR) TARGET_STE_TOP_DIR=$(CHECK_TOP_DIR) \
 	  TARGET_ZERO_LOG=$(BENCH_RUN_DIR)/zero.log TARGET_WORKLOAD_LOG=$(BENCH_RUN_DIR)/workload.log \
 	  TARGET_BIST_RESULT=$(BIST_RESULT) TARGET_NETLISTS="$(SIM_NETLISTS)" \
-	  TARGET_FINAL_NETLISTS="$(TOP_DIR)/final.v $(TOP_NETLIST) $(LANE_DIR)/final.v $(LANE_NETLIST)" \
+	  TARGET_FINAL_NETLISTS="$(CHECK_TOP_DIR)/final.v $(TOP_NETLIST) $(LANE_DIR)/final.v $(LANE_NETLIST)" \
 	  TARGET_REPORTS=$(CHECK_DIR)/check_targets TARGET_RESULT=$(CHECK_DIR)/check_targets.txt \
 	  tclsh scripts/check_targets.tcl
 
@@ -548,7 +553,7 @@ ANTENNA_BAD_CASE := tests/cases/antenna_ratio_bad.log
 
 .PHONY: antenna-strict antenna-strict-bad
 
-antenna-strict: $(TOP_DIR)/final.gds
+antenna-strict: $(CHECK_TOP_DIR)/final.gds
 	@python3 scripts/antenna_strict.py --limit $(ANTENNA_LIMIT) --kit-deck $(KIT_ANTENNA_DECK) --gds $< --top ste_top \
 	  --out-dir $(ANTENNA_DIR) --threads $(CHECK_THREADS)
 
@@ -560,6 +565,7 @@ antenna-strict-bad:
 include scripts/throughput.mk
 include scripts/load_fractions.mk
 include scripts/port_trace.mk
+include scripts/eco.mk
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad \
@@ -576,13 +582,13 @@ ir_picture = $(PYTHON_EXE) scripts/ir_picture.py --def $(2)/final.def --lef $(PI
   --map $(CHECK_DIR)/ir_$(1)_$(3).csv --title "$(1) $(3), static IR drop at full load" --label ste_lane \
   --width 450 --out doc/images/ir_$(1)_$(3).png
 
-pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(TOP_DIR)/final.def
+pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(CHECK_TOP_DIR)/final.def
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(LANE_DIR)/final.def --lef $(PICTURE_LEFS) \
 	  --width 600 --out doc/images/ste_lane.png
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(TOP_DIR)/final.def --block $(LANE_DIR)/final.def \
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(CHECK_TOP_DIR)/final.def --block $(LANE_DIR)/final.def \
 	  --lef $(PICTURE_LEFS) --width 800 --out doc/images/ste_top.png --grid doc/images/ste_top_grid.png
-	$(call ir_picture,ste_top,$(TOP_DIR),VDD)
-	$(call ir_picture,ste_top,$(TOP_DIR),VSS)
+	$(call ir_picture,ste_top,$(CHECK_TOP_DIR),VDD)
+	$(call ir_picture,ste_top,$(CHECK_TOP_DIR),VSS)
 	$(call ir_picture,ste_lane,$(LANE_DIR),VDD)
 	$(call ir_picture,ste_lane,$(LANE_DIR),VSS)
 

@@ -205,3 +205,76 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
        stuck-at coverage on about 33 enable nets a lane is not measured.
      - every bench run, through ``ste_gate_check``; a gate forced open
        fails the bench (run record of release 1.1)
+
+ECO 1: residual counters (release 1.2)
+--------------------------------------
+
+The plan's section on ECO 1 was reviewed against the requirements, the
+released RTL, bench and flow. Three serious and four minor findings. A claim
+that a second configuration of the top fails the lock check unless a
+limits file of its own name is locked was not upheld: ``ste_top_eco``
+includes the locked top limits, and its lock check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E-1
+     - RUN cleared, a refused BIST start or a commit write in mid-pair would
+       clear LIVE, so with N = 64, L = 4, 5 results over L before RUN falls
+       and 3 after, LAST reads 3 instead of 8.
+     - serious
+     - Only ``rst_core_n`` and CLEAR_COUNTERS clear the counts. A commit and
+       an accepted BIST start wait for an idle core, where LIVE is 0.
+     - patched bench: RUN cleared, a refused BIST start and a commit write,
+       each in mid-pair, with LAST against the reference model
+   * - E-2
+     - The tree's leaves hold 8 sinks, the fanout limit, so the 25 new flops
+       cannot join their neighbours' leaves, and a new leaf breaks the
+       frozen clock tree unless listed.
+     - serious
+     - New leaf buffers (four), driven from branches of the control block's
+       clock with a free load, listed as exceptions to the frozen check.
+     - ``ste_top_eco`` fanout, frozen and clock checks; ``make flat-timing``
+       for skew and insertion
+   * - E-3
+     - The scan shift simulation reads the release's chain table, so a chain
+       with new flops in it fails.
+     - serious
+     - The ECO stage writes its own chain table, which the checks read from
+       the ECO's folder.
+     - ``make scan-sim`` on the ECO's netlist
+   * - E-4
+     - Register cases added to a run change its hclk trace, which the traced
+       bench compares with the released file.
+     - minor
+     - The bench patch carries its own expected trace, made from the patched
+       RTL. The released bench keeps the released trace.
+     - ``make eco-port-trace``, ``make eco-regression-trace`` and
+       ``make flat-bench``
+   * - E-5
+     - A write of L or a CLEAR_COUNTERS between a result's take and its count
+       has no defined outcome, and a clear in the cycle of a pair's end has
+       no winner.
+     - minor
+     - L is read in the cycle of the count, the outcome in the gap is free,
+       and the clear wins. The interface note states both.
+     - patched bench: L written and CLEAR_COUNTERS at a pair's last result
+   * - E-6
+     - FRAMES' pairs completed saturates at 0xFFFF, so LAST would freeze if
+       moved by that count.
+     - minor
+     - The sequencer's ``pair_completed`` pulse moves LAST.
+     - fault ``eco_fault_live_kept`` (LIVE not restarting) must fail the
+       patched bench
+   * - E-7
+     - "Twice the cones' count" is no figure of a run.
+     - minor
+     - The cone comparison counts 519 cells (494 logic cells and 25 flops),
+       so ``cells_added`` is held to 1,038, every added cell included.
+     - ``ste_top_eco`` goals

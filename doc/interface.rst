@@ -243,22 +243,24 @@ hclk domain. All other registers live in the clk_core domain and are reached
 through a request and acknowledge handshake, so such an access takes about
 ten hclk cycles of wait states.
 
-======= ============ ==== ================================================== =========
-Address Name         Type Fields                                             Reset
-======= ============ ==== ================================================== =========
-0x000   ID           RO   31:0 0x53544501                                    constant
-0x004   CTRL         RW   0 RUN, 11:8 LANE_EN                                0x00000F00
-0x008   COMMAND      WO   0 COMMIT, 1 BIST_START, 2 CLEAR_COUNTERS; reads 0  0
-0x00C   STATUS       RO   see below                                          0
-0x010   GRID_ORIGIN  RW   6:0 x0, 14:8 y0                                    0
-0x014   GRID_SPACING RW   6:0 sx, 14:8 sy                                    0
-0x018   GRID_SIZE    RW   9:0 N (values over 512 are held at 512), 25:16 C   0
-0x01C   FRAMES       RO   15:0 frames stored, 31:16 pairs completed          0
-0x020   ERRORS       RO   15:0 SHORT, 31:16 LONG                             0
-0x024   BIST_RESULT  RO   16:0 fail bit per macro                            0
-0x028   IDLE_CYCLES  RO   31:0 engine-idle cycles, summed over lanes         0
-0x02C   CYCLE        RO   6:0 F, 15:8 drift passes (wraps)                   0
-======= ============ ==== ================================================== =========
+======= ============== ==== ================================================== =========
+Address Name           Type Fields                                             Reset
+======= ============== ==== ================================================== =========
+0x000   ID             RO   31:0 0x53544501                                    constant
+0x004   CTRL           RW   0 RUN, 11:8 LANE_EN                                0x00000F00
+0x008   COMMAND        WO   0 COMMIT, 1 BIST_START, 2 CLEAR_COUNTERS; reads 0  0
+0x00C   STATUS         RO   see below                                          0
+0x010   GRID_ORIGIN    RW   6:0 x0, 14:8 y0                                    0
+0x014   GRID_SPACING   RW   6:0 sx, 14:8 sy                                    0
+0x018   GRID_SIZE      RW   9:0 N (values over 512 are held at 512), 25:16 C   0
+0x01C   FRAMES         RO   15:0 frames stored, 31:16 pairs completed          0
+0x020   ERRORS         RO   15:0 SHORT, 31:16 LONG                             0
+0x024   BIST_RESULT    RO   16:0 fail bit per macro                            0
+0x028   IDLE_CYCLES    RO   31:0 engine-idle cycles, summed over lanes         0
+0x02C   CYCLE          RO   6:0 F, 15:8 drift passes (wraps)                   0
+0x034   RESIDUAL_LIMIT RW   4:0 L                                              0x00000010
+0x038   RESIDUAL_COUNT RO   9:0 LAST, 25:16 LIVE                               0
+======= ============== ==== ================================================== =========
 
 STATUS bits: 0 BUSY (a frame is being written or a point is in flight or a
 pass is running), 1 COMMIT_PENDING, 2 BIST_BUSY, 3 BIST_DONE, 4 BIST_FAIL
@@ -266,8 +268,34 @@ pass is running), 1 COMMIT_PENDING, 2 BIST_BUSY, 3 BIST_DONE, 4 BIST_FAIL
 
 BIST_RESULT bits 7:0 are the frame store banks 0 to 7, bit 8 the point
 table, and bit 9+2l+b buffer b of lane l. Counters saturate, except the
-drift pass count. ``CLEAR_COUNTERS`` clears FRAMES, ERRORS and IDLE_CYCLES.
-A GRID_SIZE value of N over 512 is stored as 512.
+drift pass count. ``CLEAR_COUNTERS`` clears FRAMES, ERRORS, IDLE_CYCLES and
+RESIDUAL_COUNT.
+A GRID_SIZE value of N over 512 is stored as 512. Address 0x030 is unused.
+
+Residual counters
+~~~~~~~~~~~~~~~~~
+
+RESIDUAL_LIMIT and RESIDUAL_COUNT were added by ECO 1 in release 1.2. They
+let software judge a pair's tracking quality without reading its records.
+
+- A result counts when its residual (0 to 16, as in its record) is greater
+  than L. L of 16 or more counts nothing. Bits 31:5 of a write to
+  RESIDUAL_LIMIT are ignored and read 0.
+- LIVE counts the results of the pair in progress. When a pair ends, LAST
+  takes LIVE, the pair's last result included, and LIVE restarts at 0. A pair
+  with N = 0 sets LAST to 0.
+- A pair ends in the clk_core cycle in which FRAMES' pairs completed counts
+  it (the count itself saturates, the end of a pair always moves LAST). This
+  is before the pair's TLAST record leaves on ``m_axis_disp``, so a read
+  issued after that record reads the pair's LAST.
+- ``rst_core_n`` sets L to 16 and both counts to 0. ``CLEAR_COUNTERS``
+  clears LAST and LIVE and leaves L. Nothing else changes the counts:
+  ``hresetn``, RUN cleared, a commit, and a BIST start accepted or refused
+  leave them. A pair in flight when RUN is cleared still completes and
+  counts, and a commit or an accepted BIST start waits for an idle core,
+  where LIVE is 0 already.
+- A write to RESIDUAL_COUNT is taken with the wait states of a core
+  register and ignored.
 
 Where requests meet
 -------------------
@@ -310,6 +338,17 @@ Where requests meet
 - Point table accesses. The accumulator, the drift pass and the seed have
   priority over the gather's position reads. A gather read that finds a
   point whose previous result is not yet written is retried.
+- A result and the residual counters (ECO 1). The control block makes a
+  result's count two to four clk_core cycles after the accumulator takes the
+  result from its lane, in the cycle in which the accumulator writes it to
+  the point table, with L as it stands in that cycle. A write of L or a
+  CLEAR_COUNTERS that lands in the core before the take applies to that
+  result, and one that lands after the result's record has left on
+  ``m_axis_disp`` does not. One that lands in between may or may not apply.
+- CLEAR_COUNTERS and the end of a pair in one clk_core cycle: the clear wins,
+  and LAST and LIVE both read 0. A CLEAR_COUNTERS at a pair's last result
+  therefore leaves LAST at 0 or at 1 (the last result alone, if it is over
+  L), and LIVE at 0.
 - Two lanes finishing together. The accumulator takes results from the
   lanes in a fixed order starting after the lane last served, so no lane
   waits for more than three others. The record order follows.

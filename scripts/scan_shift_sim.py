@@ -47,6 +47,8 @@ class CannotRun(Exception):
 # netlist from the scan stitch on. A stage counts only while its stamp
 # still holds the hashes of the databases and chain table it was built
 # from, since the flow redoes a stage by content and leaves dates behind.
+# An ECO's folder starts at its own 12_fill, so stages ahead of the first
+# present one are skipped.
 FLOW_STAGES = ["6_scan_stitch", "7_detail_place", "9_clock_tree", "10_global_route",
                "11_detail_route", "12_fill", "13_antenna_eco", "final"]
 
@@ -81,6 +83,8 @@ def final_netlist(level_dir):
         netlist = level_dir / f"{stage}.v"
         database = level_dir / f"{stage}.odb"
         stamp = level_dir / f"{stage}.stamp"
+        if chosen is None and not netlist.is_file():
+            continue
         if not (netlist.is_file() and database.is_file() and stamp.is_file() and stamp_holds(stamp, level_dir)):
             break
         chosen = netlist
