@@ -1,0 +1,146 @@
+ECO 1: residual counters (release 1.2)
+======================================
+
+ECO 1 adds RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038) to the control
+block. The released sources stay as they are. The RTL patch and the bench
+and model patch in ``eco/`` are applied to a copy under ``build/eco/src``,
+the copy is synthesized with the release's script and settings, and the
+change is carried into the released top's routed database (after its
+antenna stage) by ``flow/eco_residual_counters.tcl``. The release's antenna,
+final, GDS and view stages then run on the ECO's folder. The lane is the
+released block. The figures below come from the working build of commit
+``81e8c12`` and later, not from a clean release run (see the end).
+
+Sources against release 1.1.1
+-----------------------------
+
+``git diff --stat e9c5e7b -- rtl tb design.json designs flow/*.tcl constraints``
+lists one new file, the ECO's own stage script::
+
+    flow/eco_residual_counters.tcl | 816 +++++++++++++++++++++++++++++++++++
+
+Nothing in ``rtl/``, ``tb/``, ``design.json``, ``designs/``, the release's
+stage scripts or its constraints changed.
+
+Cones
+-----
+
+``scripts/eco_cones.py`` compares the two synthesized netlists endpoint by
+endpoint (register inputs, output ports, memory and lane pins) by register
+name. Synthesis of the patched RTL restructured logic well outside the
+control block: 2,255 endpoints in seven blocks had cones of another
+structure. Structure alone would have copied 8,819 cells, so each such pair
+of cones is compared by function over its shared leaves, by truth table up
+to 16 leaves and by a SAT miter above that. 2,190 were proved equal, and 65
+proved different.
+
+========================================== =======
+Item                                       Count
+========================================== =======
+changed endpoints (register inputs)        65 (45 in ``u_ahb_slave``, 20 ``u_control.read_data``)
+new flops, all in ``u_control``            25
+cells of the new cones (logic)             494
+changed cones' own cells with the flops    519
+========================================== =======
+
+The ``cells_added`` goal is twice the 519, that is 1,038, and holds every
+added cell (review case E-7).
+
+ECO stage
+---------
+
+The stage reads the tables, creates the cone nets and cells (flops as their
+scan twins), joins each changed endpoint to its new cone, places each new
+cell at the mean of its connections, joins each leaf to the nearest net of
+its buffer tree, and removes the start cells whose outputs then drive
+nothing. Every start cell is locked while the new cells are legalized.
+Repair sees only the new cells and touched nets, with the release's margins
+(capacitance 25%, slew 20%, hold 0.12 ns). The touched nets lose their wires
+and are routed again from Metal2 up, and the fill goes back in.
+
+From ``12_eco.rpt``::
+
+    start: 18694 cells other than fill
+    new cells: 519, of which flops: 25
+    changed endpoints joined to new cones: 65
+    cells removed by the sweep: 253
+    cells added by repair: 27
+    cells added: 550
+    cells removed: 253
+    cells resized: 0
+    cells moved: 0
+    nets rerouted: 915
+
+Detailed routing ended with 0 violations. After extraction in the flow the
+top read setup +0.862 ns and hold +0.120 ns (release 1.1.1 start: +0.877 and
++0.121).
+
+Clock leaves (review case E-2). The 25 flops got four leaf buffers of the
+leaves' own master, each on a branch of the ungated clk_core tree with a
+free load::
+
+    eco1_clkbuf_leaf_0 on clknet_4_1__f_clock_ungated8947: 7 flops, 77.6 um from the branch's driver
+    eco1_clkbuf_leaf_1 on clknet_4_2__f_clock_ungated8947: 7 flops, 212.2 um
+    eco1_clkbuf_leaf_2 on clknet_4_3__f_clock_ungated8947: 7 flops, 371.1 um
+    eco1_clkbuf_leaf_3 on clknet_4_4__f_clock_ungated8947: 4 flops, 409.0 um
+
+The branches with a free load lie up to 409 um from the new flops, so these
+leaves are later than their neighbours. Skew and insertion are read again
+by flat timing below.
+
+Scan (review case E-3). The 25 flops went, as one run, into chain 3 at
+positions 165 to 189, between the two successive flops nearest to them.
+Chain 3 now holds 391 flops (the others 365 or 366, the hclk chain 93),
+under the limit of 600. The ECO's chain table is ``6_scan_chains.tsv`` in
+the ECO's folder, which the netlist checks read.
+
+Antenna stage on the ECO's layout
+---------------------------------
+
+From the ECO's ``13_antenna_eco.rpt``::
+
+    before: 2063 gates at or over 100, worst 181.6, deck and merge 973 s
+    round 1: 1 diodes on 1 nets
+
+Faults
+------
+
+Each ``[[fault]]`` of ``ste_top_eco`` changes one line of the RTL patch, and
+the copy is made again. Each must fail the patched bench.
+
+=============================== ==============================================
+Fault                           Change
+=============================== ==============================================
+``eco_fault_compare_at_limit``  a residual equal to L counts
+``eco_fault_last_result_missed`` the strobe leaves out a pair's last result
+``eco_fault_live_kept``         LIVE does not restart at a pair's end (E-6)
+``eco_fault_clear_ignored``     CLEAR_COUNTERS leaves LAST and LIVE
+``eco_fault_fields_swapped``    LAST and LIVE swap places in the read data
+``eco_fault_count_unmapped``    the slave leaves RESIDUAL_COUNT unmapped
+=============================== ==============================================
+
+Bench
+-----
+
+The patched bench passed 16 of 16 sign-off bench items on the patched RTL.
+Its expected trace ``eco/port_trace.txt`` was written from the patched RTL
+(``make eco-port-trace-expected``) and ``make eco-port-trace`` passed 12 of
+12. The release's bench, unchanged, on the patched RTL matched the release's
+trace in all twelve runs (``make eco-regression-trace``). A scratch copy of
+the reference with ``>=`` for ``>`` failed six runs, and the patched bench on
+the released RTL failed all twelve.
+
+Coverage passed, and mutants passed (28 of 30 in the whole-design draw, 16
+of 20 in control logic), but none of the drawn mutants fell in the new
+register logic, so those figures say nothing about it. The six faults above
+stand for that.
+
+Weaknesses found and left:
+
+- The bench takes a result's record to leave at most 32 clk_core cycles
+  after the result's take, which the specification does not bound.
+- In the cycle run the records next to the L write and the CLEAR_COUNTERS
+  at a pair's last result had residual 0, so both allowed outcomes gave
+  the same value there and the either-way rule was not really exercised.
+- FRAMES' pairs completed after a CLEAR_COUNTERS in the cycle of a pair's
+  end is not checked.
