@@ -600,15 +600,26 @@ pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(CHECK_TOP_DIR)/final.
 # on each, then the project's own checks. The lane's sign-off runs while
 # the top is built on the lane's views, and ends first, since the top's
 # levels check reads the lane's report.
+#
+# Release 1.2 adds ECO 1 on the released top's database: its stage runs
+# while the released top is signed off, then its own sign-off, the release
+# runs of the lane and the ECO's top, and the project's checks on the ECO's
+# top.
 signoff:
 	$(MAKE) gds-lane views-lane
 	$(MAKE) -j 2 signoff-lane top-layout
-	$(MAKE) signoff-top
+	$(MAKE) -j 2 signoff-top eco-top
+	$(MAKE) signoff-eco
+	$(MAKE) release-runs
 	$(MAKE) netlist-sims project-checks pictures
 
 top-layout: gds-top views-top
 
-.PHONY: signoff top-layout
+release-runs:
+	signoff run signoff/ste_lane.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_lane_release
+	signoff run signoff/ste_top_eco.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_top_eco_release
+
+.PHONY: signoff top-layout release-runs
 
 # ---------------------------------------------------------------------------
 # HAND-OFF

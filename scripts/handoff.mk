@@ -40,13 +40,15 @@ $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane.gds,$(LANE_DIR)/final.gds))
 $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane.lef,$(LANE_DIR)/ste_lane.lef))
 $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane.v,$(LANE_DIR)/ste_lane.v))
 $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane_prescan.v,$(LANE_DIR)/1_synth.v))
-$(eval $(call copy_view,$(HANDOFF_TOP)/ste_top.gds,$(TOP_DIR)/final.gds))
-$(eval $(call copy_view,$(HANDOFF_TOP)/ste_top.v,$(TOP_DIR)/ste_top.v))
-$(eval $(call copy_view,$(HANDOFF_TOP)/ste_top_prescan.v,$(TOP_DIR)/1_synth.v))
+# Release 1.2 hands off the top as ECO 1 left it.
+HANDOFF_TOP_DIR := $(ECO_TOP_DIR)
+$(eval $(call copy_view,$(HANDOFF_TOP)/ste_top.gds,$(HANDOFF_TOP_DIR)/final.gds))
+$(eval $(call copy_view,$(HANDOFF_TOP)/ste_top.v,$(HANDOFF_TOP_DIR)/ste_top.v))
+$(eval $(call copy_view,$(HANDOFF_TOP)/ste_top_prescan.v,$(HANDOFF_TOP_DIR)/1_synth.v))
 $(foreach corner,$(VIEW_CORNERS), \
   $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane_$(corner).lib,$(LANE_DIR)/ste_lane_$(corner).lib)) \
   $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane_$(corner).spef,$(LANE_DIR)/ste_lane_$(corner).spef)) \
-  $(eval $(call copy_view,$(HANDOFF_TOP)/ste_top_$(corner).spef,$(TOP_DIR)/ste_top_$(corner).spef)))
+  $(eval $(call copy_view,$(HANDOFF_TOP)/ste_top_$(corner).spef,$(HANDOFF_TOP_DIR)/ste_top_$(corner).spef)))
 
 # TOP ABSTRACT AND TIMING VIEWS
 # One corner a session, from the flow's constraints without drivers. The
@@ -54,12 +56,12 @@ $(foreach corner,$(VIEW_CORNERS), \
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/ste_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/ste_top_$(corner).lib)
 
 define top_view_session
-$(2): $(TOP_DIR)/final.odb $(TOP_DIR)/ste_top_$(1).spef $(call TOP_LIBS,$(1)) $(HANDOFF_TOP_LEFS) $(TOP_SDC_INPUTS) scripts/handoff_views.tcl
+$(2): $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/ste_top_$(1).spef $(call TOP_LIBS,$(1)) $(HANDOFF_TOP_LEFS) $(TOP_SDC_INPUTS) scripts/handoff_views.tcl
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
 	@echo "ste_top: hand-off views at the $(1) corner"
 	@HANDOFF_LEVEL=ste_top HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_PROJECT_SDC=$(TOP_SDC) \
-	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_LIBS="$(call TOP_LIBS,$(1))" HANDOFF_DATABASE=$(TOP_DIR)/final.odb \
-	  HANDOFF_SPEF=$(TOP_DIR)/ste_top_$(1).spef $(run_layout) scripts/handoff_views.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
+	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_LIBS="$(call TOP_LIBS,$(1))" HANDOFF_DATABASE=$(HANDOFF_TOP_DIR)/final.odb \
+	  HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/ste_top_$(1).spef $(run_layout) scripts/handoff_views.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
 	@$(check_layout_log) $(HANDOFF_WORK)/views_$(1).log
 
@@ -129,7 +131,7 @@ $(HANDOFF_LANE)/ste_lane_pins.csv: $(LANE_DIR)/final.def scripts/handoff_pins.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_pins.py $< $@
 
-$(HANDOFF_TOP)/ste_top_pins.csv: $(TOP_DIR)/final.def scripts/handoff_pins.py
+$(HANDOFF_TOP)/ste_top_pins.csv: $(HANDOFF_TOP_DIR)/final.def scripts/handoff_pins.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_pins.py $< $@
 
@@ -143,7 +145,7 @@ HANDOFF_POWER_OUTPUTS := $(foreach run,$(HANDOFF_POWER_RUNS),$(HANDOFF_POWER)/po
   $(foreach level,ste_top ste_lane,$(foreach rail,VDD VSS,$(HANDOFF_POWER)/ir_$(level)_$(rail).csv))
 
 $(HANDOFF_POWER_OUTPUTS) $(HANDOFF_POWER)/power_ratio.txt &: $(POWER_RUNS) $(TOP_NETLIST) $(LANE_NETLIST) \
-    $(call top_spef,typ) $(call lane_spef,typ) $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/power_ratio.tcl scripts/check_results.tcl
+    $(call top_spef,typ) $(call lane_spef,typ) $(HANDOFF_TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/power_ratio.tcl scripts/check_results.tcl
 	@mkdir -p $(HANDOFF_POWER)
 	@rm -f $(HANDOFF_POWER_OUTPUTS)
 	@$(POWER_INPUTS) POWER_CHECK_DIR=$(HANDOFF_POWER) POWER_WORK_DIR=$(HANDOFF_POWER)/work \

@@ -13,21 +13,23 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.1.1 is signed off at both levels, and every project
-check passes.** Release 1.1.1 is commit `e9c5e7b`; later commits change
-only documents and records. One `make signoff` from a clean checkout of
-`137e726`, which differs from it only in the sign-off record, rebuilt both
-levels to GDS with the antenna stage and gave SIGNOFF PASS at the lane.
-At the top every check passed, the kit's extra DRC rules among them, but
-the record, whose top figures had come from a trial build of the antenna
-stage. With the record renewed from this build, `signoff run --release`
-gave SIGNOFF PASS at both levels and the top's whole run SIGNOFF PASS, in
-the func, shift and mbist modes at the slow, typical and fast corners
-(`runs/signoff_release_1_1_1.rst`). The netlist simulations (8 of 8) and
-the project's own checks (13 of 13) passed, flat timing, the lane's
-utilization and the stricter antenna deck among them, and `make handoff`
-passed. Release 1.1 is commit `7565ad3` (`runs/signoff_release_1_1.rst`)
-and release 1.0 is commit `d71b073` (`runs/signoff_release.rst`).
+**Status: release 1.2 (ECO 1, residual counters) is built and checked on
+the working build, not yet by a clean release run.** ECO 1 adds
+RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038) to the control block
+(`doc/interface.rst`, Residual counters). It is made as an ECO on the
+released top's routed database: the patches in `eco/` are applied to a
+copy of the sources, the copy is synthesized with the release's script,
+and `flow/eco_residual_counters.tcl` (the ECO stage, `make eco-top`)
+carries the changed cones into the database with every start cell in
+place. `signoff/ste_top_eco.toml` (`ste_top_eco`) signs it off with the
+top's limits, a `[frozen]` table and its own goals
+(`runs/eco_residual_counters.rst`). The figures of this release come from
+ECO_FIGURES_SOURCE. The lane is the released block.
+
+Release 1.1.1 is commit `e9c5e7b`, signed off at both levels with every
+project check passing (`runs/signoff_release_1_1_1.rst`). Release 1.1 is
+commit `7565ad3` and release 1.0 is commit `d71b073`. Each is rebuilt with
+`make signoff handoff` from a clean checkout of its commit.
 
 Release 1.1.1 repairs antennas where the figures show a problem. The
 far-sink diode pass of 1.1, which put 33,290 diodes on nets that never
@@ -192,7 +194,8 @@ release 1.0:
 The project needs these installed tools: `signoff` (the sign-off command),
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, and the IHP
-SG13G2 kit in `$PDK_ROOT`. `build/` may be a link to a cache folder. The
+SG13G2 kit in `$PDK_ROOT`, and for ECO 1 the Python package `python-sat`,
+whose SAT solver the cone comparison uses. `build/` may be a link to a cache folder. The
 test command, which CI runs through `.ci/run`, is `make ci`. A release
 is rebuilt with `make signoff handoff` from a clean checkout of its
 commit; chip integration is described in `doc/integration.rst`.
@@ -202,10 +205,13 @@ commit; chip integration is described in `doc/integration.rst`.
 | `make ci` | The test command: lock, model tests, bench, coverage and mutants at both levels, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, and the IR tap, port-trace and antenna checks on their bad inputs |
 | `make place-lane`, `make place-top` | Synthesis to detailed placement |
 | `make gds-lane views-lane gds-top views-top` | Routing, GDS and the views the top is built on |
-| `make signoff` | Both levels from a clean checkout, the sign-off command on each, the project's own checks and the pictures |
+| `make signoff` | Both levels and ECO 1 from a clean checkout, the sign-off command on the lane, the released top and the ECO's top, the release runs of the lane and the ECO's top, the project's own checks on the ECO's top and the pictures |
 | `make signoff-lane`, `make signoff-top` | The sign-off command on one level |
 | `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, targets, the 512-point run, IR taps, the port trace, the stricter antenna deck |
 | `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
+| `make eco-top`, `make signoff-eco` | ECO 1: the patched copy, its synthesis, the cone comparison, the ECO stage and the release's later stages in `build/eco/ste_top/`, and the sign-off command on `ste_top_eco` |
+| `make eco-port-trace`, `make eco-regression-trace` | The patched bench against its own trace, and the release's bench on the patched RTL against the release's trace |
+| `make eco-frozen-except` | Writes the `[frozen]` exceptions of `ste_top_eco` from the ECO stage's report |
 | `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps) |
 | `make pictures` | The pictures in `doc/images/` |
 
@@ -227,6 +233,7 @@ redone when the content of its inputs changes.
 | `11_detail_route` | `detail_route.tcl` | Detailed route, routed repair of limits and hold |
 | `12_fill` | `fill.tcl` | Fill cells |
 | `13_antenna_eco` | `antenna_eco.tcl` | The stricter antenna deck on the level's GDS, a diode beside each gate at or over 180, an incremental route of the touched nets, and the deck again, up to three rounds |
+| `12_eco` (ECO 1, `build/eco/ste_top/`) | `eco_residual_counters.tcl` | From the released top's `13_antenna_eco` database: the changed cones of the patched synthesis in, the dead old cells out, new cells placed with every start cell locked, new clock leaves, the new flops on chain 3, repair and routing of the touched nets only, fill; writes the ECO folder's `12_fill` and chain table, after which the antenna, final, GDS and view stages run there |
 | `final` | `final.tcl` | Extraction and final reports |
 | `final.gds` | `gds_merge.py` | GDS merged with the cells, SRAMs and, at the top, the lanes |
 
@@ -240,7 +247,8 @@ ratio before and after.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, floorplan, constraints, integration notes, design review |
-| `rtl/`, `tb/`, `model/` | RTL, benches, Python reference model |
+| `rtl/`, `tb/`, `model/` | RTL, benches, Python reference model (release 1.1.1, frozen) |
+| `eco/` | ECO 1: the RTL patch, the bench and model patch, and the patched bench's expected trace |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | Layout stages, tool layer |
 | `verif/` | The lane's bench, and additions beside the locked system bench: the port trace, the load monitor |
