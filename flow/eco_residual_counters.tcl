@@ -53,6 +53,13 @@ proc find_inst {name} {
   return $inst
 }
 
+# The database keeps the brackets of a flattened name escaped, as the
+# release's own cells have them, so that DEF and netlist readers take the
+# name whole.
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc location_um {inst} {
   lassign [$inst getLocation] x y
   list [expr {double($x) / $::units}] [expr {double($y) / $::units}]
@@ -187,7 +194,7 @@ foreach row $nets {
   set name [dict get $row net]
   switch [dict get $row kind] {
     cone - new_register {
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block [database_name $name]]
       if {$net eq "NULL"} {
         error "net $name exists in the start database"
       }
@@ -236,6 +243,7 @@ foreach row $cells {
   if {$master eq "NULL"} {
     error "no master $master_name"
   }
+  set name [database_name $name]
   set inst [odb::dbInst_create $block $master $name]
   if {$inst eq "NULL"} {
     error "instance $name exists in the start database"
@@ -664,7 +672,7 @@ foreach row $chain_rows {
   }
   if {$row eq $after} {
     foreach inst $run {
-      puts $table [join [list $chain $position [$inst getName] clk_core] \t]
+      puts $table [join [list $chain $position [string map {\\[ [ \\] ]} [$inst getName]] clk_core] \t]
       report_to $report "scan: [$inst getName] on chain $chain at position $position"
       incr position
     }

@@ -37,7 +37,7 @@ def main():
 
     names = sorted(set(removed)) + sorted(flops) + sorted(clock)
     block = [BEGIN, "except = ["]
-    block += [f'  "{name}",' for name in names]
+    block += [f"  '{name}'," for name in names]
     block += ["]", END]
     text = Path(args.config).read_text()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)

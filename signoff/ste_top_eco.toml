@@ -148,293 +148,293 @@ sources.VSS = [["TopMetal2", 792.48, 2345.04], ["TopMetal2", 2377.44, 2345.04], 
 # flops and their new clock leaf buffers; make eco-frozen-except writes them
 # from the stage's report.
 [frozen]
-start = "build/flow/ste_top/13_antenna_eco.odb"
+start = "build/flow/ste_top/13_antenna_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "removed cells served only the replaced cones; the residual counters' flops and their leaf buffers are new, since the tree's leaves hold the fanout limit of 8"
 # BEGIN FROZEN EXCEPTIONS (scripts/eco_frozen_except.py)
 except = [
-  "_14528_",
-  "_14529_",
-  "_14530_",
-  "_14531_",
-  "_14532_",
-  "_14533_",
-  "_14534_",
-  "_14537_",
-  "_14543_",
-  "_14544_",
-  "_14545_",
-  "_14546_",
-  "_14547_",
-  "_14554_",
-  "_14555_",
-  "_14556_",
-  "_14562_",
-  "_14563_",
-  "_14564_",
-  "_14565_",
-  "_14566_",
-  "_14567_",
-  "_14568_",
-  "_14569_",
-  "_14570_",
-  "_14571_",
-  "_14572_",
-  "_14573_",
-  "_14574_",
-  "_14575_",
-  "_14577_",
-  "_14578_",
-  "_14579_",
-  "_14580_",
-  "_14581_",
-  "_14582_",
-  "_14583_",
-  "_14584_",
-  "_14585_",
-  "_14586_",
-  "_14587_",
-  "_14588_",
-  "_14589_",
-  "_14590_",
-  "_14591_",
-  "_14592_",
-  "_14593_",
-  "_14594_",
-  "_14595_",
-  "_14596_",
-  "_14597_",
-  "_14598_",
-  "_14599_",
-  "_14600_",
-  "_14601_",
-  "_14602_",
-  "_14603_",
-  "_14604_",
-  "_14605_",
-  "_14606_",
-  "_14607_",
-  "_14608_",
-  "_14609_",
-  "_14610_",
-  "_14611_",
-  "_14612_",
-  "_14613_",
-  "_14614_",
-  "_14615_",
-  "_14616_",
-  "_14617_",
-  "_14618_",
-  "_14619_",
-  "_14620_",
-  "_14621_",
-  "_14622_",
-  "_14623_",
-  "_14634_",
-  "_14641_",
-  "_14645_",
-  "_14646_",
-  "_14647_",
-  "_14648_",
-  "_14653_",
-  "_14658_",
-  "_14660_",
-  "_14661_",
-  "_14662_",
-  "_14663_",
-  "_14666_",
-  "_14668_",
-  "_14671_",
-  "_14675_",
-  "_14676_",
-  "_14677_",
-  "_14683_",
-  "_14684_",
-  "_14686_",
-  "_14687_",
-  "_14688_",
-  "_14689_",
-  "_14690_",
-  "_14691_",
-  "_14692_",
-  "_14693_",
-  "_14694_",
-  "_14695_",
-  "_14696_",
-  "_14697_",
-  "_14698_",
-  "_14699_",
-  "_14700_",
-  "_14701_",
-  "_14702_",
-  "_14703_",
-  "_14704_",
-  "_14706_",
-  "_14707_",
-  "_14710_",
-  "_14711_",
-  "_14712_",
-  "_14713_",
-  "_14714_",
-  "_14715_",
-  "_14716_",
-  "_14717_",
-  "_14718_",
-  "_14719_",
-  "_14720_",
-  "_14721_",
-  "_14722_",
-  "_14723_",
-  "_14725_",
-  "_14726_",
-  "_14727_",
-  "_14728_",
-  "_14729_",
-  "_14730_",
-  "_14731_",
-  "_14732_",
-  "_14733_",
-  "_14734_",
-  "_14735_",
-  "_14736_",
-  "_14738_",
-  "_14739_",
-  "_14740_",
-  "_14741_",
-  "_14742_",
-  "_14745_",
-  "_14746_",
-  "_14747_",
-  "_14748_",
-  "_14749_",
-  "_14750_",
-  "_14751_",
-  "_14752_",
-  "_14753_",
-  "_14754_",
-  "_14755_",
-  "_14756_",
-  "_14815_",
-  "_14816_",
-  "_14818_",
-  "_14819_",
-  "_14820_",
-  "_14821_",
-  "_14822_",
-  "_14826_",
-  "_14827_",
-  "_14828_",
-  "_14829_",
-  "_14830_",
-  "_14831_",
-  "_14832_",
-  "_14833_",
-  "_14834_",
-  "_14835_",
-  "_14836_",
-  "_14837_",
-  "_14838_",
-  "_14839_",
-  "_14840_",
-  "_14841_",
-  "_14842_",
-  "_14843_",
-  "_14844_",
-  "_14845_",
-  "_14846_",
-  "_14847_",
-  "_14848_",
-  "_14849_",
-  "_14850_",
-  "_14851_",
-  "_14852_",
-  "_14853_",
-  "_14854_",
-  "_14855_",
-  "_14856_",
-  "_14857_",
-  "_14858_",
-  "_14859_",
-  "_14860_",
-  "_17843_",
-  "_17844_",
-  "_17848_",
-  "_17849_",
-  "_17850_",
-  "_17851_",
-  "_18072_",
-  "_18073_",
-  "_18074_",
-  "_18075_",
-  "_18077_",
-  "_18078_",
-  "_18079_",
-  "_18080_",
-  "_18081_",
-  "_18082_",
-  "_18083_",
-  "_18084_",
-  "_18085_",
-  "_18086_",
-  "_18087_",
-  "_18088_",
-  "_18339_",
-  "_18340_",
-  "_19305_",
-  "_19306_",
-  "antenna_diode_553",
-  "fanout8364",
-  "rebuffer1896",
-  "rebuffer2537",
-  "rebuffer4150",
-  "rebuffer4266",
-  "rebuffer4268",
-  "rebuffer4269",
-  "rebuffer4270",
-  "rebuffer4430",
-  "rebuffer4464",
-  "rebuffer4614",
-  "rebuffer4661",
-  "rebuffer7396",
-  "rebuffer8982",
-  "rebuffer8983",
-  "rebuffer8984",
-  "rebuffer8985",
-  "rebuffer8986",
-  "rebuffer8992",
-  "rebuffer8993",
-  "rebuffer8995",
-  "rebuffer8996",
-  "rebuffer9100",
-  "u_control.residual_last[0]$_DFFE_PP0P_",
-  "u_control.residual_last[1]$_DFFE_PP0P_",
-  "u_control.residual_last[2]$_DFFE_PP0P_",
-  "u_control.residual_last[3]$_DFFE_PP0P_",
-  "u_control.residual_last[4]$_DFFE_PP0P_",
-  "u_control.residual_last[5]$_DFFE_PP0P_",
-  "u_control.residual_last[6]$_DFFE_PP0P_",
-  "u_control.residual_last[7]$_DFFE_PP0P_",
-  "u_control.residual_last[8]$_DFFE_PP0P_",
-  "u_control.residual_last[9]$_DFFE_PP0P_",
-  "u_control.residual_limit[0]$_DFFE_PP0P_",
-  "u_control.residual_limit[1]$_DFFE_PP0P_",
-  "u_control.residual_limit[2]$_DFFE_PP0P_",
-  "u_control.residual_limit[3]$_DFFE_PP0P_",
-  "u_control.residual_limit[4]$_DFFE_PP1P_",
-  "u_control.residual_live[0]$_DFF_PP0_",
-  "u_control.residual_live[1]$_DFF_PP0_",
-  "u_control.residual_live[2]$_DFF_PP0_",
-  "u_control.residual_live[3]$_DFF_PP0_",
-  "u_control.residual_live[4]$_DFF_PP0_",
-  "u_control.residual_live[5]$_DFF_PP0_",
-  "u_control.residual_live[6]$_DFF_PP0_",
-  "u_control.residual_live[7]$_DFF_PP0_",
-  "u_control.residual_live[8]$_DFF_PP0_",
-  "u_control.residual_live[9]$_DFF_PP0_",
-  "eco1_clkbuf_leaf_0",
-  "eco1_clkbuf_leaf_1",
-  "eco1_clkbuf_leaf_2",
-  "eco1_clkbuf_leaf_3",
+  '_14528_',
+  '_14529_',
+  '_14530_',
+  '_14531_',
+  '_14532_',
+  '_14533_',
+  '_14534_',
+  '_14537_',
+  '_14543_',
+  '_14544_',
+  '_14545_',
+  '_14546_',
+  '_14547_',
+  '_14554_',
+  '_14555_',
+  '_14556_',
+  '_14562_',
+  '_14563_',
+  '_14564_',
+  '_14565_',
+  '_14566_',
+  '_14567_',
+  '_14568_',
+  '_14569_',
+  '_14570_',
+  '_14571_',
+  '_14572_',
+  '_14573_',
+  '_14574_',
+  '_14575_',
+  '_14577_',
+  '_14578_',
+  '_14579_',
+  '_14580_',
+  '_14581_',
+  '_14582_',
+  '_14583_',
+  '_14584_',
+  '_14585_',
+  '_14586_',
+  '_14587_',
+  '_14588_',
+  '_14589_',
+  '_14590_',
+  '_14591_',
+  '_14592_',
+  '_14593_',
+  '_14594_',
+  '_14595_',
+  '_14596_',
+  '_14597_',
+  '_14598_',
+  '_14599_',
+  '_14600_',
+  '_14601_',
+  '_14602_',
+  '_14603_',
+  '_14604_',
+  '_14605_',
+  '_14606_',
+  '_14607_',
+  '_14608_',
+  '_14609_',
+  '_14610_',
+  '_14611_',
+  '_14612_',
+  '_14613_',
+  '_14614_',
+  '_14615_',
+  '_14616_',
+  '_14617_',
+  '_14618_',
+  '_14619_',
+  '_14620_',
+  '_14621_',
+  '_14622_',
+  '_14623_',
+  '_14634_',
+  '_14641_',
+  '_14645_',
+  '_14646_',
+  '_14647_',
+  '_14648_',
+  '_14653_',
+  '_14658_',
+  '_14660_',
+  '_14661_',
+  '_14662_',
+  '_14663_',
+  '_14666_',
+  '_14668_',
+  '_14671_',
+  '_14675_',
+  '_14676_',
+  '_14677_',
+  '_14683_',
+  '_14684_',
+  '_14686_',
+  '_14687_',
+  '_14688_',
+  '_14689_',
+  '_14690_',
+  '_14691_',
+  '_14692_',
+  '_14693_',
+  '_14694_',
+  '_14695_',
+  '_14696_',
+  '_14697_',
+  '_14698_',
+  '_14699_',
+  '_14700_',
+  '_14701_',
+  '_14702_',
+  '_14703_',
+  '_14704_',
+  '_14706_',
+  '_14707_',
+  '_14710_',
+  '_14711_',
+  '_14712_',
+  '_14713_',
+  '_14714_',
+  '_14715_',
+  '_14716_',
+  '_14717_',
+  '_14718_',
+  '_14719_',
+  '_14720_',
+  '_14721_',
+  '_14722_',
+  '_14723_',
+  '_14725_',
+  '_14726_',
+  '_14727_',
+  '_14728_',
+  '_14729_',
+  '_14730_',
+  '_14731_',
+  '_14732_',
+  '_14733_',
+  '_14734_',
+  '_14735_',
+  '_14736_',
+  '_14738_',
+  '_14739_',
+  '_14740_',
+  '_14741_',
+  '_14742_',
+  '_14745_',
+  '_14746_',
+  '_14747_',
+  '_14748_',
+  '_14749_',
+  '_14750_',
+  '_14751_',
+  '_14752_',
+  '_14753_',
+  '_14754_',
+  '_14755_',
+  '_14756_',
+  '_14815_',
+  '_14816_',
+  '_14818_',
+  '_14819_',
+  '_14820_',
+  '_14821_',
+  '_14822_',
+  '_14826_',
+  '_14827_',
+  '_14828_',
+  '_14829_',
+  '_14830_',
+  '_14831_',
+  '_14832_',
+  '_14833_',
+  '_14834_',
+  '_14835_',
+  '_14836_',
+  '_14837_',
+  '_14838_',
+  '_14839_',
+  '_14840_',
+  '_14841_',
+  '_14842_',
+  '_14843_',
+  '_14844_',
+  '_14845_',
+  '_14846_',
+  '_14847_',
+  '_14848_',
+  '_14849_',
+  '_14850_',
+  '_14851_',
+  '_14852_',
+  '_14853_',
+  '_14854_',
+  '_14855_',
+  '_14856_',
+  '_14857_',
+  '_14858_',
+  '_14859_',
+  '_14860_',
+  '_17843_',
+  '_17844_',
+  '_17848_',
+  '_17849_',
+  '_17850_',
+  '_17851_',
+  '_18072_',
+  '_18073_',
+  '_18074_',
+  '_18075_',
+  '_18077_',
+  '_18078_',
+  '_18079_',
+  '_18080_',
+  '_18081_',
+  '_18082_',
+  '_18083_',
+  '_18084_',
+  '_18085_',
+  '_18086_',
+  '_18087_',
+  '_18088_',
+  '_18339_',
+  '_18340_',
+  '_19305_',
+  '_19306_',
+  'antenna_diode_553',
+  'fanout8364',
+  'rebuffer1896',
+  'rebuffer2537',
+  'rebuffer4150',
+  'rebuffer4266',
+  'rebuffer4268',
+  'rebuffer4269',
+  'rebuffer4270',
+  'rebuffer4430',
+  'rebuffer4464',
+  'rebuffer4614',
+  'rebuffer4661',
+  'rebuffer7396',
+  'rebuffer8982',
+  'rebuffer8983',
+  'rebuffer8984',
+  'rebuffer8985',
+  'rebuffer8986',
+  'rebuffer8992',
+  'rebuffer8993',
+  'rebuffer8995',
+  'rebuffer8996',
+  'rebuffer9100',
+  'u_control.residual_last\[0\]$_DFFE_PP0P_',
+  'u_control.residual_last\[1\]$_DFFE_PP0P_',
+  'u_control.residual_last\[2\]$_DFFE_PP0P_',
+  'u_control.residual_last\[3\]$_DFFE_PP0P_',
+  'u_control.residual_last\[4\]$_DFFE_PP0P_',
+  'u_control.residual_last\[5\]$_DFFE_PP0P_',
+  'u_control.residual_last\[6\]$_DFFE_PP0P_',
+  'u_control.residual_last\[7\]$_DFFE_PP0P_',
+  'u_control.residual_last\[8\]$_DFFE_PP0P_',
+  'u_control.residual_last\[9\]$_DFFE_PP0P_',
+  'u_control.residual_limit\[0\]$_DFFE_PP0P_',
+  'u_control.residual_limit\[1\]$_DFFE_PP0P_',
+  'u_control.residual_limit\[2\]$_DFFE_PP0P_',
+  'u_control.residual_limit\[3\]$_DFFE_PP0P_',
+  'u_control.residual_limit\[4\]$_DFFE_PP1P_',
+  'u_control.residual_live\[0\]$_DFF_PP0_',
+  'u_control.residual_live\[1\]$_DFF_PP0_',
+  'u_control.residual_live\[2\]$_DFF_PP0_',
+  'u_control.residual_live\[3\]$_DFF_PP0_',
+  'u_control.residual_live\[4\]$_DFF_PP0_',
+  'u_control.residual_live\[5\]$_DFF_PP0_',
+  'u_control.residual_live\[6\]$_DFF_PP0_',
+  'u_control.residual_live\[7\]$_DFF_PP0_',
+  'u_control.residual_live\[8\]$_DFF_PP0_',
+  'u_control.residual_live\[9\]$_DFF_PP0_',
+  'eco1_clkbuf_leaf_0',
+  'eco1_clkbuf_leaf_1',
+  'eco1_clkbuf_leaf_2',
+  'eco1_clkbuf_leaf_3',
 ]
 # END FROZEN EXCEPTIONS
 
