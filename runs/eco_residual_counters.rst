@@ -99,8 +99,21 @@ Antenna stage on the ECO's layout
 
 From the ECO's ``13_antenna_eco.rpt``::
 
-    before: 2063 gates at or over 100, worst 181.6, deck and merge 973 s
+    before: 2063 gates at or over 100, worst 181.6, deck and merge 1040 s
     round 1: 1 diodes on 1 nets
+    round_1: 2061 gates at or over 100, worst 179.1, deck and merge 968 s
+    gates at or over 180 after the last round: 0, worst ratio 179.1
+
+The one gate over 180 was ``rebuffer2974/A``, a released buffer whose net
+the ECO routed again, and its diode took it under 100. The ECO's layout
+then reads 179.1 at worst, as release 1.1.1 did. In all the ECO adds 551
+cells (550 from its stage, one diode).
+
+A first build of the stage named the new flops with their brackets bare,
+where the release's cells keep them escaped. Sign-off's extraction then
+took ``u_control.residual_live[4]$_DFF_PP0_`` as a bus bit: 71 nets read
+with no or partial parasitics, and power and IR stopped on an unknown
+net. The stage now escapes the brackets of every new name.
 
 Faults
 ------

@@ -155,8 +155,8 @@ check-ir-taps-eco: $(TOP_DIR)/4_grid.odb
 # The removed cells, new flops and new clock leaf buffers of the ECO stage's
 # report, written into the ECO's sign-off configuration.
 .PHONY: eco-frozen-except check-eco-frozen-except
-eco-frozen-except: $(ECO_TOP_DIR)/12_fill.odb
-	python3 scripts/eco_frozen_except.py --report $(ECO_TOP_DIR)/12_eco.rpt --config signoff/ste_top_eco.toml
+eco-frozen-except: $(ECO_TOP_DIR)/final.def
+	python3 scripts/eco_frozen_except.py --report $(ECO_TOP_DIR)/12_eco.rpt --def $(ECO_TOP_DIR)/final.def --config signoff/ste_top_eco.toml
 
-check-eco-frozen-except: $(ECO_TOP_DIR)/12_fill.odb
-	python3 scripts/eco_frozen_except.py --report $(ECO_TOP_DIR)/12_eco.rpt --config signoff/ste_top_eco.toml --check
+check-eco-frozen-except: $(ECO_TOP_DIR)/final.def
+	python3 scripts/eco_frozen_except.py --report $(ECO_TOP_DIR)/12_eco.rpt --def $(ECO_TOP_DIR)/final.def --config signoff/ste_top_eco.toml --check

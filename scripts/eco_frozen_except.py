@@ -19,6 +19,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the ECO's final DEF")
     parser.add_argument("--check", action="store_true", help="fail when the configuration differs")
     args = parser.parse_args()
 
@@ -35,6 +36,12 @@ def main():
     if not removed or not flops or not clock:
         sys.exit(f"eco_frozen_except: {args.report} lists no removed cell, new flop or clock buffer")
 
+    # The antenna stage numbers its diodes from the first free name, so a
+    # diode that the sweep removed can come back under its name and place.
+    present = set(re.findall(r"^\s*- (\S+) \S+ \+ ", Path(args.def_file).read_text(), re.M))
+    if not present:
+        sys.exit(f"eco_frozen_except: no components read from {args.def_file}")
+    removed = [name for name in removed if name not in present]
     names = sorted(set(removed)) + sorted(flops) + sorted(clock)
     block = [BEGIN, "except = ["]
     block += [f"  '{name}'," for name in names]

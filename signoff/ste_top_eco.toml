@@ -382,7 +382,6 @@ except = [
   '_18340_',
   '_19305_',
   '_19306_',
-  'antenna_diode_553',
   'fanout8364',
   'rebuffer1896',
   'rebuffer2537',
