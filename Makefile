@@ -385,7 +385,7 @@ SIM_TIMEOUT := 300
 netlist_check = SIM_COMMAND='$(run_netlist_sim)' python3 scripts/$(1).py --lane-dir $(LANE_DIR) --top-dir $(CHECK_TOP_DIR) \
   --out-dir $(CHECK_DIR) --cell-models "$(SIM_CELL_MODELS)" --sram-models "$(SIM_SRAM_MODELS)" --timeout $(SIM_TIMEOUT)
 
-.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad bist-sim bist-sim-bad netlist-sims
+.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-bad-residual bist-sim bist-sim-bad netlist-sims
 
 scan-sim:
 	@$(call netlist_check,scan_shift_sim)
@@ -399,6 +399,10 @@ xprop-sim:
 xprop-sim-bad:
 	@$(call netlist_check,xprop_sim) --fault tests/cases/xprop_reset_tied.txt
 
+# ECO 1's registers: LIVE's lowest flop without its reset.
+xprop-sim-bad-residual:
+	@$(call netlist_check,xprop_sim) --fault tests/cases/xprop_residual_reset_tied.txt
+
 bist-sim:
 	@$(call netlist_check,bist_sim)
 
@@ -406,8 +410,8 @@ bist-sim-bad:
 	@$(call netlist_check,bist_sim) --fault tests/cases/bist_stuck_bit.txt
 
 netlist-sims:
-	@MAKE="$(MAKE)" bash scripts/ci.sh scan-sim scan-sim-bad xprop-sim xprop-sim-bad bist-sim bist-sim-bad flat-bench \
-	  flat-bench-bad
+	@MAKE="$(MAKE)" bash scripts/ci.sh scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-bad-residual bist-sim bist-sim-bad \
+	  flat-bench flat-bench-bad
 
 # ---------------------------------------------------------------------------
 # FLAT TIMING, POWER AND TARGETS

@@ -14,7 +14,7 @@ BENCHES = {"lane": TESTS / "netlist" / "xprop_lane_tb.sv", "top": TESTS / "netli
 OUTPUTS = {
     "lane": ["win_ready", "win_work", "res_valid", "res_idle_engines", "bist_done", "bist_fail", "scan_out"],
     "top": ["s_axis_frame_tready", "m_axis_disp_tvalid", "m_axis_disp_tlast", "m_axis_disp_tuser",
-            "scan_out[6:0,39:8]", "hreadyout", "hresp", "scan_out[7]"],
+            "scan_out[6:0,39:8]", "hreadyout", "hresp", "scan_out[7]", "RESIDUAL_LIMIT", "RESIDUAL_COUNT"],
 }
 RESETS = {"lane": ["rst_core_n"], "top": ["rst_core_n", "hresetn"]}
 NUMBER = r"\d+\.\d+"

@@ -9,7 +9,7 @@ module xprop_top_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int BUS_RESET_CYCLES = 3;
   localparam int IDLE_CYCLES = 300;
-  localparam int OUTPUTS = 8;
+  localparam int OUTPUTS = 10;
 
   logic        clk_core;
   logic        hclk;
@@ -21,6 +21,10 @@ module xprop_top_tb;
   logic [0:0]  m_axis_disp_tuser;
   logic        hreadyout;
   logic        hresp;
+  logic [31:0] hrdata;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
   logic [43:0] scan_out;
 
   int          core_edges;
@@ -33,7 +37,8 @@ module xprop_top_tb;
   realtime     first_unknown [OUTPUTS];
   logic [43:0] scan_unknown;
 
-  // The AHB and both streams stay idle, with the display sink ready.
+  // Both streams stay idle, with the display sink ready. The AHB is idle
+  // but for one read of each residual counter register at the end.
   ste_top dut (
     .clk_core            (clk_core),
     .hclk                (hclk),
@@ -49,14 +54,14 @@ module xprop_top_tb;
     .m_axis_disp_tready  (1'b1),
     .m_axis_disp_tlast   (m_axis_disp_tlast),
     .m_axis_disp_tuser   (m_axis_disp_tuser),
-    .hsel                (1'b0),
-    .haddr               (12'd0),
-    .htrans              (2'd0),
+    .hsel                (hsel),
+    .haddr               (haddr),
+    .htrans              (htrans),
     .hwrite              (1'b0),
     .hsize               (3'd2),
     .hwdata              (32'd0),
     .hready              (1'b1),
-    .hrdata              (),
+    .hrdata              (hrdata),
     .hreadyout           (hreadyout),
     .hresp               (hresp),
     .test_mode           (1'b0),
@@ -99,7 +104,7 @@ module xprop_top_tb;
   // first cycle after their reset first ends.
   initial begin
     names = '{"s_axis_frame_tready", "m_axis_disp_tvalid", "m_axis_disp_tlast", "m_axis_disp_tuser",
-              "scan_out[6:0,39:8]", "hreadyout", "hresp", "scan_out[7]"};
+              "scan_out[6:0,39:8]", "hreadyout", "hresp", "scan_out[7]", "RESIDUAL_LIMIT", "RESIDUAL_COUNT"};
     for (int index = 0; index < OUTPUTS; index++) begin
       samples[index] = 0;
       unknown[index] = 0;
@@ -181,6 +186,22 @@ module xprop_top_tb;
     $display("RESET hresetn %0.3f %0.3f %0.3f", low, high, $realtime);
   endtask
 
+  // REGISTER READS
+  // A single read, judged on hrdata in the cycle that ends its wait states.
+  task automatic read_register(input int index, input logic [11:0] address);
+    @(posedge hclk);
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    @(posedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    do begin
+      @(posedge hclk);
+    end while (hreadyout !== 1'b1);
+    sample(index, $isunknown(hrdata));
+  endtask
+
   // SEQUENCE
   // Both resets from the start, then each alone.
   initial begin
@@ -189,6 +210,9 @@ module xprop_top_tb;
     bus_live = 1'b0;
     rst_core_n = 1'b1;
     hresetn = 1'b1;
+    hsel = 1'b0;
+    haddr = 12'd0;
+    htrans = 2'd0;
     #0.5;
     start_unknown = $isunknown(s_axis_frame_tready) + $isunknown(m_axis_disp_tvalid) + $isunknown(m_axis_disp_tlast)
                   + $isunknown(m_axis_disp_tuser) + $isunknown(hreadyout) + $isunknown(hresp)
@@ -205,6 +229,8 @@ module xprop_top_tb;
     repeat (IDLE_CYCLES) @(posedge clk_core);
     core_reset();
     repeat (IDLE_CYCLES) @(posedge clk_core);
+    read_register(8, 12'h034);
+    read_register(9, 12'h038);
 
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown[index] == 0) begin
