@@ -361,3 +361,14 @@ own in this folder.
      - 27,333 + 18,681
      - 11,305,298 (top die)
      - signoff_release_1_1_1.rst
+   * - ECO 1 stage on the released top, working build (81e8c12 and later)
+     - top
+     - ECO, antenna stage, GDS, project checks
+     - +0.862 (top, flow), +0.784 (flat)
+     - 0
+     - +0.120 (flow), +0.051 (flat)
+     - 0
+     - 0
+     - top 18,979 (551 added, 253 removed)
+     - 11,305,298 (top die)
+     - eco_residual_counters.rst

@@ -34,14 +34,14 @@ of cones is compared by function over its shared leaves, by truth table up
 to 16 leaves and by a SAT miter above that. 2,190 were proved equal, and 65
 proved different.
 
-========================================== =======
+========================================== =====================================================
 Item                                       Count
-========================================== =======
+========================================== =====================================================
 changed endpoints (register inputs)        65 (45 in ``u_ahb_slave``, 20 ``u_control.read_data``)
 new flops, all in ``u_control``            25
 cells of the new cones (logic)             494
 changed cones' own cells with the flops    519
-========================================== =======
+========================================== =====================================================
 
 The ``cells_added`` goal is twice the 519, that is 1,038, and holds every
 added cell (review case E-7).
@@ -121,16 +121,16 @@ Faults
 Each ``[[fault]]`` of ``ste_top_eco`` changes one line of the RTL patch, and
 the copy is made again. Each must fail the patched bench.
 
-=============================== ==============================================
-Fault                           Change
-=============================== ==============================================
-``eco_fault_compare_at_limit``  a residual equal to L counts
-``eco_fault_last_result_missed`` the strobe leaves out a pair's last result
-``eco_fault_live_kept``         LIVE does not restart at a pair's end (E-6)
-``eco_fault_clear_ignored``     CLEAR_COUNTERS leaves LAST and LIVE
-``eco_fault_fields_swapped``    LAST and LIVE swap places in the read data
-``eco_fault_count_unmapped``    the slave leaves RESIDUAL_COUNT unmapped
-=============================== ==============================================
+================================== ==============================================
+Fault                              Change
+================================== ==============================================
+``eco_fault_compare_at_limit``     a residual equal to L counts
+``eco_fault_last_result_missed``   the strobe leaves out a pair's last result
+``eco_fault_live_kept``            LIVE does not restart at a pair's end (E-6)
+``eco_fault_clear_ignored``        CLEAR_COUNTERS leaves LAST and LIVE
+``eco_fault_fields_swapped``       LAST and LIVE swap places in the read data
+``eco_fault_count_unmapped``       the slave leaves RESIDUAL_COUNT unmapped
+================================== ==============================================
 
 Bench
 -----
@@ -157,3 +157,40 @@ Weaknesses found and left:
   the same value there and the either-way rule was not really exercised.
 - FRAMES' pairs completed after a CLEAR_COUNTERS in the cycle of a pair's
   end is not checked.
+
+Project checks on the ECO's top
+-------------------------------
+
+``make netlist-sims`` (9 of 9, with the new tied-reset case) and
+``make project-checks`` (13 of 13) passed on the ECO's top with the
+released lanes:
+
+- Scan shift: 53 of 53 chains, chain 3 with 391 flops.
+- Four-state reset: every control output known after each reset, and
+  RESIDUAL_LIMIT and RESIDUAL_COUNT read known after the last one. With the
+  reset of ``u_control.residual_live[0]`` tied off, RESIDUAL_COUNT reads
+  unknown and the check fails, as it must.
+- Memory BIST: BIST_RESULT 0, all 17 macros pass.
+- The release's bench, unchanged, on the ECO's flat final netlist: the port
+  trace of all twelve runs equals release 1.1.1's (``make flat-bench``).
+- Power: 122.927 mW at full load, idle 2.685 mW (2.2%), one lane 39.177 mW
+  (31.9%). Own IR maps: top VDD 12.90 mV (1.07%), VSS 0.78%.
+- Check-targets: 15 of 16 met, the zero-motion figure being the known
+  DR-1 miss that is reported, not held.
+- Stricter antenna deck on the merged final top: 179.1, 0 markers.
+
+Flat timing, before and after (slow corner for setup, insertion and skew,
+fast corner for hold):
+
+======== ======================= ================== =================
+Mode     Setup 1.1.1 / 1.2       Hold 1.1.1 / 1.2   Skew 1.1.1 / 1.2
+======== ======================= ================== =================
+func     +0.792 / +0.784         +0.051 / +0.051    0.590 / 0.573
+shift    not recorded / +1.629   +0.051 / +0.051    0.590 / 0.573
+mbist    +0.792 / +0.784         +0.051 / +0.051    0.590 / 0.573
+======== ======================= ================== =================
+
+Insertion delay stays 2.784 ns (``u_lane1`` kernel ``next_row[183]``).
+The earliest sink is now ``u_sequencer.point_count[5]``; the skew reads
+0.573 ns against 0.7 ns, so the new leaves, up to 409 um from their
+branches, are not at either end of the spread.

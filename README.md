@@ -99,6 +99,27 @@ antenna diodes: 91 at the lane's inputs and 15 from its antenna stage in
 each lane, and 521 at the top's inputs and lane outputs and 68 from its
 antenna stage in the top. The floorplan note explains the sizing.
 
+## Release 1.2 against 1.1.1
+
+The 1.1.1 column is the clean run of release 1.1.1. The 1.2 column is the
+ECO's top on the working build (ECO_FIGURES_COMMIT), with the released lane.
+
+| Figure | Release 1.1.1 (`e9c5e7b`) | Release 1.2 (ECO 1) |
+|---|---|---|
+| Top cells added, removed, resized, moved | | 551, 253, 0, 0 (goals: at most 1,038 added, 0 moved) |
+| Nets routed again | | 915 |
+| Placed cells (top, in all) | 18,681, 128,013 | 18,979, 128,311 |
+| Top scan chains (longest clk_core, hclk) | 366, 93 | 391 (chain 3 with the 25 new flops), 93 |
+| Worst setup, top sign-off (func, shift, mbist) | +0.730, +3.163, +0.730 ns | TOP_SETUP |
+| Worst hold, top sign-off (func, shift, mbist) | +0.099, +0.099, +0.099 ns | TOP_HOLD |
+| Flat setup, hold (every mode) | +0.792, +0.051 ns | +0.784, +0.051 ns |
+| Insertion delay, skew (slow corner) | 2.784, 0.590 ns | 2.784, 0.573 ns |
+| Stricter antenna deck, worst ratio (merged top) | 179.1 | ANTENNA_WORST |
+| Standard cells at full load, idle, one lane | 122.8 mW, 2.1%, 31.8% | 122.9 mW, 2.2%, 31.9% |
+| Own IR map, top VDD at full load | 1.07% | 1.07% |
+| Netlist simulations, project checks | 8 of 8, 13 of 13 | NETSIMS, PROJCHECKS |
+| Sign-off | PASS at both levels, release PASS at both | SIGNOFF_ECO |
+
 ## Release 1.1.1 against 1.1
 
 Both columns are clean runs on this machine. That of 1.1.1 was made at
