@@ -194,3 +194,59 @@ Insertion delay stays 2.784 ns (``u_lane1`` kernel ``next_row[183]``).
 The earliest sink is now ``u_sequencer.point_count[5]``; the skew reads
 0.573 ns against 0.7 ns, so the new leaves, up to 409 um from their
 branches, are not at either end of the spread.
+
+Sign-off
+--------
+
+``signoff run signoff/ste_top_eco.toml -j 8 --record`` on the working build
+(ECO stage of commit ``e8e9872``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       6 of 6 items passed
+    SIGNOFF PASS ste_top_eco: 32 passed; not applicable: rebuilt, record
+
+Its frozen figures are cells added 550, removed 252, resized 0, moved 0 and
+nets rerouted 1,353. It counts one diode fewer on each side than the
+stage's report, because the antenna stage gave a removed diode's name and
+place back, and counts as rerouted every net whose wires differ, the
+antenna stage's and the fill's included. Against the goals: 550 of at
+most 1,038 added, 0 moved.
+
+Top sign-off, worst slack by mode (setup at the slow corner, hold at the
+fast corner):
+
+======== ========================= =========================
+Mode     Setup 1.1.1 / 1.2 (ns)    Hold 1.1.1 / 1.2 (ns)
+======== ========================= =========================
+func     +0.730 / +0.706           +0.099 / +0.101
+shift    +3.163 / +1.326           +0.099 / +0.101
+mbist    +0.730 / +0.706           +0.099 / +0.101
+======== ========================= =========================
+
+Clock figures of the run: latency 2.347 ns, skew at the port registers
+0.199 ns, clock-pin slew 92 ps against 150 ps.
+
+The whole run before this one failed only ``lvs``, on ``inside/ste_lane``:
+the lane's own sign-off report was older than the lane's GDS, which the
+morning's rebuild had written again. The lane was signed off again
+(SIGNOFF PASS, 30 passed, and 30 with ``--release``), and the ECO's whole
+run then passed. An earlier one had also listed a removed diode whose name
+the antenna stage gave back (``antenna_diode_553``) as a frozen exception
+that matched no change; the exception writer now leaves such names out.
+
+Sign-off's frozen check could not read the released ``.odb`` (its schema
+is newer than the checker's reader), so ``[frozen]`` starts from the
+released top's DEF of the same stage.
+
+What was not run
+----------------
+
+- The clean release run: one ``make signoff`` and one ``make handoff`` on a
+  fresh clone of the release commit with an empty ``build/``. The figures
+  here come from the working build, in which each stage was rebuilt by
+  content from this repository's scripts. ``make handoff`` was not run.
+- The released top (``ste_top``) was not signed off again on this build.

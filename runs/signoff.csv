@@ -39,3 +39,27 @@ ste_top,setup_slack_ns,0.729496
 ste_top,synth_cells,11874
 ste_top,timed_endpoints,28198
 ste_top,wire_length_um,3.26176e+06
+ste_top_eco,bench_bist_cycles,10385
+ste_top_eco,bench_cycles,45494
+ste_top_eco,bench_idle_cycles,11305
+ste_top_eco,bench_lane_pes,51
+ste_top_eco,bench_load_end_ns,391602
+ste_top_eco,bench_load_start_ns,37036.3
+ste_top_eco,bench_partial_point_cycles,2805.4
+ste_top_eco,bench_point_cycles,696.1
+ste_top_eco,bench_zero_idle_cycles,9655
+ste_top_eco,bench_zero_point_cycles,726.7
+ste_top_eco,cell_area_um2,322707
+ste_top_eco,core_area_um2,1.05266e+07
+ste_top_eco,die_area_um2,1.13053e+07
+ste_top_eco,excepted_endpoints,804
+ste_top_eco,exceptions,18
+ste_top_eco,hold_slack_ns,0.100697
+ste_top_eco,max_delays_ns,8.695
+ste_top_eco,period_ns,8.695
+ste_top_eco,point_cycles_times_pes,35501.1
+ste_top_eco,power_mw,161.468
+ste_top_eco,setup_slack_ns,0.706256
+ste_top_eco,synth_cells,12069
+ste_top_eco,timed_endpoints,28425
+ste_top_eco,wire_length_um,3.33583e+06

@@ -13,8 +13,11 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.2 (ECO 1, residual counters) is built and checked on
-the working build, not yet by a clean release run.** ECO 1 adds
+**Status: release 1.2 (ECO 1, residual counters) is signed off on the
+working build (`ste_top_eco` SIGNOFF PASS, 32 checks, the kit's extra DRC
+rules among them; lane SIGNOFF PASS whole and release), and every project
+check passes on the ECO's top. The clean release run at the release
+commit has not been made.** ECO 1 adds
 RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038) to the control block
 (`doc/interface.rst`, Residual counters). It is made as an ECO on the
 released top's routed database: the patches in `eco/` are applied to a
@@ -24,7 +27,8 @@ carries the changed cones into the database with every start cell in
 place. `signoff/ste_top_eco.toml` (`ste_top_eco`) signs it off with the
 top's limits, a `[frozen]` table and its own goals
 (`runs/eco_residual_counters.rst`). The figures of this release come from
-ECO_FIGURES_SOURCE. The lane is the released block.
+the working build at commit `e8e9872`, whose ECO stage script is the
+release's; later commits change only checks and records. The lane is the released block.
 
 Release 1.1.1 is commit `e9c5e7b`, signed off at both levels with every
 project check passing (`runs/signoff_release_1_1_1.rst`). Release 1.1 is
@@ -102,23 +106,23 @@ antenna stage in the top. The floorplan note explains the sizing.
 ## Release 1.2 against 1.1.1
 
 The 1.1.1 column is the clean run of release 1.1.1. The 1.2 column is the
-ECO's top on the working build (ECO_FIGURES_COMMIT), with the released lane.
+ECO's top on the working build (ECO stage of commit `e8e9872`; later commits change only checks and records), with the released lane.
 
 | Figure | Release 1.1.1 (`e9c5e7b`) | Release 1.2 (ECO 1) |
 |---|---|---|
-| Top cells added, removed, resized, moved | | 551, 253, 0, 0 (goals: at most 1,038 added, 0 moved) |
-| Nets routed again | | 915 |
+| Top cells added, removed, resized, moved (sign-off's frozen figures) | | 550, 252, 0, 0 (goals: at most 1,038 added, 0 moved) |
+| Nets routed again (sign-off's figure) | | 1,353 (915 by the ECO stage itself) |
 | Placed cells (top, in all) | 18,681, 128,013 | 18,979, 128,311 |
 | Top scan chains (longest clk_core, hclk) | 366, 93 | 391 (chain 3 with the 25 new flops), 93 |
-| Worst setup, top sign-off (func, shift, mbist) | +0.730, +3.163, +0.730 ns | TOP_SETUP |
-| Worst hold, top sign-off (func, shift, mbist) | +0.099, +0.099, +0.099 ns | TOP_HOLD |
+| Worst setup, top sign-off (func, shift, mbist) | +0.730, +3.163, +0.730 ns | +0.706, +1.326, +0.706 ns |
+| Worst hold, top sign-off (func, shift, mbist) | +0.099, +0.099, +0.099 ns | +0.101, +0.101, +0.101 ns |
 | Flat setup, hold (every mode) | +0.792, +0.051 ns | +0.784, +0.051 ns |
 | Insertion delay, skew (slow corner) | 2.784, 0.590 ns | 2.784, 0.573 ns |
-| Stricter antenna deck, worst ratio (merged top) | 179.1 | ANTENNA_WORST |
+| Stricter antenna deck, worst ratio (merged top) | 179.1 | 179.1, 0 markers (one diode added by the ECO's antenna stage) |
 | Standard cells at full load, idle, one lane | 122.8 mW, 2.1%, 31.8% | 122.9 mW, 2.2%, 31.9% |
 | Own IR map, top VDD at full load | 1.07% | 1.07% |
-| Netlist simulations, project checks | 8 of 8, 13 of 13 | NETSIMS, PROJCHECKS |
-| Sign-off | PASS at both levels, release PASS at both | SIGNOFF_ECO |
+| Netlist simulations, project checks | 8 of 8, 13 of 13 | 9 of 9 (one new bad case), 13 of 13 |
+| Sign-off | PASS at both levels, release PASS at both | `ste_top_eco` whole run PASS (32, extra DRC rules included), lane whole and release PASS (30); `ste_top_eco` release run: see the record |
 
 ## Release 1.1.1 against 1.1
 
@@ -173,6 +177,23 @@ release 1.0:
 | ste_top | 4808.16 x 2404.08 | 11,559,201 |
 
 ## What is open
+
+- **Release 1.2 has no clean release run yet.** Its figures come from the
+  working build, in which the lane and the released top were rebuilt from
+  this repository's scripts and the ECO run on them, not from one
+  `make signoff` and `make handoff` on a fresh clone of the release commit.
+  The released top was not signed off again on this build. `make signoff`
+  now runs the whole sequence (both levels, the ECO, the three whole runs,
+  the two release runs and every project check on the ECO's top), but it
+  has not been run end to end.
+- ECO 1's patched bench: the mutant draw put no mutant in the new register
+  logic, so the six faults of `ste_top_eco` stand for it. The bench assumes
+  that a result's record leaves within 32 cycles of its take, which the
+  specification does not bound, and with the seeds in use the records next
+  to the L write and the CLEAR_COUNTERS at a pair's last result had residual
+  0, so the either-way rule of review case E-5 was not exercised there.
+- ECO 1's new clock leaves hang from branches up to 409 um away, the
+  nearest with a free load. Flat skew stays 0.573 ns against 0.7 ns.
 
 - **Skew margin.** Flat skew at the slow corner is 0.590 ns against
   0.7 ns (0.522 ns in 1.0). It is set by the top's own tree: its earliest
