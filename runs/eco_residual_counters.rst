@@ -216,6 +216,10 @@ place back, and counts as rerouted every net whose wires differ, the
 antenna stage's and the fill's included. Against the goals: 550 of at
 most 1,038 added, 0 moved.
 
+``signoff run signoff/ste_top_eco.toml --release`` on the same build, after
+the record was written, gave ``SIGNOFF PASS ste_top_eco`` with the record
+check comparing against the new rows.
+
 Top sign-off, worst slack by mode (setup at the slow corner, hold at the
 fast corner):
 

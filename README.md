@@ -14,8 +14,9 @@ store, gather, point table, drift correction and control. The design holds
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
 **Status: release 1.2 (ECO 1, residual counters) is signed off on the
-working build (`ste_top_eco` SIGNOFF PASS, 32 checks, the kit's extra DRC
-rules among them; lane SIGNOFF PASS whole and release), and every project
+working build (`ste_top_eco` SIGNOFF PASS on its whole run, 32 checks
+with the kit's extra DRC rules, and on `--release`; lane SIGNOFF PASS
+whole and release), and every project
 check passes on the ECO's top. The clean release run at the release
 commit has not been made.** ECO 1 adds
 RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038) to the control block
@@ -122,7 +123,7 @@ ECO's top on the working build (ECO stage of commit `e8e9872`; later commits cha
 | Standard cells at full load, idle, one lane | 122.8 mW, 2.1%, 31.8% | 122.9 mW, 2.2%, 31.9% |
 | Own IR map, top VDD at full load | 1.07% | 1.07% |
 | Netlist simulations, project checks | 8 of 8, 13 of 13 | 9 of 9 (one new bad case), 13 of 13 |
-| Sign-off | PASS at both levels, release PASS at both | `ste_top_eco` whole run PASS (32, extra DRC rules included), lane whole and release PASS (30); `ste_top_eco` release run: see the record |
+| Sign-off | PASS at both levels, release PASS at both | `ste_top_eco` whole run PASS (32, extra DRC rules included), lane whole and release PASS (30); `ste_top_eco` release run PASS (33) |
 
 ## Release 1.1.1 against 1.1
 
