@@ -80,21 +80,31 @@ HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/handoff_common.tcl script
 HANDOFF_SDC_FILES :=
 HANDOFF_SDC_FIGURES :=
 
+# Each level's netlist and parasitics come from one folder: the top's from
+# the one it is handed off from. A session whose log names an object that
+# the netlist or the parasitics do not hold fails, and its outputs go.
+HANDOFF_NETLIST_LANE = $(LANE_DIR)/ste_lane.v
+HANDOFF_NETLIST_TOP = $(HANDOFF_TOP_DIR)/ste_top.v
+HANDOFF_SPEF_DIR_LANE = $(LANE_DIR)
+HANDOFF_SPEF_DIR_TOP = $(HANDOFF_TOP_DIR)
+
 # Level, short level name, mode, corner
 define handoff_sdc
 HANDOFF_SDC_FILES += $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(4).sdc
 HANDOFF_SDC_FIGURES += $(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).figures
 
-$(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(4).sdc $(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).figures &: $($(2)_NETLIST) $($(2)_DIR)/$(1)_$(4).spef \
-    $(call $(2)_LIBS,$(4)) constraints/$(1)_$(3).sdc $($(2)_SDC_INPUTS) $(HANDOFF_SDC_SCRIPTS)
+$(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(4).sdc $(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).figures &: $(HANDOFF_NETLIST_$(2)) $(HANDOFF_SPEF_DIR_$(2))/$(1)_$(4).spef \
+    $(call $(2)_LIBS,$(4)) constraints/$(1)_$(3).sdc $($(2)_SDC_INPUTS) $(HANDOFF_SDC_SCRIPTS) scripts/handoff.mk
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/sdc
 	@echo "$(1): hand-off constraints, $(3) mode, $(4) corner"
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_PROJECT_SDC=constraints/$(1)_$(3).sdc \
-	  HANDOFF_LEFS="$(HANDOFF_$(2)_LEFS)" HANDOFF_LIBS="$(call $(2)_LIBS,$(4))" HANDOFF_NETLIST=$($(2)_NETLIST) \
-	  HANDOFF_SPEF=$($(2)_DIR)/$(1)_$(4).spef HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(4).sdc \
+	  HANDOFF_LEFS="$(HANDOFF_$(2)_LEFS)" HANDOFF_LIBS="$(call $(2)_LIBS,$(4))" HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(2)) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_DIR_$(2))/$(1)_$(4).spef HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(4).sdc \
 	  HANDOFF_FIGURES=$(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).figures \
 	  $(check_layout) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).log; rm -f $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(4).sdc; exit 1; }
+	@$(check_layout_log) $(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).log \
+	  || { rm -f $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(4).sdc $(HANDOFF_WORK)/sdc/$(1)_$(3)_$(4).figures; exit 1; }
 
 endef
 
@@ -125,6 +135,22 @@ handoff-sdc-check-bad: $(HANDOFF_LANE)/ste_lane_func_slow.sdc $(HANDOFF_WORK)/sd
 	  HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/sdc_check_bad HANDOFF_RESULT=$(HANDOFF_WORK)/sdc_check_bad.txt \
 	  $(HANDOFF_SDC_CHECK) > $(HANDOFF_WORK)/sdc_check_bad.log 2>&1; \
 	  $(call expect_failure,hand-off constraint check,$(HANDOFF_WORK)/sdc_check_bad.log,$(HANDOFF_SDC_BAD_FAULTS),$(HANDOFF_SDC_BAD_CASE))
+
+# The top's reference figures read again with the released top's
+# parasitics under the ECO's netlist, the mismatch that release 1.2's first
+# hand-off had: the check must fail on the warnings of missing objects.
+HANDOFF_SDC_BAD_SPEF := $(TOP_DIR)/ste_top_slow.spef
+
+handoff-sdc-check-bad-spef: $(HANDOFF_TOP)/ste_top_func_slow.sdc $(HANDOFF_WORK)/sdc/ste_top_func_slow.figures $(HANDOFF_SDC_BAD_SPEF)
+	@mkdir -p $(HANDOFF_WORK)/sdc_check_bad_spef
+	@test "$(HANDOFF_SDC_BAD_SPEF)" != "$(HANDOFF_SPEF_DIR_TOP)/ste_top_slow.spef" \
+	  || { echo "the bad parasitics are the top's own: no bad input"; exit 1; }
+	@sed 's|^spef .*|spef $(HANDOFF_SDC_BAD_SPEF)|' $(HANDOFF_WORK)/sdc/ste_top_func_slow.figures \
+	  > $(HANDOFF_WORK)/sdc_check_bad_spef/reference.figures
+	@HANDOFF_REFERENCES=$(HANDOFF_WORK)/sdc_check_bad_spef/reference.figures \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/sdc_check_bad_spef HANDOFF_RESULT=$(HANDOFF_WORK)/sdc_check_bad_spef.txt \
+	  $(HANDOFF_SDC_CHECK) > $(HANDOFF_WORK)/sdc_check_bad_spef.log 2>&1; \
+	  $(call expect_failure,hand-off constraint check,$(HANDOFF_WORK)/sdc_check_bad_spef.log,slack_ste_top_func_slow,$(HANDOFF_SDC_BAD_SPEF))
 
 # PIN MAPS
 $(HANDOFF_LANE)/ste_lane_pins.csv: $(LANE_DIR)/final.def scripts/handoff_pins.py
@@ -181,8 +207,9 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_DIR)/sdc_check.txt
 	@echo "$(words $(HANDOFF_FILES)) hand-off files in $(HANDOFF_DIR), $$(du -shL $(HANDOFF_LANE) | cut -f1) lane, $$(du -shL $(HANDOFF_TOP) | cut -f1) top"
 
 # TARGETS
-.PHONY: handoff handoff-sdc-check handoff-sdc-check-bad power-reports
+.PHONY: handoff handoff-sdc-check handoff-sdc-check-bad handoff-sdc-check-bad-spef power-reports
 
 power-reports: runs/power_reports.rst
 
 handoff: gds-lane views-lane gds-top views-top $(HANDOFF_DIR)/manifest.txt runs/power_reports.rst
+	@$(MAKE) --no-print-directory handoff-sdc-check-bad handoff-sdc-check-bad-spef

@@ -32,6 +32,21 @@ proc slack_differs {got want} {
   return $differs
 }
 
+# Objects that the session's netlist or parasitics do not hold: the timer
+# only warns of them (a constraint or a parasitic on a missing object), so
+# the session fails here. The pattern is that of the flow's log check.
+proc unmatched_objects {log} {
+  set found {}
+  set channel [open $log]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\[WARNING STA-[0-9]+\] .*( not found\.|does nothing)} $line]} {
+      lappend found $line
+    }
+  }
+  close $channel
+  return $found
+}
+
 # STANDALONE TEXT
 # A hand-off SDC holds plain constraints: no command that reads or runs
 # another file, and no port delay that counts from a pin inside the block.
@@ -86,6 +101,11 @@ foreach reference $references {
   set session_log $work_dir/$item.log
   if {![run_session [input HANDOFF_TOOL] HANDOFF_SESSION [list check_session $reference $sdc $figures_file] $session_log] || ![file exists $figures_file]} {
     result FAIL slack_$item "the session failed, see $session_log"
+    continue
+  }
+  set unmatched [unmatched_objects $session_log]
+  if {[llength $unmatched]} {
+    result FAIL slack_$item "[llength $unmatched] warnings of objects not in the design, such as [lindex $unmatched 0] (see $session_log)"
     continue
   }
 
