@@ -65,19 +65,20 @@ scan shift. Each port budget counts from the mean clock arrival at the
 block's registers, so the chip must deliver its own launching and capturing
 registers balanced to that arrival. The hand-off SDC states that arrival as
 a number for each corner, taken at the register nearest the mean. The
-figures below are from ``make handoff`` in the release 1.1.1 run (commit
-``137e726``, the build of ``e9c5e7b``), with the lane by its timing view.
+figures below are from ``make handoff`` in the release 1.2 run (commit
+``5fc737f``, on the ``make signoff`` build of ``cc7e997``), on the top as
+ECO 1 left it, with the lane by its timing view.
 
 ========= ======== ============================ =================================================
 Clock     Corner   Reference arrival            Reference register
                    (early, late)
 ========= ======== ============================ =================================================
-clk_core  slow     2.120, 2.427 ns              ``u_gather.table_read_point[6]``
-clk_core  typical  1.459, 1.679 ns              ``u_gather.read_meta_q[9]``
+clk_core  slow     2.134, 2.427 ns              ``u_formatter.disp_tdata[22]``
+clk_core  typical  1.467, 1.686 ns              ``u_gather.fetch_index[2]``
 clk_core  fast     1.077, 1.241 ns              ``u_gather.read_valid_q``
-hclk      slow     0.648, 0.749 ns              ``u_ahb_slave.hrdata[27]``
-hclk      typical  0.437, 0.509 ns              ``u_ahb_slave.request_address[8]``
-hclk      fast     0.314, 0.369 ns              ``u_ahb_slave.hrdata[30]``
+hclk      slow     0.678, 0.782 ns              ``u_ahb_slave.u_core_ready_sync.data_out``
+hclk      typical  0.459, 0.533 ns              ``u_ahb_slave.request_address[8]``
+hclk      fast     0.330, 0.387 ns              ``u_ahb_slave.request_data[9]``
 ========= ======== ============================ =================================================
 
 The SDC adds the early arrival to every -min and the late one to every
@@ -85,8 +86,8 @@ The SDC adds the early arrival to every -min and the late one to every
 is 1.23 ns at the slow corner and 0.51 ns at the fast one (the lane's
 sign-off). Across both
 levels, the flat timing of the same run (``make flat-timing``) gives at
-most 2.784 ns at the slow corner and 1.420 ns at the fast one, against the
-limit of 5.1 ns, with a skew of 0.590 ns at the slow corner and 0.299 ns at
+most 2.784 ns at the slow corner and 1.421 ns at the fast one, against the
+limit of 5.1 ns, with a skew of 0.573 ns at the slow corner and 0.292 ns at
 the fast one. Release 1.1 adds one gating level inside the lanes for the
 rarely loading register groups; each gate opens in ``test_mode``.
 
@@ -161,7 +162,7 @@ meet).
 Design rule checks
 ------------------
 
-The delivered GDS of release 1.1.1 was checked with the kit's KLayout decks,
+The delivered GDS of release 1.2 was checked with the kit's KLayout decks,
 without metal fill, and density was not checked, since the chip fills the
 die and checks density. Each level's check takes the blocks below it as
 black boxes (their pins, and spacing and shorts to their metal), so every
@@ -175,20 +176,21 @@ Main and extra rules        top, lanes merged       lanes and the top's SRAMs as
 Stricter antenna deck       top, lanes merged       every antenna rule, lanes included        no marker
 =========================== ======================= ========================================= =========
 
-Both runs with the extra rules are sign-off's ``drc`` in the release 1.1.1
-run (the runs record of release 1.1.1). At release 1.0 the top's extra rules
+Both runs with the extra rules are sign-off's ``drc`` in the release 1.2
+run, the top's on the ECO's layout (the runs record of release 1.2). At release 1.0 the top's extra rules
 were run only after the release, on the GDS with the lanes read inside,
 and found 8,192 corners of Metal1 pin marks 1 nm off the 5 nm grid, all in
 the kit's 256x64 SRAM layouts inside the lanes. Pin marks are not mask
 data; from 1.1 the GDS merge puts them on the grid and stops if a pin shape
 is still off it. The antenna deck is a stricter copy of the kit's, which
 credits a diode only from the metal on which it joins the net. It writes no
-marker on the merged top of the release 1.1.1 run at ``e9c5e7b``, and its
+marker on the merged top of the release 1.2 run (ECO 1's layout), and its
 largest cumulative metal ratio there is 179.1 against the kit's
 200 and the project's 180 (the antenna ratios record). Each level places
 antenna diodes beside its input ports and, at the top, beside each gate
 that a lane drives; the antenna stage adds one beside each gate that the
-deck reads at or over 180 (15 in each lane and 68 in the top in the release run).
+deck reads at or over 180 (15 in each lane and 68 in the released top, and one more on the ECO's
+layout, in the release run).
 
 Hand-off files
 --------------

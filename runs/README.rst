@@ -372,3 +372,14 @@ own in this folder.
      - top 18,979 (551 added, 253 removed)
      - 11,305,298 (top die)
      - eco_residual_counters.rst
+   * - release 1.2, clean make signoff at cc7e997, make handoff at 5fc737f
+     - both
+     - sign-off, release, hand-off
+     - +0.706 (ECO top), +0.730 (released top), +1.458 (lane), +0.784 (flat)
+     - 0
+     - +0.101 (ECO top), +0.051 (flat)
+     - 0
+     - 0
+     - 27,333 + 18,979
+     - 11,305,298 (top die)
+     - signoff_release_1_2.rst

@@ -8,8 +8,11 @@ the copy is synthesized with the release's script and settings, and the
 change is carried into the released top's routed database (after its
 antenna stage) by ``flow/eco_residual_counters.tcl``. The release's antenna,
 final, GDS and view stages then run on the ECO's folder. The lane is the
-released block. The figures below come from the working build of commit
-``81e8c12`` and later, not from a clean release run (see the end).
+released block. The figures below were first written from the working
+build of commit ``81e8c12`` and later. The clean release run (one ``make
+signoff`` on a fresh clone of ``cc7e997``, then ``make handoff``, recorded
+in ``signoff_release_1_2.rst``) gave the same stage report, layouts,
+netlists and figures, and its verdicts stand at the end.
 
 Sources against release 1.1.1
 -----------------------------
@@ -199,7 +202,8 @@ Sign-off
 --------
 
 ``signoff run signoff/ste_top_eco.toml -j 8 --record`` on the working build
-(ECO stage of commit ``e8e9872``)::
+(ECO stage of commit ``e8e9872``), which wrote the record rows that the
+clean run's record check compared::
 
     PASS  frozen       7 of 7 items passed
     PASS  equiv        6 of 6 items passed
@@ -246,11 +250,24 @@ Sign-off's frozen check could not read the released ``.odb`` (its schema
 is newer than the checker's reader), so ``[frozen]`` starts from the
 released top's DEF of the same stage.
 
-What was not run
-----------------
+Clean release run
+-----------------
 
-- The clean release run: one ``make signoff`` and one ``make handoff`` on a
-  fresh clone of the release commit with an empty ``build/``. The figures
-  here come from the working build, in which each stage was rebuilt by
-  content from this repository's scripts. ``make handoff`` was not run.
-- The released top (``ste_top``) was not signed off again on this build.
+``make signoff`` on a fresh clone of ``cc7e997`` with an empty ``build/``
+ran without a stop (``signoff_release_1_2.rst``)::
+
+    SIGNOFF PASS ste_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ste_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS ste_top_eco: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS ste_lane: 30 passed; ...                  (--release)
+    SIGNOFF PASS ste_top_eco: 33 passed; not applicable: rebuilt    (--release)
+    make netlist-sims       9 passed, 0 failed
+    make project-checks    13 passed, 0 failed
+
+Both ``ste_top_eco`` runs passed their record check (26 of 26) against the
+rows written from the working build, and the ECO stage's report, the
+ECO's DEFs and netlists compare equal with the working build's.
+``make handoff`` in the same clone showed that the top's hand-off
+constraints had been timed on the released top's parasitics; the
+hand-off scripts were mended (``5fc737f``) and ``make handoff`` was made
+again there, with 37 of 37 items of its constraint check met.

@@ -13,12 +13,16 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.2 (ECO 1, residual counters) is signed off on the
-working build (`ste_top_eco` SIGNOFF PASS on its whole run, 32 checks
-with the kit's extra DRC rules, and on `--release`; lane SIGNOFF PASS
-whole and release), and every project
-check passes on the ECO's top. The clean release run at the release
-commit has not been made.** ECO 1 adds
+**Status: release 1.2 (ECO 1, residual counters) is signed off by one
+clean release run: `ste_top_eco` SIGNOFF PASS on its whole run (33
+checks, with the kit's extra DRC rules) and on `--release`, `ste_lane`
+SIGNOFF PASS whole and release, the released `ste_top` SIGNOFF PASS on
+its whole run, and every project check passes on the ECO's top except
+the zero-motion figure, which is reported, not held (DR-1).** The release
+commit is `5fc737f`. Its `make signoff` ran on a fresh clone of
+`cc7e997`, which differs from it only in the two hand-off scripts that
+`5fc737f` mends, and `make handoff` ran at `5fc737f`
+(`runs/signoff_release_1_2.rst`). ECO 1 adds
 RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038) to the control block
 (`doc/interface.rst`, Residual counters). It is made as an ECO on the
 released top's routed database: the patches in `eco/` are applied to a
@@ -27,9 +31,7 @@ and `flow/eco_residual_counters.tcl` (the ECO stage, `make eco-top`)
 carries the changed cones into the database with every start cell in
 place. `signoff/ste_top_eco.toml` (`ste_top_eco`) signs it off with the
 top's limits, a `[frozen]` table and its own goals
-(`runs/eco_residual_counters.rst`). The figures of this release come from
-the working build at commit `e8e9872`, whose ECO stage script is the
-release's; later commits change only checks and records. The lane is the released block.
+(`runs/eco_residual_counters.rst`). The lane is the released block.
 
 Release 1.1.1 is commit `e9c5e7b`, signed off at both levels with every
 project check passing (`runs/signoff_release_1_1_1.rst`). Release 1.1 is
@@ -59,24 +61,25 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are from the clean run of release 1.1.1 at commit `137e726`, the
-build of the release commit `e9c5e7b`
-(`runs/signoff_release_1_1_1.rst`): the sign-off command's whole runs and
-release runs at both levels, and the project's checks.
+Figures are from the clean run of release 1.2 (`make signoff` on a fresh
+clone of `cc7e997`, `runs/signoff_release_1_2.rst`): the sign-off
+command's whole runs of the lane, the released top and the ECO's top, the
+release runs of the lane and the ECO's top, and the project's checks on
+the ECO's top with the released lanes. "Top" is the ECO's top.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.46 ns, top +0.73 ns, flat +0.792 ns | signoff `slack`, `make flat-timing` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.46 ns, top +0.71 ns, flat +0.784 ns | signoff `slack`, `make flat-timing` |
 | Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.10 ns, flat +0.051 ns | signoff `slack`, `make flat-timing` |
 | Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.784 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.590 ns | `make flat-timing` |
-| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 122.8 mW | `make power-ratio` |
+| Skew within clk_core across both levels | 0.7 ns | 0.573 ns | `make flat-timing` |
+| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 122.9 mW | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
-| Ports cycle for cycle as release 1.0 | all twelve runs | 12 of 12 match, on the RTL and on the flat final netlist | `make port-trace`, `make flat-bench` |
-| Idle standard-cell power / full load | 15% | 2.55 / 122.8 mW = 2.1% | `make power-ratio` |
-| One lane tracking / full load | 40% | 39.0 / 122.8 mW = 31.8% | `make power-ratio` |
+| Ports cycle for cycle as release 1.0 | all twelve runs | 12 of 12 match, by the release bench on the released RTL and on the ECO's flat final netlist | `make port-trace`, `make flat-bench` |
+| Idle standard-cell power / full load | 15% | 2.69 / 122.9 mW = 2.2% | `make power-ratio` |
+| One lane tracking / full load | 40% | 39.2 / 122.9 mW = 31.9% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,386, partial 39,068, full 45,232; lane full run 45,304 | `make power-ratio`, lane bench `full` |
 | Static IR drop, top, six TopMetal2 taps | 1.0% | 0.80% | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.03% | signoff `ir` |
@@ -86,7 +89,7 @@ release runs at both levels, and the project's checks.
 | Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 52.9% with every diode counted | signoff `placement`, `make check-targets` |
 | Top outline | 2:1 | 4754.88 x 2377.62 um | signoff `goals`, `make check-targets` |
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
-| Scan chains | about 600 flops at most | lane 567, top 366, hclk chain 93 | `make scan-sim` |
+| Scan chains | about 600 flops at most | lane 567, top 391, hclk chain 93 | `make scan-sim` |
 | Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.9%, 97.2% | signoff `coverage` |
 | Mutants (all, control) | 85%, 70% at a release | lane 93.3%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
 | DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
@@ -98,16 +101,17 @@ VDD and 2.13 mV in the lane, 18.8 mV at 1.25 times, so 1.57%
 (`runs/power_reports.rst`). Both lie under the 2% a rail of the
 requirements.
 
-Placed cells: lane 27,333 (22,906 after synthesis), top 18,681 of its own,
-128,013 in all against the plan's estimate of 82,000. Of these, 1,013 are
-antenna diodes: 91 at the lane's inputs and 15 from its antenna stage in
-each lane, and 521 at the top's inputs and lane outputs and 68 from its
-antenna stage in the top. The floorplan note explains the sizing.
+Placed cells: lane 27,333 (22,906 after synthesis), the ECO's top 18,979
+of its own (18,681 in release 1.1.1), 128,311 in all against the plan's
+estimate of 82,000. Of these, 1,014 are antenna diodes: 91 at the lane's
+inputs and 15 from its antenna stage in each lane, and 521 at the top's
+inputs and lane outputs, 68 from the released top's antenna stage and one
+from the ECO's. The floorplan note explains the sizing.
 
 ## Release 1.2 against 1.1.1
 
 The 1.1.1 column is the clean run of release 1.1.1. The 1.2 column is the
-ECO's top on the working build (ECO stage of commit `e8e9872`; later commits change only checks and records), with the released lane.
+clean run of release 1.2: the ECO's top with the released lane.
 
 | Figure | Release 1.1.1 (`e9c5e7b`) | Release 1.2 (ECO 1) |
 |---|---|---|
@@ -123,7 +127,7 @@ ECO's top on the working build (ECO stage of commit `e8e9872`; later commits cha
 | Standard cells at full load, idle, one lane | 122.8 mW, 2.1%, 31.8% | 122.9 mW, 2.2%, 31.9% |
 | Own IR map, top VDD at full load | 1.07% | 1.07% |
 | Netlist simulations, project checks | 8 of 8, 13 of 13 | 9 of 9 (one new bad case), 13 of 13 |
-| Sign-off | PASS at both levels, release PASS at both | `ste_top_eco` whole run PASS (32, extra DRC rules included), lane whole and release PASS (30); `ste_top_eco` release run PASS (33) |
+| Sign-off | PASS at both levels, release PASS at both | `ste_top_eco` whole and release PASS (33, extra DRC rules in the whole run), lane whole and release PASS (30), released `ste_top` whole PASS (31) |
 
 ## Release 1.1.1 against 1.1
 
@@ -179,14 +183,16 @@ release 1.0:
 
 ## What is open
 
-- **Release 1.2 has no clean release run yet.** Its figures come from the
-  working build, in which the lane and the released top were rebuilt from
-  this repository's scripts and the ECO run on them, not from one
-  `make signoff` and `make handoff` on a fresh clone of the release commit.
-  The released top was not signed off again on this build. `make signoff`
-  now runs the whole sequence (both levels, the ECO, the three whole runs,
-  the two release runs and every project check on the ECO's top), but it
-  has not been run end to end.
+- **Release 1.2's `make signoff` ran one commit before the release
+  commit.** `make handoff` at `cc7e997` timed the top's hand-off
+  constraints on the released top's parasitics under the ECO's netlist;
+  `5fc737f` mends the two hand-off scripts and `make handoff` was made
+  again there, but `make signoff` was not run again at `5fc737f`. No
+  sign-off run or project check reads the two scripts, and the stage
+  targets rebuilt nothing there.
+- The top's hand-off constraints read a worst hold of +0.041 ns at the fast
+  corner in the hand-off's own session, where the sign-off command reads
+  +0.101 ns. The difference was not traced.
 - ECO 1's patched bench: the mutant draw put no mutant in the new register
   logic, so the six faults of `ste_top_eco` stand for it. The bench assumes
   that a result's record leaves within 32 cycles of its take, which the
@@ -255,7 +261,7 @@ commit; chip integration is described in `doc/integration.rst`.
 | `make eco-top`, `make signoff-eco` | ECO 1: the patched copy, its synthesis, the cone comparison, the ECO stage and the release's later stages in `build/eco/ste_top/`, and the sign-off command on `ste_top_eco` |
 | `make eco-port-trace`, `make eco-regression-trace` | The patched bench against its own trace, and the release's bench on the patched RTL against the release's trace |
 | `make eco-frozen-except` | Writes the `[frozen]` exceptions of `ste_top_eco` from the ECO stage's report |
-| `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps) |
+| `make handoff` | Hand-off views of both levels under `build/handoff`, the top being the ECO's (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases |
 | `make pictures` | The pictures in `doc/images/` |
 
 ## Flow stages
