@@ -128,6 +128,11 @@ the design, in ns; the fast-corner hold is +0.041 where the run at
 These slacks come from the hand-off's own sessions, one corner loaded with
 the Liberty views of the lanes, and are not the sign-off figures; the
 sign-off's worst hold of the ECO's top at the fast corner is +0.101 ns.
-Why the two differ was not traced here. ``make handoff`` took about
+The hand-off's worst fast-corner hold is an input budget,
+``s_axis_frame_tdata[52]`` to ``u_frame_writer.beat_data[52]`` (a probe
+session on the same netlist, parasitics and constraints): its -min delay
+counts from the early arrival at ``u_gather.read_valid_q`` (1.07 ns), and
+the capturing flop's clock arrives at 1.35 ns on the frame writer's gated
+branch. How the sign-off command times that budget was not traced. ``make handoff`` took about
 11 minutes at ``cc7e997`` and about 27 minutes at ``5fc737f``, where it
 wrote all 18 constraint files again.

@@ -192,7 +192,11 @@ release 1.0:
   targets rebuilt nothing there.
 - The top's hand-off constraints read a worst hold of +0.041 ns at the fast
   corner in the hand-off's own session, where the sign-off command reads
-  +0.101 ns. The difference was not traced.
+  +0.101 ns. The hand-off's worst path is an input budget,
+  `s_axis_frame_tdata[52]` to `u_frame_writer.beat_data[52]`, whose -min
+  delay counts from the reference register's early arrival (1.07 ns) while
+  the capturing flop's clock arrives 0.28 ns later on the frame writer's
+  gated branch. How the sign-off command times that budget was not traced.
 - ECO 1's patched bench: the mutant draw put no mutant in the new register
   logic, so the six faults of `ste_top_eco` stand for it. The bench assumes
   that a result's record leaves within 32 cycles of its take, which the
