@@ -31,7 +31,6 @@ FLOW_DIR := flow
 FLOW_BUILD := build/flow
 LANE_DIR := $(FLOW_BUILD)/ste_lane
 TOP_DIR := $(FLOW_BUILD)/ste_top
-ECO_TOP_DIR := build/eco/ste_top
 LANE_SDC := constraints/ste_lane_flow.sdc
 TOP_SDC := constraints/ste_top_flow.sdc
 LANE_SDC_INPUTS := $(LANE_SDC) constraints/ste_lane_common.sdc $(SDC_HELPER_DIR)/sdc.tcl
@@ -374,9 +373,8 @@ ir-taps: $(TOP_DIR)/4_grid.odb
 # passes only when the check fails there as that input says it must.
 include tools/sim.mk
 #
-# Release 1.2 delivers the top as ECO 1 left it, so the checks read that
-# top unless CHECK_TOP_DIR names another.
-CHECK_TOP_DIR ?= $(ECO_TOP_DIR)
+# The checks read the top's own folder unless CHECK_TOP_DIR names another.
+CHECK_TOP_DIR ?= $(TOP_DIR)
 
 SIM_CELL_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SIM_SRAM_MODELS := $(foreach macro,$(TOP_MACROS) $(LANE_MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(macro).v) \
@@ -399,7 +397,7 @@ xprop-sim:
 xprop-sim-bad:
 	@$(call netlist_check,xprop_sim) --fault tests/cases/xprop_reset_tied.txt
 
-# ECO 1's registers: LIVE's lowest flop without its reset.
+# The residual counters: LIVE's lowest flop without its reset.
 xprop-sim-bad-residual:
 	@$(call netlist_check,xprop_sim) --fault tests/cases/xprop_residual_reset_tied.txt
 
@@ -493,7 +491,7 @@ BIST_RESULT := $(CHECK_DIR)/bist_sim.txt
 TARGET_INPUTS = TARGET_TOOL='$(check_layout)' TARGET_FLOORPLAN_CHECK=scripts/check_floorplan.tcl \
   TARGET_STE_LANE_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(LANE_MACROS))" \
   TARGET_STE_TOP_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lefs,$(TOP_MACROS)) $(LANE_DIR)/ste_lane.lef"
-TARGETS_BAD_FAULTS := ste_top_aspect lane_utilization lane_channels bank_channels top_pins lane_ports_face_spine \
+TARGETS_BAD_FAULTS := ste_top_aspect ste_top_die_area lane_utilization lane_channels bank_channels top_pins lane_ports_face_spine \
   ste_top_wires memory_bist
 
 .PHONY: flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad project-checks
@@ -569,7 +567,6 @@ antenna-strict-bad:
 include scripts/throughput.mk
 include scripts/load_fractions.mk
 include scripts/port_trace.mk
-include scripts/eco.mk
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad \
@@ -603,17 +600,12 @@ pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(CHECK_TOP_DIR)/final.
 # From a clean checkout: both levels to GDS and views, the sign-off command
 # on each, then the project's own checks. The lane's sign-off runs while
 # the top is built on the lane's views, and ends first, since the top's
-# levels check reads the lane's report.
-#
-# Release 1.2 adds ECO 1 on the released top's database: its stage runs
-# while the released top is signed off, then its own sign-off, the release
-# runs of the lane and the ECO's top, and the project's checks on the ECO's
-# top.
+# levels check reads the lane's report. The release runs of both levels
+# follow, one sign-off run at a time.
 signoff:
 	$(MAKE) gds-lane views-lane
 	$(MAKE) -j 2 signoff-lane top-layout
-	$(MAKE) -j 2 signoff-top eco-top
-	$(MAKE) signoff-eco
+	$(MAKE) signoff-top
 	$(MAKE) release-runs
 	$(MAKE) netlist-sims project-checks pictures
 
@@ -621,7 +613,7 @@ top-layout: gds-top views-top
 
 release-runs:
 	signoff run signoff/ste_lane.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_lane_release
-	signoff run signoff/ste_top_eco.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_top_eco_release
+	signoff run signoff/ste_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_top_release
 
 .PHONY: signoff top-layout release-runs
 

@@ -275,8 +275,9 @@ A GRID_SIZE value of N over 512 is stored as 512. Address 0x030 is unused.
 Residual counters
 ~~~~~~~~~~~~~~~~~
 
-RESIDUAL_LIMIT and RESIDUAL_COUNT were added by ECO 1 in release 1.2. They
-let software judge a pair's tracking quality without reading its records.
+RESIDUAL_LIMIT and RESIDUAL_COUNT came in release 1.2, as ECO 1 on the
+routed top, and are part of the sources from release 1.3 on. They let
+software judge a pair's tracking quality without reading its records.
 
 - A result counts when its residual (0 to 16, as in its record) is greater
   than L. L of 16 or more counts nothing. Bits 31:5 of a write to
@@ -338,7 +339,7 @@ Where requests meet
 - Point table accesses. The accumulator, the drift pass and the seed have
   priority over the gather's position reads. A gather read that finds a
   point whose previous result is not yet written is retried.
-- A result and the residual counters (ECO 1). The control block makes a
+- A result and the residual counters. The control block makes a
   result's count two to four clk_core cycles after the accumulator takes the
   result from its lane, in the cycle in which the accumulator writes it to
   the point table, with L as it stands in that cycle. A write of L or a

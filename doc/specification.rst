@@ -230,8 +230,10 @@ ERROR.
 Residual counters
 ~~~~~~~~~~~~~~~~~
 
-ECO 1 of release 1.2 adds RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038)
-to the control block, as core registers behind the same handshake. The
+RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038) are core registers of the
+control block, behind the same handshake. They came in release 1.2 as ECO 1,
+on the released top's routed database, and are part of the sources from
+release 1.3 on. The
 accumulator sends the residual of each result, 5 bits, with a strobe that is
 high in its one-cycle point table write state. The accumulator's clock runs
 through that state, so the ungated control block sees one strobe a result.
@@ -241,7 +243,7 @@ completed, moves LIVE with that cycle's count into LAST and clears LIVE.
 CLEAR_COUNTERS is decoded one cycle after the access, as for the other
 counters, and takes priority over the pulse. A pair holds at most 512
 results, so the 10-bit counts never saturate. The slave decodes 0x034 and
-0x038 as core addresses and leaves 0x030 unused. The ECO adds 25 flops
+0x038 as core addresses and leaves 0x030 unused. The counters take 25 flops
 (L, LAST, LIVE), all on chains, and no port, memory, clock or reset.
 
 Clocks

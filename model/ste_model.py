@@ -17,6 +17,7 @@ PAIR_COUNT_MAX = 127
 WEIGHT_MAX = 16
 RECIPROCAL_ONE = 4096
 COUNTER_MAX = 0xFFFF
+RESIDUAL_LIMIT_RESET = 16
 
 
 def clamp(value, low=POSITION_MIN, high=POSITION_MAX):
@@ -321,6 +322,9 @@ class Engine:
         self.drift_passes = 0
         self.short_frames = 0
         self.long_frames = 0
+        self.residual_limit = RESIDUAL_LIMIT_RESET
+        self.residual_last = 0
+        self.residual_live = 0
         self._clear_beats()
 
     # CONTROL
@@ -332,6 +336,20 @@ class Engine:
         # The model only runs between pairs, so a commit takes effect at once
         self.grid = self.staged_grid
         self._seed()
+
+    def set_residual_limit(self, value):
+        self.residual_limit = value & 0x1F
+
+    def clear_counters(self):
+        self.frames_stored = 0
+        self.pairs_completed = 0
+        self.short_frames = 0
+        self.long_frames = 0
+        self.residual_last = 0
+        self.residual_live = 0
+
+    def residual_count(self):
+        return (self.residual_live << 16) | self.residual_last
 
     def set_run(self, run):
         if run and not self.run:
@@ -384,6 +402,8 @@ class Engine:
         if displacement.records:
             packets.append(displacement)
         self.pairs_completed = min(self.pairs_completed + 1, COUNTER_MAX)
+        self.residual_last = self.residual_live
+        self.residual_live = 0
 
         if self.cycle_running:
             self.pairs_in_cycle = min(self.pairs_in_cycle + 1, PAIR_COUNT_MAX)
@@ -450,6 +470,8 @@ class Engine:
             self.x[point] = clamp(new_x)
             self.y[point] = clamp(new_y)
             self.residual_sum[point] = min(self.residual_sum[point] + match.residual, RESIDUAL_SUM_MAX)
+            if match.residual > self.residual_limit:
+                self.residual_live += 1
             packet.records.append(Displacement(
                 point=point,
                 fdx=match.fdx,

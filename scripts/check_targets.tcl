@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] check_results.tcl]
 set utilization_target 53.0
 set utilization_tolerance 1.0
 set aspect_tolerance 0.01
+# Release 1.3's outline: the top's die holds at most 10.5 mm2.
+set top_die_area_most 10.5e6
 set bank_channel_least 80.0
 set pin_tolerance 1.0
 set point_cycles_target 37000
@@ -255,6 +257,14 @@ foreach {level wanted} {ste_lane 1.5 ste_top 2.0} {
   set aspect [expr {$width / $height}]
   result [verdict [expr {abs($aspect - $wanted) <= $aspect_tolerance * $wanted}]] ${level}_aspect \
     [format "die %.1f x %.1f um, %.3f:1 against %.1f:1 (core %.3f:1)" $width $height $aspect $wanted [expr {$core_width / $core_height}]]
+}
+if {[dict exists $figures ste_top]} {
+  lassign [figure [dict get $figures ste_top] die] width height
+  set area [expr {$width * $height}]
+  result [verdict [expr {$area <= $top_die_area_most}]] ste_top_die_area \
+    [format "die %.1f x %.1f um, %.3f mm2 against at most %.1f mm2" $width $height [expr {$area / 1e6}] [expr {$top_die_area_most / 1e6}]]
+} else {
+  result FAIL ste_top_die_area "no outline of ste_top was read"
 }
 
 # LANE UTILIZATION

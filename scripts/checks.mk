@@ -20,7 +20,7 @@ BAD_FLOORPLAN_FAULTS := outline utilization orientation keep_out pins layers cha
   check-floorplan-bad
 
 ci:
-	@MAKE="$(MAKE)" bash scripts/ci.sh ci-lock ci-model ci-lane-bench ci-top-bench ci-eco-bench flow-ci ci-equiv ci-equiv-bad \
+	@MAKE="$(MAKE)" bash scripts/ci.sh ci-lock ci-model ci-lane-bench ci-top-bench flow-ci ci-equiv ci-equiv-bad \
 	  ci-lane-early ci-top-early check-floorplan check-floorplan-bad check-ir-taps-bad port-trace-bad antenna-strict-bad
 
 ci-lock:
@@ -35,10 +35,6 @@ ci-top-bench:
 	signoff run signoff/ste_top.toml --only lock,design,bench,coverage,mutants -j 8
 
 # The reference model's own tests, with the system's Python and its NumPy.
-# ECO 1's patched bench on the patched copy of the RTL.
-ci-eco-bench: eco-sources
-	signoff run signoff/ste_top_eco.toml --only lock,design,bench -j 8
-
 ci-model:
 	/usr/bin/python3 -m pytest -q model
 

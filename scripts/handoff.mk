@@ -40,8 +40,7 @@ $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane.gds,$(LANE_DIR)/final.gds))
 $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane.lef,$(LANE_DIR)/ste_lane.lef))
 $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane.v,$(LANE_DIR)/ste_lane.v))
 $(eval $(call copy_view,$(HANDOFF_LANE)/ste_lane_prescan.v,$(LANE_DIR)/1_synth.v))
-# Release 1.2 hands off the top as ECO 1 left it.
-HANDOFF_TOP_DIR := $(ECO_TOP_DIR)
+HANDOFF_TOP_DIR := $(TOP_DIR)
 $(eval $(call copy_view,$(HANDOFF_TOP)/ste_top.gds,$(HANDOFF_TOP_DIR)/final.gds))
 $(eval $(call copy_view,$(HANDOFF_TOP)/ste_top.v,$(HANDOFF_TOP_DIR)/ste_top.v))
 $(eval $(call copy_view,$(HANDOFF_TOP)/ste_top_prescan.v,$(HANDOFF_TOP_DIR)/1_synth.v))
@@ -136,10 +135,10 @@ handoff-sdc-check-bad: $(HANDOFF_LANE)/ste_lane_func_slow.sdc $(HANDOFF_WORK)/sd
 	  $(HANDOFF_SDC_CHECK) > $(HANDOFF_WORK)/sdc_check_bad.log 2>&1; \
 	  $(call expect_failure,hand-off constraint check,$(HANDOFF_WORK)/sdc_check_bad.log,$(HANDOFF_SDC_BAD_FAULTS),$(HANDOFF_SDC_BAD_CASE))
 
-# The top's reference figures read again with the released top's
-# parasitics under the ECO's netlist, the mismatch that release 1.2's first
-# hand-off had: the check must fail on the warnings of missing objects.
-HANDOFF_SDC_BAD_SPEF := $(TOP_DIR)/ste_top_slow.spef
+# The top's reference figures read again with parasitics that do not belong
+# to its netlist, the lane's, as release 1.2's first hand-off read an older
+# top's: the check must fail on the warnings of missing objects.
+HANDOFF_SDC_BAD_SPEF := $(LANE_DIR)/ste_lane_slow.spef
 
 handoff-sdc-check-bad-spef: $(HANDOFF_TOP)/ste_top_func_slow.sdc $(HANDOFF_WORK)/sdc/ste_top_func_slow.figures $(HANDOFF_SDC_BAD_SPEF)
 	@mkdir -p $(HANDOFF_WORK)/sdc_check_bad_spef

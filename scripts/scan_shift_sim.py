@@ -47,8 +47,7 @@ class CannotRun(Exception):
 # netlist from the scan stitch on. A stage counts only while its stamp
 # still holds the hashes of the databases and chain table it was built
 # from, since the flow redoes a stage by content and leaves dates behind.
-# An ECO's folder starts at its own 12_fill, so stages ahead of the first
-# present one are skipped.
+# Stages ahead of the first present one are skipped.
 FLOW_STAGES = ["6_scan_stitch", "7_detail_place", "9_clock_tree", "10_global_route",
                "11_detail_route", "12_fill", "13_antenna_eco", "final"]
 

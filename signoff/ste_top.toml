@@ -138,3 +138,31 @@ to_ns = "load_end_ns"
 # make signoff-top checks them.
 sources.VDD = [["TopMetal2", 792.48, 2359.04], ["TopMetal2", 2377.44, 2359.04], ["TopMetal2", 3962.40, 2359.04], ["TopMetal2", 792.48, 18.58], ["TopMetal2", 2377.44, 18.58], ["TopMetal2", 3962.40, 18.58]]
 sources.VSS = [["TopMetal2", 792.48, 2345.04], ["TopMetal2", 2377.44, 2345.04], ["TopMetal2", 3962.40, 2345.04], ["TopMetal2", 792.48, 32.58], ["TopMetal2", 2377.44, 32.58], ["TopMetal2", 3962.40, 32.58]]
+
+# FAULTS
+# The residual counters' own faults, which came in with the counters in
+# release 1.2 (ECO 1) and are patches of rtl/ since release 1.3. Each must
+# fail the system bench, which reads both registers in its runs.
+[[fault]]
+patch = "tests/cases/fault_residual_compare_at_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_residual_last_result_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_residual_live_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_residual_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_residual_fields_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_residual_count_unmapped.patch"
+fails = "bench"

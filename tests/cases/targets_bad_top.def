@@ -1,5 +1,5 @@
 # A top floorplan with one fault of each kind that the target check must
-# name: a die at 1.92:1, lanes 0 and 1 40 um apart, lanes 2 and 3 with their
+# name: a die at 1.92:1 and 11.04 mm2, lanes 0 and 1 40 um apart, lanes 2 and 3 with their
 # ports on the die's south edge, bank pairs 60 um apart, hclk on the east
 # edge and clk_core routed on TopMetal2.
 VERSION 5.8 ;
