@@ -215,6 +215,14 @@ that a second configuration of the top fails the lock check unless a
 limits file of its own name is locked was not upheld: ``ste_top_eco``
 includes the locked top limits, and its lock check passes.
 
+The rows name the runs of release 1.2. Since release 1.3 the counters are
+part of the sources and ``ste_top_eco`` and the ECO's targets are gone: the
+system bench carries the register cases (E-1, E-5), ``make scan-sim`` reads
+the top's own chain table (E-3), ``tests/cases/port_trace.txt`` holds the
+bench's trace with the register cases (E-4, ``make port-trace``), the top's
+tree is built again with the counters' flops in it (E-2), and the fault of
+E-6 is ``fault_residual_live_kept``, a ``[[fault]]`` of ``ste_top``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -278,3 +286,66 @@ includes the locked top limits, and its lock check passes.
      - The cone comparison counts 519 cells (494 logic cells and 25 flops),
        so ``cells_added`` is held to 1,038, every added cell included.
      - ``ste_top_eco`` goals
+
+Release 1.3: the top on a smaller outline
+-----------------------------------------
+
+The plan's section on release 1.3 was reviewed against the requirements,
+the released floorplan note and script, the top's congestion record, the
+top RTL and the lane's ports. Four serious findings were upheld; one claim,
+that release 1.2 could no longer be rebuilt once the lock holds the merged
+sources, was not, since a release is rebuilt from a clean clone of its own
+commit with no lock beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A-1
+     - At 10.2 mm2 the spine is 253 um, and the point table would face a
+       lane edge across 21 um of rows; neither the strip nor the column gap
+       takes it, and rotation is barred.
+     - serious
+     - The table sits where a lane edge carries no port: in front of a
+       lane's lower window buffer, with a channel on its pin side and the
+       halo behind. In front of lanes 1 and 3, as planned, an 80 um channel
+       ran 2,059 tracks short at global route; in front of lanes 0 and 2,
+       at the spine's west end, with a 100 um channel and margins of eight
+       rows, it routes at 10.425 mm2 (``runs/top_area.rst``).
+     - ``make check-floorplan-top`` and sign-off's ``placement`` on the
+       new outline; the top's global route and ``make check-targets``
+       (``ste_top_die_area``)
+   * - A-2
+     - The wires that pass the table were counted as 270; the RTL gives
+       about 355 besides the table's own buses.
+     - serious
+     - Counted from the placed netlist at cuts along the table
+       (``scripts/table_wires.tcl``): 481 at the west end of a table in
+       front of lanes 1 and 3 (453 passing), 367 in front of lanes 0 and 2
+       (333 passing). The channel is sized from the second count.
+     - the top's global route, overflow and congestion map at the table
+       (``runs/top_area.rst``)
+   * - A-3
+     - Applied byte for byte, the bench patch points the port-trace
+       checker at ``eco/port_trace.txt``, which leaves the main line.
+     - serious
+     - ``rtl/`` and ``tb/`` take the patches exactly; ``verif/`` keeps its
+       release path and ``tests/cases/port_trace.txt`` takes ECO 1's
+       trace.
+     - ``make port-trace`` (twelve runs against the file), ``make
+       flat-bench``, and the six ``[[fault]]`` entries of ``ste_top``, each
+       failing the bench on its own register check
+   * - A-4
+     - The column gap (243 um at 10.46 mm2) rested on a misread record.
+     - serious
+     - Judged at global route before the outline was fixed: with a
+       243.02 um gap the gap ran at most three single tracks over, at its
+       mouth on the column's east edge, and at the chosen 261.9 um one, so
+       the gather's multiplexers stay in it.
+     - the top's global route, overflow in the gap (``runs/top_area.rst``)
+

@@ -43,13 +43,19 @@ proc size_of {inst units} {
 lassign [size_of [lindex $lanes 0] $units] lane_width lane_height
 lassign [size_of [lindex $banks 0] $units] bank_width bank_height
 set table [lindex $tables 0]
-# The channels beside the point table carry the wires that cross the spine.
-# At 80 um the release 1.1 lanes, narrower by 34 um, left global route two
-# tracks short at the table's north-west corner, so they take 90 um. A
-# manufacturing-grid step on each side keeps the channels whole after the
-# table is snapped.
-set spine_channel 90.0
-set spine_least [expr {max(250.0, $bank_height + 2 * ($spine_channel + 0.42))}]
+# The point table lies in the spine in front of the lower window buffers of
+# lanes 0 and 2, whose facing edges carry no port there: its west end is at
+# the spine's west end. Its pins face lane 0 across a channel that carries
+# the wires passing the table, on Metal3 and Metal5, with Metal5 over the
+# table between the grid's straps; its back keeps only the halo to lane 2.
+# The channel is sized from the wires counted across the spine along the
+# table (scripts/table_wires.tcl): about 370 at its west end, of which about
+# 335 pass it. An 80 um channel left global route 70 to 100 tracks short
+# there, and 100 um routes. A manufacturing-grid step on each side keeps
+# both whole after the table is snapped.
+set spine_channel 100.0
+set halo 10.0
+set spine_least [expr {$bank_height + $spine_channel + $halo + 2 * 0.42}]
 
 # OUTLINE
 # Height: two lanes and the spine between them, or the bank column of four
@@ -57,16 +63,20 @@ set spine_least [expr {max(250.0, $bank_height + 2 * ($spine_channel + 0.42))}]
 # pins, whichever is taller. Width: twice the height, with side margins
 # twice the top and bottom ones so that the core is 2:1 too. The strip
 # between the column and the lanes takes what is left. The spine holds the
-# point table with a 90 um channel on each side, in front of the lanes'
-# ports.
+# point table with its channel at its west end, and east of it the
+# accumulator, drift and output logic, towards the east pins.
+#
+# The margins hold the supply ring, 28 um from the core's edge (4 um offset,
+# two 10 um rings 4 um apart), and the pins at the die's edge below it on
+# Metal2 to Metal5: eight rows (30.24 um) top and bottom leave 2.24 um
+# outside the ring, and the sides take twice that.
 set row_height 3.78
 set site_width 0.48
-set margin_y [expr {11 * $row_height}]
+set margin_y [expr {8 * $row_height}]
 set margin_x [expr {ceil(2 * $margin_y / $site_width) * $site_width}]
 set channel_least 80.0
 set column_gap_least 150.0
 set lane_gap [expr {52 * $site_width}]
-set halo 10.0
 set core_height [expr {max(2 * $lane_height + $spine_least, 8 * $bank_height + 4 * $channel_least + $column_gap_least)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -137,13 +147,20 @@ set gap_top [expr {$gap_bottom + $column_gap}]
 report_to 2_floorplan.rpt [format "bank channels %.2f um, column gap %.2f to %.2f um" $channel $gap_bottom $gap_top]
 
 # POINT TABLE
-# Near the east end of the spine, centred between the lane rows, with its
-# pins facing north. The accumulator and the output logic fill the rest.
-set table_right_space 60.0
-set table_bottom [expr {($spine_bottom + $spine_top - $bank_height) / 2}]
-place_macro -macro_name [$table getName] \
-  -location [list [snap [expr {$core_right - $table_right_space - $bank_width}] $site_width] [snap $table_bottom 0.42]] \
-  -orientation MX -exact
+# West end at lane 0's west edge, so that the table spans the lane's lower
+# window buffer and ends where its ports begin; pins facing north across
+# the channel to lane 0, back on lane 2's halo. The wires from the strip
+# to lanes 1 and 3 pass it as they would pass a table further east, but
+# the results of lanes 0 and 2 reach the accumulator without passing it.
+set table_left [snap $lanes_left $site_width]
+set table_bottom [snap [expr {$spine_top - $spine_channel - $bank_height}] 0.42]
+set table_top [expr {$table_bottom + $bank_height}]
+if {$table_bottom - $spine_bottom < $halo} {
+  error [format "point table %.2f um from lane 2, less than the %.2f um halo" [expr {$table_bottom - $spine_bottom}] $halo]
+}
+place_macro -macro_name [$table getName] -location [list $table_left $table_bottom] -orientation MX -exact
+report_to 2_floorplan.rpt [format "point table at %.2f, %.2f um: channel %.2f um to lane 0, %.2f um to lane 2" \
+  $table_left $table_bottom [expr {$spine_top - $table_top}] [expr {$table_bottom - $spine_bottom}]]
 
 foreach inst [concat $lanes $banks $tables] {
   $inst setPlacementStatus FIRM

@@ -124,6 +124,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed-D scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan_out bits low"
 
+# OUTLINE
+# Release 1.3 lays the top out again on at most 10.5 mm2, inside the
+# locked outline goal.
+[[goal]]
+figure = "die_area_um2"
+max = 10500000
+
 # POWER
 # Full load is the workload run: four lanes matching, the gather at full
 # rate. The window runs from the first frame beat to the last record, which
@@ -136,8 +143,8 @@ to_ns = "load_end_ns"
 # sixth, a half and five sixths of the die's width, north and south. They
 # move with the outline: make ir-taps writes them from the grid stage, and
 # make signoff-top checks them.
-sources.VDD = [["TopMetal2", 792.48, 2359.04], ["TopMetal2", 2377.44, 2359.04], ["TopMetal2", 3962.40, 2359.04], ["TopMetal2", 792.48, 18.58], ["TopMetal2", 2377.44, 18.58], ["TopMetal2", 3962.40, 18.58]]
-sources.VSS = [["TopMetal2", 792.48, 2345.04], ["TopMetal2", 2377.44, 2345.04], ["TopMetal2", 3962.40, 2345.04], ["TopMetal2", 792.48, 32.58], ["TopMetal2", 2377.44, 32.58], ["TopMetal2", 3962.40, 32.58]]
+sources.VDD = [["TopMetal2", 761.04, 2275.88], ["TopMetal2", 2283.12, 2275.88], ["TopMetal2", 3805.20, 2275.88], ["TopMetal2", 761.04, 7.24], ["TopMetal2", 2283.12, 7.24], ["TopMetal2", 3805.20, 7.24]]
+sources.VSS = [["TopMetal2", 761.04, 2261.88], ["TopMetal2", 2283.12, 2261.88], ["TopMetal2", 3805.20, 2261.88], ["TopMetal2", 761.04, 21.24], ["TopMetal2", 2283.12, 21.24], ["TopMetal2", 3805.20, 21.24]]
 
 # FAULTS
 # The residual counters' own faults, which came in with the counters in
