@@ -383,3 +383,14 @@ own in this folder.
      - 27,333 + 18,979
      - 11,305,298 (top die)
      - signoff_release_1_2.rst
+   * - release 1.3 outline steps 0 to 6, merged sources (7187ce8)
+     - top
+     - global route
+     - +0.150 (kept step 4, flow, after repair)
+     - 0
+     - +0.113 (flow)
+     - 1 (kept step; 2,059 on the plan's outline)
+     - -
+     - -
+     - 10,425,274 (top die, kept step)
+     - top_area.rst

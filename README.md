@@ -13,25 +13,32 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.2 (ECO 1, residual counters) is signed off by one
-clean release run: `ste_top_eco` SIGNOFF PASS on its whole run (33
-checks, with the kit's extra DRC rules) and on `--release`, `ste_lane`
-SIGNOFF PASS whole and release, the released `ste_top` SIGNOFF PASS on
-its whole run, and every project check passes on the ECO's top except
-the zero-motion figure, which is reported, not held (DR-1).** The release
-commit is `5fc737f`. Its `make signoff` ran on a fresh clone of
-`cc7e997`, which differs from it only in the two hand-off scripts that
-`5fc737f` mends, and `make handoff` ran at `5fc737f`
-(`runs/signoff_release_1_2.rst`). ECO 1 adds
-RESIDUAL_LIMIT (0x034) and RESIDUAL_COUNT (0x038) to the control block
-(`doc/interface.rst`, Residual counters). It is made as an ECO on the
-released top's routed database: the patches in `eco/` are applied to a
-copy of the sources, the copy is synthesized with the release's script,
-and `flow/eco_residual_counters.tcl` (the ECO stage, `make eco-top`)
-carries the changed cones into the database with every start cell in
-place. `signoff/ste_top_eco.toml` (`ste_top_eco`) signs it off with the
-top's limits, a `[frozen]` table and its own goals
-(`runs/eco_residual_counters.rst`). The lane is the released block.
+**Status: release 1.3 is in progress.** Its sources take ECO 1 of
+release 1.2 (RESIDUAL_LIMIT at 0x034 and RESIDUAL_COUNT at 0x038 in the
+control block, `doc/interface.rst`, Residual counters): `rtl/`, `tb/` and
+`model/` hold the RTL and bench patches of that ECO, applied exactly, and
+the ECO stage, `ste_top_eco` and `eco/` have left the main line. The six
+faults of ECO 1 are `[[fault]]` entries of `ste_top`, each failing the
+system bench on its own register check. The top is laid out again on
+4566.24 x 2283.12 um (10.425 mm2, at most 10.5 mm2), with the point table
+at the spine's west end (`runs/top_area.rst`, `doc/floorplan.rst`). Until
+the release run of 1.3 is made, the figures below are those of release
+1.2.
+
+Release 1.2 is commit `5fc737f`, signed off by one clean release run:
+`ste_top_eco` SIGNOFF PASS on its whole run (33 checks, with the kit's
+extra DRC rules) and on `--release`, `ste_lane` SIGNOFF PASS whole and
+release, the released `ste_top` SIGNOFF PASS on its whole run, and every
+project check passing on the ECO's top except the zero-motion figure,
+which is reported, not held (DR-1). Its `make signoff` ran on a fresh
+clone of `cc7e997`, which differs from it only in the two hand-off
+scripts that `5fc737f` mends, and `make handoff` ran at `5fc737f`
+(`runs/signoff_release_1_2.rst`). In release 1.2 the counters were made
+as an ECO on the released top's routed database, with the patches in
+`eco/` applied to a copy of the sources; that machinery is in its commit
+(`runs/eco_residual_counters.rst`). Release 1.2 is rebuilt from a clean
+clone of `5fc737f` with `make signoff handoff`, as releases 1.0 and 1.1
+are from theirs.
 
 Release 1.1.1 is commit `e9c5e7b`, signed off at both levels with every
 project check passing (`runs/signoff_release_1_1_1.rst`). Release 1.1 is
@@ -61,7 +68,7 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are from the clean run of release 1.2 (`make signoff` on a fresh
+Figures are release 1.2's, from its clean run (`make signoff` on a fresh
 clone of `cc7e997`, `runs/signoff_release_1_2.rst`): the sign-off
 command's whole runs of the lane, the released top and the ECO's top, the
 release runs of the lane and the ECO's top, and the project's checks on
@@ -247,8 +254,7 @@ release 1.0:
 The project needs these installed tools: `signoff` (the sign-off command),
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, and the IHP
-SG13G2 kit in `$PDK_ROOT`, and for ECO 1 the Python package `python-sat`,
-whose SAT solver the cone comparison uses. `build/` may be a link to a cache folder. The
+SG13G2 kit in `$PDK_ROOT`. `build/` may be a link to a cache folder. The
 test command, which CI runs through `.ci/run`, is `make ci`. A release
 is rebuilt with `make signoff handoff` from a clean checkout of its
 commit; chip integration is described in `doc/integration.rst`.
@@ -258,14 +264,11 @@ commit; chip integration is described in `doc/integration.rst`.
 | `make ci` | The test command: lock, model tests, bench, coverage and mutants at both levels, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, and the IR tap, port-trace and antenna checks on their bad inputs |
 | `make place-lane`, `make place-top` | Synthesis to detailed placement |
 | `make gds-lane views-lane gds-top views-top` | Routing, GDS and the views the top is built on |
-| `make signoff` | Both levels and ECO 1 from a clean checkout, the sign-off command on the lane, the released top and the ECO's top, the release runs of the lane and the ECO's top, the project's own checks on the ECO's top and the pictures |
+| `make signoff` | Both levels from a clean checkout, the sign-off command on each (whole runs, then the release runs), the project's own checks and the pictures |
 | `make signoff-lane`, `make signoff-top` | The sign-off command on one level |
 | `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, targets, the 512-point run, IR taps, the port trace, the stricter antenna deck |
 | `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
-| `make eco-top`, `make signoff-eco` | ECO 1: the patched copy, its synthesis, the cone comparison, the ECO stage and the release's later stages in `build/eco/ste_top/`, and the sign-off command on `ste_top_eco` |
-| `make eco-port-trace`, `make eco-regression-trace` | The patched bench against its own trace, and the release's bench on the patched RTL against the release's trace |
-| `make eco-frozen-except` | Writes the `[frozen]` exceptions of `ste_top_eco` from the ECO stage's report |
-| `make handoff` | Hand-off views of both levels under `build/handoff`, the top being the ECO's (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases |
+| `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases |
 | `make pictures` | The pictures in `doc/images/` |
 
 ## Flow stages
@@ -286,7 +289,6 @@ redone when the content of its inputs changes.
 | `11_detail_route` | `detail_route.tcl` | Detailed route, routed repair of limits and hold |
 | `12_fill` | `fill.tcl` | Fill cells |
 | `13_antenna_eco` | `antenna_eco.tcl` | The stricter antenna deck on the level's GDS, a diode beside each gate at or over 180, an incremental route of the touched nets, and the deck again, up to three rounds |
-| `12_eco` (ECO 1, `build/eco/ste_top/`) | `eco_residual_counters.tcl` | From the released top's `13_antenna_eco` database: the changed cones of the patched synthesis in, the dead old cells out, new cells placed with every start cell locked, new clock leaves, the new flops on chain 3, repair and routing of the touched nets only, fill; writes the ECO folder's `12_fill` and chain table, after which the antenna, final, GDS and view stages run there |
 | `final` | `final.tcl` | Extraction and final reports |
 | `final.gds` | `gds_merge.py` | GDS merged with the cells, SRAMs and, at the top, the lanes |
 
@@ -300,8 +302,7 @@ ratio before and after.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface, floorplan, constraints, integration notes, design review |
-| `rtl/`, `tb/`, `model/` | RTL, benches, Python reference model (release 1.1.1, frozen) |
-| `eco/` | ECO 1: the RTL patch, the bench and model patch, and the patched bench's expected trace |
+| `rtl/`, `tb/`, `model/` | RTL, benches, Python reference model (release 1.1.1 with ECO 1 of release 1.2, frozen) |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | Layout stages, tool layer |
 | `verif/` | The lane's bench, and additions beside the locked system bench: the port trace, the load monitor |
