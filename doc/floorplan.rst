@@ -1,8 +1,9 @@
 Floorplan
 =========
 
-Both outlines are derived from the measured cell area by the floorplan
-scripts, so they follow the netlist. The figures below are those of the
+The floorplan scripts derive the lane's outline from the measured cell
+area and the top's from the macros' sizes and the measured channels, so
+both follow the netlist. The figures below are those of the
 routed run of the README's commit.
 
 Sizing
@@ -47,28 +48,50 @@ Top
 ---
 
 The height is the larger of two lanes with the spine between them and the
-bank column. The spine holds the point table (191.34 um) with an 80 um
-channel on each side in front of the lanes' ports, so it is 355 um high.
-The bank column of four facing pairs with 80 um channels and a 150 um gap
-for the west pins is shorter. The width is twice the height, with side
-margins twice the top and bottom ones, which gives a 4808.16 x 2404.08 um
-die and a 4641.12 x 2320.92 um core, both 2:1.
+bank column. Since release 1.3 the point table (191.34 um high) sits at the
+spine's west end, in front of the lower window buffers of lanes 0 and 2,
+whose facing edges carry no port there, with a 100 um channel on its pin
+side and the 10 um halo behind it, so the spine is 302.40 um high (80 rows
+of 3.78 um after rounding). The bank column of four facing pairs with
+80 um channels and a 150 um gap for the west pins is shorter. The width is
+twice the height, with side margins twice the top and bottom ones, which
+gives a 4566.24 x 2283.12 um die (10.425 mm2) and a 4445.28 x 2222.64 um
+core, both 2:1. Release 1.2's die was 4754.88 x 2377.62 um (11.305 mm2).
 
+- Margins: the supply ring lies 28 um outside the core (a 4 um offset and
+  two 10 um rings 4 um apart on TopMetal1 and TopMetal2), so eight rows
+  (30.24 um) top and bottom hold it with 2.24 um to the die's edge, where
+  the pins lie on Metal2 to Metal5 below it; the side margins are twice
+  that (60.48 um). Release 1.2 had eleven rows, which the ring did not
+  need.
+- Point table: its west end at lane 0's west edge, so that it spans that
+  lane's lower window buffer and ends where the lane's ports begin; pins
+  facing north across the channel to lane 0. The channel is sized from a
+  count of the wires across the spine along the table on a placed
+  database (``scripts/table_wires.tcl``): 367 at its west end, 333 of them
+  passing it. They route on Metal3 and Metal5 in the channel and on Metal5
+  over the table between its grid straps. An 80 um channel ran 77 to 98
+  tracks short at global route, 100 um routes. In front of lanes 1 and 3,
+  where the plan put it, the count is 481, since the results of lanes 0
+  and 2 then pass the table too, and the 80 um channel ran 2,059 tracks
+  short (``runs/top_area.rst``).
+- The accumulator, drift and formatter sit east of the table, in front of
+  the ports of lanes 0 and 2 and along the spine towards the east pins.
 - Bank column at the west edge: four pairs, the lower bank of each mirrored
   so that both face the channel, 10 um between pairs. The channels are
   100 um, and the gap between pairs 1 and 2 takes the rest of the column's
-  height (360 um). The gather's bank multiplexers sit in the gap, since it
-  is the centroid of the eight banks, and the gap must carry every bank
+  height (261.90 um). The gather's bank multiplexers sit in the gap, since
+  it is the centroid of the eight banks, and the gap must carry every bank
   output to them besides the west pins. With 152.55 um channels and a
-  150 um gap it ran 2,000 tracks short at global route.
+  150 um gap it ran 2,000 tracks short at global route in release 1.0; at
+  243.02 um and at 261.90 um it ran at most three single tracks over, at
+  its mouth, in the steps of release 1.3.
 - Each bank output register is placed at its data pin after global
   placement, next to the bank, since the read leaves about 1.5 ns.
-- Strip east of the column, 883 um wide, for the frame writer, the gather,
-  the AHB slave, the top BIST and the clock root.
+- Strip east of the column, 753.92 um wide, for the frame writer, the
+  gather, the AHB slave, the top BIST and the clock root.
 - Lanes 0 and 1 north of the spine with ports facing south, lanes 2 and 3
   south of it mirrored, flush with the east edge of the core, 24.96 um apart.
-- Point table at the spine's east end, pins facing north, centred so that
-  the lanes on both sides face 82 um of free core.
 - The top's cells are placed at a target density of 0.45, against the
   lane's 0.6, to leave room for the wires that cross the spine and the gap.
 - Pins: frame stream, AHB-Lite, clocks and resets on the west edge at the
