@@ -151,6 +151,28 @@ handoff-sdc-check-bad-spef: $(HANDOFF_TOP)/ste_top_func_slow.sdc $(HANDOFF_WORK)
 	  $(HANDOFF_SDC_CHECK) > $(HANDOFF_WORK)/sdc_check_bad_spef.log 2>&1; \
 	  $(call expect_failure,hand-off constraint check,$(HANDOFF_WORK)/sdc_check_bad_spef.log,slack_ste_top_func_slow,$(HANDOFF_SDC_BAD_SPEF))
 
+# HOLD FROM THE INPUTS
+# The top's worst hold path from an input, in the hand-off's own session at
+# the fast corner, beside the same path from the sign-off command's report:
+# how each times the input budget (doc/integration.rst).
+HANDOFF_HOLD_TRACE := $(HANDOFF_WORK)/hold_trace.txt
+SIGNOFF_TOP_HOLD := build/signoff/ste_top/timing/func/$(FAST_CORNER)/hold.rpt
+
+$(HANDOFF_HOLD_TRACE): $(HANDOFF_NETLIST_TOP) $(HANDOFF_SPEF_DIR_TOP)/ste_top_fast.spef $(call TOP_LIBS,fast) \
+    $(TOP_SDC_INPUTS) constraints/ste_top_func.sdc scripts/handoff_hold_trace.tcl scripts/handoff_common.tcl
+	@mkdir -p $(@D)
+	@HANDOFF_LEVEL=ste_top HANDOFF_PROJECT_SDC=constraints/ste_top_func.sdc HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" \
+	  HANDOFF_LIBS="$(call TOP_LIBS,fast)" HANDOFF_NETLIST=$(HANDOFF_NETLIST_TOP) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF_DIR_TOP)/ste_top_fast.spef HANDOFF_SIGNOFF_HOLD=$(SIGNOFF_TOP_HOLD) \
+	  HANDOFF_OUT=$@.partial $(check_layout) scripts/handoff_hold_trace.tcl > $(HANDOFF_WORK)/hold_trace.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/hold_trace.log; rm -f $@.partial; exit 1; }
+	@$(check_layout_log) $(HANDOFF_WORK)/hold_trace.log || { rm -f $@.partial; exit 1; }
+	@mv $@.partial $@
+	@head -1 $@
+
+.PHONY: handoff-hold-trace
+handoff-hold-trace: $(HANDOFF_HOLD_TRACE)
+
 # PIN MAPS
 $(HANDOFF_LANE)/ste_lane_pins.csv: $(LANE_DIR)/final.def scripts/handoff_pins.py
 	@mkdir -p $(@D)
@@ -211,4 +233,4 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_DIR)/sdc_check.txt
 power-reports: runs/power_reports.rst
 
 handoff: gds-lane views-lane gds-top views-top $(HANDOFF_DIR)/manifest.txt runs/power_reports.rst
-	@$(MAKE) --no-print-directory handoff-sdc-check-bad handoff-sdc-check-bad-spef
+	@$(MAKE) --no-print-directory handoff-sdc-check-bad handoff-sdc-check-bad-spef handoff-hold-trace
