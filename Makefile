@@ -441,7 +441,9 @@ FLAT_BAD_FAULTS := insertion_func_slow skew_func_slow skew_func_fast
 # BENCH RUNS ON THE FINAL NETLISTS
 # Each run of the bench by its own plusargs, once for its log and figures,
 # and for the power runs once more for the activity of the whole design
-# over the load window that the first run printed. The bench's time
+# over the load window that the first run printed, from its start to its
+# end: since release 1.3 the bench reads the residual counters after the
+# workload's last record, about 460 cycles past the window. The bench's time
 # precision is 1 ps, so the window starts at 1000 ticks a nanosecond.
 BENCH_RUN_DIR := $(CHECK_DIR)/bench_runs
 BENCH_SOURCES := $(shell cat tb/files.f)
@@ -462,7 +464,8 @@ $(BENCH_RUN_DIR)/%.saif: $(BENCH_RUN_DIR)/%.log
 	@echo "bench run $* on the final netlists, activity from the load window"
 	@rm -f $@.partial
 	@export SIM_TOP=ste_tb SIM_ARGS=$(@D)/$*.args SIM_ACTIVITY=$@.partial SIM_SCOPE=ste_tb.dut \
-	  SIM_ACTIVITY_FROM=$$(awk '/^FIGURE load_start_ns /{ticks = int($$3 * 1000)} END {print ticks + 0}' $<); \
+	  SIM_ACTIVITY_FROM=$$(awk '/^FIGURE load_start_ns /{ticks = int($$3 * 1000)} END {print ticks + 0}' $<) \
+	  SIM_ACTIVITY_TO=$$(awk '/^FIGURE load_end_ns /{ticks = int($$3 * 1000)} END {print ticks + 0}' $<); \
 	  timeout $(SIM_TIME_LIMIT) $(run_activity_sim) > $(@D)/$*_activity.log 2>&1; \
 	  echo "simulator exit status $$?" >> $(@D)/$*_activity.log
 	@test -s $@.partial || { tail -5 $(@D)/$*_activity.log; echo "bench run $* wrote no activity"; exit 1; }
@@ -601,21 +604,25 @@ pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(CHECK_TOP_DIR)/final.
 # on each, then the project's own checks. The lane's sign-off runs while
 # the top is built on the lane's views, and ends first, since the top's
 # levels check reads the lane's report. The release runs of both levels
-# follow, one sign-off run at a time.
+# follow, one sign-off run at a time, beside the project's own checks,
+# which read the same layouts and write only to their own folder.
 signoff:
 	$(MAKE) gds-lane views-lane
 	$(MAKE) -j 2 signoff-lane top-layout
 	$(MAKE) signoff-top
-	$(MAKE) release-runs
-	$(MAKE) netlist-sims project-checks pictures
+	$(MAKE) -j 2 release-runs own-checks
+	$(MAKE) pictures
 
 top-layout: gds-top views-top
+
+own-checks:
+	$(MAKE) netlist-sims project-checks
 
 release-runs:
 	signoff run signoff/ste_lane.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_lane_release
 	signoff run signoff/ste_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_top_release
 
-.PHONY: signoff top-layout release-runs
+.PHONY: signoff top-layout release-runs own-checks
 
 # ---------------------------------------------------------------------------
 # HAND-OFF
