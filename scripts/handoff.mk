@@ -152,26 +152,34 @@ handoff-sdc-check-bad-spef: $(HANDOFF_TOP)/ste_top_func_slow.sdc $(HANDOFF_WORK)
 	  $(call expect_failure,hand-off constraint check,$(HANDOFF_WORK)/sdc_check_bad_spef.log,slack_ste_top_func_slow,$(HANDOFF_SDC_BAD_SPEF))
 
 # HOLD FROM THE INPUTS
-# The top's worst hold path from an input, in the hand-off's own session at
-# the fast corner, beside the same path from the sign-off command's report:
-# how each times the input budget (doc/integration.rst).
-HANDOFF_HOLD_TRACE := $(HANDOFF_WORK)/hold_trace.txt
-SIGNOFF_TOP_HOLD := build/signoff/ste_top/timing/func/$(FAST_CORNER)/hold.rpt
+# The top's worst hold path from an input in each mode, in the hand-off's
+# own session at the fast corner, and the same path in a second session on
+# the parasitics that the sign-off command extracted for that corner, where
+# the constraints choose their reference register again: how each times the
+# input budgets (doc/integration.rst).
+SIGNOFF_TOP_FAST_SPEF := build/signoff/ste_top/parasitics/$(FAST_CORNER).spef
+HANDOFF_HOLD_TRACES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/hold_trace_$(mode).txt)
 
-$(HANDOFF_HOLD_TRACE): $(HANDOFF_NETLIST_TOP) $(HANDOFF_SPEF_DIR_TOP)/ste_top_fast.spef $(call TOP_LIBS,fast) \
-    $(TOP_SDC_INPUTS) constraints/ste_top_func.sdc scripts/handoff_hold_trace.tcl scripts/handoff_common.tcl
+hold_trace_session = HANDOFF_LEVEL=ste_top HANDOFF_PROJECT_SDC=constraints/ste_top_$*.sdc HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" \
+  HANDOFF_LIBS="$(call TOP_LIBS,fast)" HANDOFF_NETLIST=$(HANDOFF_NETLIST_TOP) HANDOFF_SPEF=$(1) \
+  HANDOFF_FROM="$(2)" HANDOFF_TO="$(3)" HANDOFF_OUT=$(4) $(check_layout) scripts/handoff_hold_trace.tcl
+
+$(HANDOFF_WORK)/hold_trace_%.txt: $(HANDOFF_NETLIST_TOP) $(HANDOFF_SPEF_DIR_TOP)/ste_top_fast.spef $(call TOP_LIBS,fast) \
+    $(TOP_SDC_INPUTS) constraints/ste_top_%.sdc scripts/handoff_hold_trace.tcl scripts/handoff_common.tcl
 	@mkdir -p $(@D)
-	@HANDOFF_LEVEL=ste_top HANDOFF_PROJECT_SDC=constraints/ste_top_func.sdc HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" \
-	  HANDOFF_LIBS="$(call TOP_LIBS,fast)" HANDOFF_NETLIST=$(HANDOFF_NETLIST_TOP) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF_DIR_TOP)/ste_top_fast.spef HANDOFF_SIGNOFF_HOLD=$(SIGNOFF_TOP_HOLD) \
-	  HANDOFF_OUT=$@.partial $(check_layout) scripts/handoff_hold_trace.tcl > $(HANDOFF_WORK)/hold_trace.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/hold_trace.log; rm -f $@.partial; exit 1; }
-	@$(check_layout_log) $(HANDOFF_WORK)/hold_trace.log || { rm -f $@.partial; exit 1; }
-	@mv $@.partial $@
-	@head -1 $@
+	@test -f $(SIGNOFF_TOP_FAST_SPEF) || { echo "no sign-off parasitics $(SIGNOFF_TOP_FAST_SPEF)"; exit 1; }
+	@$(call hold_trace_session,$(HANDOFF_SPEF_DIR_TOP)/ste_top_fast.spef,,,$@.handoff) > $(HANDOFF_WORK)/hold_trace_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/hold_trace_$*.log; exit 1; }
+	@$(check_layout_log) $(HANDOFF_WORK)/hold_trace_$*.log || exit 1
+	@path=$$(sed -n '1s/.* ns, \(.*\) to \(.*\)$$/\1 \2/p' $@.handoff); test -n "$$path" || { echo "no path in $@.handoff"; exit 1; }; \
+	  set -- $$path; $(call hold_trace_session,$(SIGNOFF_TOP_FAST_SPEF),$$1,$$2,$@.signoff) > $(HANDOFF_WORK)/hold_trace_$*_signoff.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/hold_trace_$*_signoff.log; exit 1; }
+	@$(check_layout_log) $(HANDOFF_WORK)/hold_trace_$*_signoff.log || exit 1
+	@cat $@.handoff $@.signoff > $@ && rm $@.handoff $@.signoff
+	@echo "$*: $$(grep -E '^(worst hold|the same path|reference pin of clk_core)' $@ | sed 's/, parasitics [^:]*:/:/' | tr '\n' ' ')"
 
 .PHONY: handoff-hold-trace
-handoff-hold-trace: $(HANDOFF_HOLD_TRACE)
+handoff-hold-trace: $(HANDOFF_HOLD_TRACES)
 
 # PIN MAPS
 $(HANDOFF_LANE)/ste_lane_pins.csv: $(LANE_DIR)/final.def scripts/handoff_pins.py
