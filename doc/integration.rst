@@ -12,7 +12,8 @@ note, and the budgets behind the figures below in the specification
 Outline and pins
 ----------------
 
-The die is 4754.88 x 2377.62 um with its origin at the lower left. The
+The die is 4566.24 x 2283.12 um (10.425 mm2, release 1.3) with its origin at
+the lower left. The
 block uses Metal1 to TopMetal2, and its abstract blocks all seven layers over
 the whole outline, so the chip routes nothing across it and meets each
 signal at its pin on the edge. Every signal pin is a 0.20 x 0.72 um shape
@@ -21,13 +22,13 @@ that reaches the die edge.
 ======= ============================================== ==================== ===================== ===========
 Edge    Ports                                          Span (um)            Layers                Pitch (um)
 ======= ============================================== ==================== ===================== ===========
-West    ``s_axis_frame_*``, AHB-Lite, ``clk_core``,    y = 1037.40 to       Metal3, Metal5        0.84
-        ``hclk``, ``rst_core_n``, ``hresetn``          1349.04
-East    ``m_axis_disp_*``                              y = 1060.92 to       Metal3, Metal5        0.84
-                                                       1227.24
-South   ``scan_in[7:0]``                               x = 878.40 to 881.28 Metal2, Metal4        0.96
-South   ``test_mode``, ``scan_en``, ``scan_in[43:8]``, x = 1686.72 to       Metal2, Metal4        0.96
-        ``scan_out[43:0]``                             1753.92
+West    ``s_axis_frame_*``, AHB-Lite, ``clk_core``,    y = 1025.64 to       Metal3, Metal5        0.84
+        ``hclk``, ``rst_core_n``, ``hresetn``          1266.72
+East    ``m_axis_disp_*``                              y = 1138.20 to       Metal3, Metal5        0.84
+                                                       1270.08
+South   ``scan_in[5:0]``                               x = 855.36 to 857.28 Metal2, Metal4        0.96
+South   ``test_mode``, ``scan_en``, ``scan_in[43:6]``, x = 1520.64 to       Metal2, Metal4        0.96
+        ``scan_out[43:0]``                             1588.80
 ======= ============================================== ==================== ===================== ===========
 
 The pin placer interleaves the buses of one edge, and the two layers share
@@ -39,13 +40,13 @@ Supply
 ------
 
 VDD and VSS enter only at six TopMetal2 taps a rail, each 30 x 10 um, at
-x = 792.48, 2377.44 and 3962.40 um (the centres):
+x = 761.04, 2283.12 and 3805.20 um (the centres):
 
 ==== ============================== ==============================
 Rail North taps, centre y (um)      South taps, centre y (um)
 ==== ============================== ==============================
-VDD  2359.04                        18.58
-VSS  2345.04                        32.58
+VDD  2275.88                        7.24
+VSS  2261.88                        21.24
 ==== ============================== ==============================
 
 The chip's grid must reach all twelve taps on TopMetal2. The block's own
@@ -65,31 +66,77 @@ scan shift. Each port budget counts from the mean clock arrival at the
 block's registers, so the chip must deliver its own launching and capturing
 registers balanced to that arrival. The hand-off SDC states that arrival as
 a number for each corner, taken at the register nearest the mean. The
-figures below are from ``make handoff`` in the release 1.2 run (commit
-``5fc737f``, on the ``make signoff`` build of ``cc7e997``), on the top as
-ECO 1 left it, with the lane by its timing view.
+figures below are from ``make handoff`` on the release 1.3 layout, with the
+lane by its timing view.
 
 ========= ======== ============================ =================================================
 Clock     Corner   Reference arrival            Reference register
                    (early, late)
 ========= ======== ============================ =================================================
-clk_core  slow     2.134, 2.427 ns              ``u_formatter.disp_tdata[22]``
-clk_core  typical  1.467, 1.686 ns              ``u_gather.fetch_index[2]``
-clk_core  fast     1.077, 1.241 ns              ``u_gather.read_valid_q``
-hclk      slow     0.678, 0.782 ns              ``u_ahb_slave.u_core_ready_sync.data_out``
-hclk      typical  0.459, 0.533 ns              ``u_ahb_slave.request_address[8]``
-hclk      fast     0.330, 0.387 ns              ``u_ahb_slave.request_data[9]``
+clk_core  slow     2.307, 2.599 ns              ``u_control.short_frames[5]``
+clk_core  typical  1.611, 1.821 ns              ``u_frame_writer.write_address[2]``
+clk_core  fast     1.200, 1.357 ns              ``u_frame_writer.short_frame``
+hclk      slow     0.554, 0.633 ns              ``u_ahb_slave.request_data[13]``
+hclk      typical  0.367, 0.421 ns              ``u_ahb_slave.hrdata[28]``
+hclk      fast     0.262, 0.302 ns              ``u_ahb_slave.hrdata[21]``
 ========= ======== ============================ =================================================
 
 The SDC adds the early arrival to every -min and the late one to every
 -max port delay. Inside each lane the mean clock arrival at its registers
 is 1.23 ns at the slow corner and 0.51 ns at the fast one (the lane's
-sign-off). Across both
-levels, the flat timing of the same run (``make flat-timing``) gives at
-most 2.784 ns at the slow corner and 1.421 ns at the fast one, against the
-limit of 5.1 ns, with a skew of 0.573 ns at the slow corner and 0.292 ns at
-the fast one. Release 1.1 adds one gating level inside the lanes for the
-rarely loading register groups; each gate opens in ``test_mode``.
+sign-off). Across both levels, the flat timing of the same layout (``make
+flat-timing``) gives at most 2.878 ns at the slow corner and 1.527 ns at
+the fast one, against the limit of 5.1 ns, with a skew of 0.623 ns at the
+slow corner and 0.286 ns at the fast one (release 1.2: 2.784 and 1.421 ns,
+0.573 and 0.292 ns). The latest register is a frame-store output register
+at bank 1, at the column's south-west corner, on the gather's gated branch;
+the earliest is ``u_clock_control.lane_outstanding[0]`` on the ungated
+branch beside the clock root. Release 1.1 adds one gating level inside the
+lanes for the rarely loading register groups; each gate opens in
+``test_mode``.
+
+Hold at the inputs
+~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC and the sign-off command time an input budget the same
+way: the project's constraints name the register nearest the mean arrival
+as the reference (``-reference_pin``), the budget counts from that
+register's early clock arrival for -min, and in both the path reports show
+no reconvergence credit for the clock path that the reference and the
+capturing register share (0.000 ns of clock reconvergence pessimism). They
+differ in the parasitics: the sign-off command extracts its own, with the
+wire capacitance scaled by 0.88 at the fast corner, where the hand-off's
+fast SPEF is the flow's one extraction, and the reference register is
+chosen again from the arrivals that each session computes.
+
+In release 1.2 the hand-off's worst fast hold was +0.041 ns, from
+``s_axis_frame_tdata[52]`` to ``u_frame_writer.beat_data[52]``, where the
+sign-off command read +0.110 ns on the same path: the same reference
+register, ``u_gather.read_valid_q`` (1.077 and 1.031 ns), and a capturing
+clock on the frame writer's gated branch that the smaller capacitance made
+0.12 ns earlier (1.352 and 1.233 ns). On the release 1.3 tree
+``make handoff-hold-trace`` times each mode's worst input hold path in the
+hand-off's session and again in a session on the sign-off command's own
+fast-corner parasitics:
+
+===== ============================================================== ============= ==============
+Mode  Path                                                           Hand-off      Sign-off's
+                                                                     parasitics    parasitics
+===== ============================================================== ============= ==============
+func  ``s_axis_frame_tdata[1]`` to ``u_frame_writer.beat_data[1]``   +0.136 ns     +0.140 ns
+shift ``rst_core_n`` to ``u_core_reset_sync.first_stage`` (removal)  +0.091 ns     +0.086 ns
+===== ============================================================== ============= ==============
+
+The reference register at the fast corner is now on the frame writer's own
+branch (``u_frame_writer.short_frame`` with the hand-off's parasitics,
+``u_frame_writer.write_address[2]`` with the sign-off command's, as in its
+own constraints), so the capturing register no longer sits 0.28 ns behind
+it. The sign-off command itself reads +0.121 ns on the shift path, with the
+same reference register and parasitics: its arrivals at the reference
+(1.114 ns) and at the synchronizer (1.152 ns) differ from the second
+session's (1.096 and 1.166 ns) by under 0.02 ns each, which was not traced
+further. The func path is not among the paths that its report lists (its
+worst fast hold is +0.121 ns, at the point table's address).
 
 Resets
 ------
@@ -162,7 +209,7 @@ meet).
 Design rule checks
 ------------------
 
-The delivered GDS of release 1.2 was checked with the kit's KLayout decks,
+The delivered GDS of release 1.3 was checked with the kit's KLayout decks,
 without metal fill, and density was not checked, since the chip fills the
 die and checks density. Each level's check takes the blocks below it as
 black boxes (their pins, and spacing and shorts to their metal), so every
@@ -176,21 +223,20 @@ Main and extra rules        top, lanes merged       lanes and the top's SRAMs as
 Stricter antenna deck       top, lanes merged       every antenna rule, lanes included        no marker
 =========================== ======================= ========================================= =========
 
-Both runs with the extra rules are sign-off's ``drc`` in the release 1.2
-run, the top's on the ECO's layout (the runs record of release 1.2). At release 1.0 the top's extra rules
+Both runs with the extra rules are sign-off's ``drc`` in the whole runs of
+release 1.3 (the runs record of release 1.3). At release 1.0 the top's extra rules
 were run only after the release, on the GDS with the lanes read inside,
 and found 8,192 corners of Metal1 pin marks 1 nm off the 5 nm grid, all in
 the kit's 256x64 SRAM layouts inside the lanes. Pin marks are not mask
 data; from 1.1 the GDS merge puts them on the grid and stops if a pin shape
 is still off it. The antenna deck is a stricter copy of the kit's, which
 credits a diode only from the metal on which it joins the net. It writes no
-marker on the merged top of the release 1.2 run (ECO 1's layout), and its
-largest cumulative metal ratio there is 179.1 against the kit's
+marker on the merged top of release 1.3, and its
+largest cumulative metal ratio there is 179.2 against the kit's
 200 and the project's 180 (the antenna ratios record). Each level places
 antenna diodes beside its input ports and, at the top, beside each gate
 that a lane drives; the antenna stage adds one beside each gate that the
-deck reads at or over 180 (15 in each lane and 68 in the released top, and one more on the ECO's
-layout, in the release run).
+deck reads at or over 180 (15 in each lane and 52 in the top).
 
 Hand-off files
 --------------
