@@ -394,3 +394,14 @@ own in this folder.
      - -
      - 10,425,274 (top die, kept step)
      - top_area.rst
+   * - release 1.3 working build (7187ce8 to 4062942), whole sign-off with --record
+     - both
+     - sign-off, project checks, hand-off
+     - +0.560 (top), +1.458 (lane), +0.512 (flat)
+     - 0
+     - +0.121 (top), +0.051 (flat)
+     - 1
+     - 0
+     - 27,333 + 18,999
+     - 10,425,274 (top die)
+     - signoff_release_1_3.rst

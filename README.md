@@ -13,32 +13,37 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.3 is in progress.** Its sources take ECO 1 of
-release 1.2 (RESIDUAL_LIMIT at 0x034 and RESIDUAL_COUNT at 0x038 in the
-control block, `doc/interface.rst`, Residual counters): `rtl/`, `tb/` and
-`model/` hold the RTL and bench patches of that ECO, applied exactly, and
-the ECO stage, `ste_top_eco` and `eco/` have left the main line. The six
-faults of ECO 1 are `[[fault]]` entries of `ste_top`, each failing the
-system bench on its own register check. The top is laid out again on
-4566.24 x 2283.12 um (10.425 mm2, at most 10.5 mm2), with the point table
-at the spine's west end (`runs/top_area.rst`, `doc/floorplan.rst`). Until
-the release run of 1.3 is made, the figures below are those of release
-1.2.
+**Status: release 1.3 is built on the working build of commit `4062942`,
+whose clean release run is recorded in `runs/signoff_release_1_3.rst`.**
+On the working build `ste_lane` is SIGNOFF PASS on its whole run (29
+checks) and on `--release` (30), and `ste_top` SIGNOFF PASS on its whole
+run (31 checks, with the kit's extra DRC rules); every project check
+passes except the zero-motion figure, which is reported, not held (DR-1),
+the power check after its activity window was mended, and `make handoff`
+completes. Release 1.3 is an area derivative of
+release 1.2:
 
-Release 1.2 is commit `5fc737f`, signed off by one clean release run:
-`ste_top_eco` SIGNOFF PASS on its whole run (33 checks, with the kit's
-extra DRC rules) and on `--release`, `ste_lane` SIGNOFF PASS whole and
-release, the released `ste_top` SIGNOFF PASS on its whole run, and every
-project check passing on the ECO's top except the zero-motion figure,
-which is reported, not held (DR-1). Its `make signoff` ran on a fresh
-clone of `cc7e997`, which differs from it only in the two hand-off
-scripts that `5fc737f` mends, and `make handoff` ran at `5fc737f`
-(`runs/signoff_release_1_2.rst`). In release 1.2 the counters were made
-as an ECO on the released top's routed database, with the patches in
-`eco/` applied to a copy of the sources; that machinery is in its commit
-(`runs/eco_residual_counters.rst`). Release 1.2 is rebuilt from a clean
-clone of `5fc737f` with `make signoff handoff`, as releases 1.0 and 1.1
-are from theirs.
+- The sources take ECO 1 of release 1.2 (RESIDUAL_LIMIT at 0x034 and
+  RESIDUAL_COUNT at 0x038 in the control block, `doc/interface.rst`,
+  Residual counters): `rtl/`, `tb/` and `model/` hold the RTL and bench
+  patches of that ECO, applied exactly, and the ECO stage, `ste_top_eco`
+  and `eco/` have left the main line. The six faults of ECO 1 are
+  `[[fault]]` entries of `ste_top`, each failing the system bench on its
+  own register check. The bench's port trace on the new flat final
+  netlist equals ECO 1's patched trace in all twelve runs.
+- The top is laid out again on 4566.24 x 2283.12 um (10.425 mm2, at most
+  10.5 mm2; release 1.2: 11.305 mm2). The point table sits at the spine's
+  west end, in front of the window buffers of lanes 0 and 2, with a 100 um
+  channel on its pin side; the margins are eight rows, which the supply
+  ring needs (`runs/top_area.rst`, `doc/floorplan.rst`). The lane is
+  release 1.2's, unchanged.
+
+Release 1.2 is commit `5fc737f`, signed off by one clean release run
+(`runs/signoff_release_1_2.rst`): the counters were made there as an ECO
+on the released top's routed database, with the patches in `eco/` applied
+to a copy of the sources (`runs/eco_residual_counters.rst`). Release 1.2
+is rebuilt from a clean clone of `5fc737f` with `make signoff handoff`, as
+releases 1.0 and 1.1 are from theirs.
 
 Release 1.1.1 is commit `e9c5e7b`, signed off at both levels with every
 project check passing (`runs/signoff_release_1_1_1.rst`). Release 1.1 is
@@ -68,52 +73,123 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are release 1.2's, from its clean run (`make signoff` on a fresh
-clone of `cc7e997`, `runs/signoff_release_1_2.rst`): the sign-off
-command's whole runs of the lane, the released top and the ECO's top, the
-release runs of the lane and the ECO's top, and the project's checks on
-the ECO's top with the released lanes. "Top" is the ECO's top.
+Figures are from the working build of `4062942`: the sign-off command's
+whole runs of both levels and the lane's release run, the project's own
+checks and `make handoff` (`runs/top_area.rst` for the outline steps). The
+clean release run at the same commit is recorded in
+`runs/signoff_release_1_3.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.46 ns, top +0.71 ns, flat +0.784 ns | signoff `slack`, `make flat-timing` |
-| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.10 ns, flat +0.051 ns | signoff `slack`, `make flat-timing` |
-| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.784 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.573 ns | `make flat-timing` |
-| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 122.9 mW | `make power-ratio` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.46 ns, top +0.56 ns, flat +0.512 ns | signoff `slack`, `make flat-timing` |
+| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.12 ns, flat +0.051 ns | signoff `slack`, `make flat-timing` |
+| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.878 ns | `make flat-timing` |
+| Skew within clk_core across both levels | 0.7 ns | 0.623 ns | `make flat-timing` |
+| Clock-pin slew at the typical corner | 150 ps | 103.5 ps (top), lane as in 1.2 | signoff `clocks` |
+| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 123.3 mW | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
-| Ports cycle for cycle as release 1.0 | all twelve runs | 12 of 12 match, by the release bench on the released RTL and on the ECO's flat final netlist | `make port-trace`, `make flat-bench` |
-| Idle standard-cell power / full load | 15% | 2.69 / 122.9 mW = 2.2% | `make power-ratio` |
-| One lane tracking / full load | 40% | 39.2 / 122.9 mW = 31.9% | `make power-ratio` |
-| Power runs under 50,000 cycles | each | idle 20,386, partial 39,068, full 45,232; lane full run 45,304 | `make power-ratio`, lane bench `full` |
-| Static IR drop, top, six TopMetal2 taps | 1.0% | 0.80% | signoff `ir` |
+| Ports cycle for cycle as ECO 1's patched bench | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist | `make port-trace`, `make flat-bench` |
+| Idle standard-cell power / full load | 15% | 2.61 / 123.3 mW = 2.1% | `make power-ratio` |
+| One lane tracking / full load | 40% | 39.2 / 123.3 mW = 31.8% | `make power-ratio` |
+| Power runs under 50,000 cycles | each | idle 20,416, partial 39,098, full 45,494; lane full run 45,304 | `make power-ratio`, lane bench `full` |
+| Static IR drop, top, six TopMetal2 taps | 1.0% | 0.79% | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.03% | signoff `ir` |
-| IR drop at 1.25 x full load, both levels added | 2% | 1.04% (sign-off), 1.57% (own maps) | signoff `ir`, `make power-ratio` |
-| Stricter antenna deck, worst cumulative ratio | 180 | 179.1 on the merged top (177.0 in the lane), 0 markers | `13_antenna_eco`, `make antenna-strict` |
+| IR drop at 1.25 x full load, both levels added | 2% | 1.03% (sign-off), 1.35% (own maps) | signoff `ir`, `make power-ratio` |
+| Stricter antenna deck, worst cumulative ratio | 180 | 179.2 on the merged top (177.0 in the lane), 0 markers | `13_antenna_eco`, `make antenna-strict` |
 | Memory BIST, all 17 macros, final netlists | pass | BIST_RESULT 0 | `make bist-sim` |
 | Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 52.9% with every diode counted | signoff `placement`, `make check-targets` |
-| Top outline | 2:1 | 4754.88 x 2377.62 um | signoff `goals`, `make check-targets` |
+| Top outline | 2:1, at most 10.5 mm2 | 4566.24 x 2283.12 um, 10.425 mm2 | signoff `goals`, `make check-targets` |
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
-| Scan chains | about 600 flops at most | lane 567, top 391, hclk chain 93 | `make scan-sim` |
+| Scan chains | about 600 flops at most | lane 567, top 369, hclk chain 93 | `make scan-sim` |
 | Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.9%, 97.2% | signoff `coverage` |
 | Mutants (all, control) | 85%, 70% at a release | lane 93.3%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
 | DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 
 The IR figure at the specification's load adds the two levels' worst
-drops and scales them to 1.25 times full load: sign-off's top 0.80% and
-lane 0.03% give 1.04%. The project's own maps give 12.90 mV on the top's
-VDD and 2.13 mV in the lane, 18.8 mV at 1.25 times, so 1.57%
+drops and scales them to 1.25 times full load: sign-off's top 0.79% and
+lane 0.03% give 1.03%. The project's own maps give 10.80 mV on the top's
+VDD and 2.13 mV in the lane, 16.2 mV at 1.25 times, so 1.35%
 (`runs/power_reports.rst`). Both lie under the 2% a rail of the
 requirements.
 
-Placed cells: lane 27,333 (22,906 after synthesis), the ECO's top 18,979
-of its own (18,681 in release 1.1.1), 128,311 in all against the plan's
-estimate of 82,000. Of these, 1,014 are antenna diodes: 91 at the lane's
-inputs and 15 from its antenna stage in each lane, and 521 at the top's
-inputs and lane outputs, 68 from the released top's antenna stage and one
-from the ECO's. The floorplan note explains the sizing.
+Placed cells: lane 27,333 (22,906 after synthesis), top 18,999 of its own
+(12,069 after synthesis), 128,331 in all against the plan's estimate of
+82,000. Of these, 996 are antenna diodes: 91 at the lane's inputs and 15
+from its antenna stage in each lane, and 520 at the top's inputs and lane
+outputs and 52 from the top's antenna stage. The floorplan note explains
+the sizing.
+
+## Release 1.3 against 1.2
+
+The 1.2 column is the clean run of release 1.2 (the ECO's top with the
+released lane). The 1.3 column is the working build of `4062942`. Both
+tops are from one netlist each; the lane is the same block.
+
+| Figure | Release 1.2 (`5fc737f`) | Release 1.3 |
+|---|---|---|
+| Top die | 4754.88 x 2377.62 um, 11.305 mm2 | 4566.24 x 2283.12 um, 10.425 mm2 (-7.8%) |
+| Top core | 4587.84 x 2294.46 um | 4445.28 x 2222.64 um |
+| Margins (top and bottom, sides) | 41.58, 83.52 um | 30.24, 60.48 um |
+| Spine between the lane rows | 374.22 um, table at its east end, 90 um channels both sides | 302.40 um, table at its west end, 100 um channel to lane 0 |
+| Strip between the bank column and the lanes | 896.48 um | 753.92 um |
+| Bank column gap | 333.74 um | 261.90 um |
+| Global-route overflow of the top (first route, after repair) | 0, 1 | 1, 1 |
+| Placed cells (top, in all) | 18,979, 128,311 | 18,999, 128,331 |
+| Top antenna diodes (boundary, antenna stage) | 521, 69 | 520, 52 |
+| Top wire length (sign-off) | 3.336 m | 3.096 m (-7.2%) |
+| Worst setup, top sign-off (func, shift, mbist) | +0.706, +1.326, +0.706 ns | +0.560, +4.030, +0.560 ns |
+| Worst hold, top sign-off (func, shift, mbist) | +0.101, +0.101, +0.101 ns | +0.122, +0.121, +0.122 ns |
+| Flat setup, hold (every mode) | +0.784, +0.051 ns | +0.512, +0.051 ns |
+| Insertion delay, skew (slow corner, flat) | 2.784, 0.573 ns | 2.878, 0.623 ns |
+| Insertion delay, skew (fast corner, flat) | 1.421, 0.292 ns | 1.527, 0.286 ns |
+| Clock-pin slew at typical, top | 92.1 ps | 103.5 ps |
+| Port-register skew to the mean, clk_core slow | 0.196 ns | 0.343 ns (limit 0.5) |
+| Standard cells at full load, idle, one lane | 122.9 mW, 2.2%, 31.9% | 123.3 mW, 2.1%, 31.8% |
+| Static IR, top sign-off (VDD, VSS) | 0.80%, 0.75% | 0.79%, 0.73% |
+| Own IR map, top VDD at full load | 1.07% | 0.90% |
+| Stricter antenna deck, worst ratio (merged top) | 179.1, 0 markers | 179.2, 0 markers |
+| Hand-off worst input hold, fast (hand-off session) | +0.041 ns | +0.136 ns (func), +0.091 ns (shift) |
+| Sign-off | `ste_top_eco` whole and release PASS (33), lane whole and release PASS (30), released `ste_top` whole PASS (31) | `ste_top` whole PASS (31), lane whole PASS (29) and release PASS (30) on the working build |
+
+Figures that are worse than in release 1.2, and their causes:
+
+- **Top setup, func and mbist, +0.560 ns against +0.706 ns.** The worst
+  path is now the point table's read into its output register
+  (`u_point_table.u_table.dout[25]`): the table's access takes 6.79 ns at
+  the slow corner, the register sits 280 um west of its data pin, where
+  the placer put it between the gather and the accumulator, behind two
+  buffers (0.70 ns), and its clock, on the accumulator's gated branch,
+  arrives 0.25 ns before the table's own. In release 1.2 the worst path
+  was the top BIST's march into bank 1.
+- **Flat setup, +0.512 ns against +0.784 ns.** The path is release 1.2's:
+  `s_axis_frame_tvalid` into `u_clock_control.accumulator_clock_enable`,
+  whose budget counts from the reference register nearest the mean
+  arrival. That register's clock is 0.09 ns later on the new tree (below),
+  and the data path from the west pins to the clock control beside the
+  clock root takes 0.19 ns more; it crosses the spine's west end, where
+  the point table now stands.
+- **Skew, 0.623 ns against 0.573 ns; insertion 2.878 ns against 2.784 ns;
+  port-register skew 0.343 ns against 0.196 ns.** The worst pair is
+  `u_clock_control.lane_outstanding[0]` (earliest, on the ungated branch
+  beside the clock root) and `u_frame_store.gen_bank[1].u_bank.dout[21]`
+  (latest, at bank 1 in the column's south-west corner, on the gather's
+  gated branch). That branch reaches the register 0.35 ns later than in
+  release 1.2: 0.09 ns more on the trunk from the west pin to the root,
+  whose buffers drive 0.24 pF against 0.19 pF, and 0.26 ns more in the
+  gate and its subtree, which the tree builder made deeper. The bank
+  output registers are now the design's latest, 0.09 ns after the lanes'
+  latest, where in release 1.2 the lanes were latest. Each figure stays
+  inside its limit.
+- **Clock-pin slew at typical, 103.5 ps against 92.1 ps**, at a bank
+  output register on the same branch; the limit is 150 ps.
+- **Full-load power, 123.3 mW against 122.9 mW.** The activity now covers
+  exactly the load window; release 1.2's run had up to 200 idle cycles
+  after it, about 0.5% of the window, and the top's wires are 7% shorter.
+  The sign-off command's own figure, over its window, is 161.25 mW against
+  161.47 mW.
+- **Stricter antenna deck, 179.2 against 179.1**, under the project's 180.
 
 ## Release 1.2 against 1.1.1
 
@@ -180,8 +256,10 @@ and for two BIST faults that the lane bench found (`281c6a1`: a stale
 `bist_done` cycle at a second BIST start, and an assertion that fired
 after a reset with the clock stopped); its outlines follow the new cell
 area. Release 1.1.1 changes only a comment of the lane's scheduler, which
-stated the order of the backward rows wrongly (`c744704`). Outlines of
-release 1.0:
+stated the order of the backward rows wrongly (`c744704`). Release 1.3
+takes the RTL and bench patches of release 1.2's ECO 1 into `rtl/`, `tb/`
+and `model/` (`0c9a128`), which the lock now holds. Outlines of release
+1.0:
 
 | Level | Die (um) | Area (um2) |
 |---|---|---|
@@ -190,35 +268,33 @@ release 1.0:
 
 ## What is open
 
-- **Release 1.2's `make signoff` ran one commit before the release
-  commit.** `make handoff` at `cc7e997` timed the top's hand-off
-  constraints on the released top's parasitics under the ECO's netlist;
-  `5fc737f` mends the two hand-off scripts and `make handoff` was made
-  again there, but `make signoff` was not run again at `5fc737f`. No
-  sign-off run or project check reads the two scripts, and the stage
-  targets rebuilt nothing there.
-- The top's hand-off constraints read a worst hold of +0.041 ns at the fast
-  corner in the hand-off's own session, where the sign-off command reads
-  +0.101 ns. The hand-off's worst path is an input budget,
-  `s_axis_frame_tdata[52]` to `u_frame_writer.beat_data[52]`, whose -min
-  delay counts from the reference register's early arrival (1.07 ns) while
-  the capturing flop's clock arrives 0.28 ns later on the frame writer's
-  gated branch. How the sign-off command times that budget was not traced.
-- ECO 1's patched bench: the mutant draw put no mutant in the new register
-  logic, so the six faults of `ste_top_eco` stand for it. The bench assumes
-  that a result's record leaves within 32 cycles of its take, which the
-  specification does not bound, and with the seeds in use the records next
-  to the L write and the CLEAR_COUNTERS at a pair's last result had residual
-  0, so the either-way rule of review case E-5 was not exercised there.
-- ECO 1's new clock leaves hang from branches up to 409 um away, the
-  nearest with a free load. Flat skew stays 0.573 ns against 0.7 ns.
-
-- **Skew margin.** Flat skew at the slow corner is 0.590 ns against
-  0.7 ns (0.522 ns in 1.0). It is set by the top's own tree: its earliest
-  register (`u_sequencer.queue_rwave[1]`, 2.194 ns) is 0.59 ns ahead of
-  the lanes' latest, while the lanes and their memories span 0.14 ns.
-  Recovering it needs a change to the top's tree and is not in this
-  release (`runs/signoff_release_1_1_1.rst`).
+- **The clean release run of 1.3.** The README's figures are from the
+  working build of `4062942`, and the top's `--release` run was not made
+  on it. The clean run at that commit (`make signoff` and `make handoff`
+  on a fresh clone with an empty `build/`) is recorded in
+  `runs/signoff_release_1_3.rst`, with what it gave.
+- **Skew and the tree.** Flat skew is 0.623 ns against the limit of
+  0.7 ns and release 1.2's 0.573 ns; the worst pair and its cause are in
+  the table above. The gather's gated branch to the bank output registers
+  was not rebuilt to recover it.
+- The plan put the point table in front of lanes 1 and 3. It sits in
+  front of lanes 0 and 2, since there 367 wires pass it against 481 and a
+  100 um channel routes (`runs/top_area.rst`).
+- In shift mode the hand-off's worst input hold (`rst_core_n` into its
+  synchronizer) reads +0.091 ns in the hand-off's session, +0.086 ns in a
+  session on the sign-off command's own parasitics with the same reference
+  register, and +0.121 ns in the sign-off command. The remaining
+  0.035 ns, arrivals that differ by under 0.02 ns each, was not traced
+  (`doc/integration.rst`, Hold at the inputs).
+- The residual counters' register logic: the mutant draw of the merged
+  RTL put no mutant in it, so the six `[[fault]]` entries of `ste_top`
+  stand for it. The bench assumes that a result's record leaves within 32
+  cycles of its take, which the specification does not bound, and with
+  the seeds in use the records next to the L write and the CLEAR_COUNTERS
+  at a pair's last result had residual 0, so the either-way rule of
+  review case E-5 was not exercised there.
+- Release 1.2's `make signoff` ran one commit before its release commit
+  (`runs/signoff_release_1_2.rst`).
 - The lane draw's two survivors, an engine stepping in rounds where it
   has no row and a column mask bit stuck at 1, change no lane output
   (`runs/lane_mutants.rst`). The lane monitor, part of the locked bench,
@@ -226,9 +302,11 @@ release 1.0:
   reports a gated clock that did not run after a reset applied and
   released with the clock stopped; the lane bench orders its runs around
   both, and neither is mended.
-- The top's release run passes with 28 of 30 over all modules and 16 of
-  20 control mutants. Its six survivors change no port in any of the
-  twelve runs (`runs/port_trace.rst`); among them are a staged-row gate
+- The top's mutant draw, the same on the merged RTL, catches 28 of 30
+  over all modules and 16 of 20 control mutants, against 85% and 70% at a
+  release. Its six survivors, the same numbers as before the merge,
+  changed no port in any of the twelve runs of the release 1.1 bench
+  (`runs/port_trace.rst`; not run again with the merged bench); among them are a staged-row gate
   enable stuck open and a gate's clock pin inverted. The gate assertions
   (`ste_gate_check`) would see both but do not count, since the sign-off
   command simulates mutants on the RTL without its assertions.
@@ -239,9 +317,9 @@ release 1.0:
   review DR-1). Its 34 rows of 256 / 3 cycles take 2901 cycles a lane
   against 2902, and the wait for each forward minimum adds about 6, so a
   lane takes 2907 cycles a point. The workload meets the target.
-- The placed design has 128,013 cells in release 1.1.1 (166,249 in
-  1.1 and 143,956 in 1.0), against the plan's 82,000, at the lowest
-  `LANE_ENGINES` setting.
+- The placed design has 128,331 cells in release 1.3 (128,311 in 1.2,
+  128,013 in 1.1.1, 166,249 in 1.1 and 143,956 in 1.0), against the
+  plan's 82,000, at the lowest `LANE_ENGINES` setting.
 - In the first build of the antenna stage a select gate inside a
   frame-store memory read 180.8 on the merged top, where the memory's own
   layout reads at most 122.0 and the gate lies on a net of the memory's
