@@ -405,3 +405,14 @@ own in this folder.
      - 27,333 + 18,999
      - 10,425,274 (top die)
      - signoff_release_1_3.rst
+   * - release 1.3, clean make signoff and make handoff at 4062942
+     - both
+     - sign-off, release, hand-off
+     - +0.560 (top), +1.458 (lane), +0.512 (flat)
+     - 0
+     - +0.121 (top), +0.051 (flat)
+     - 1
+     - 0
+     - 27,333 + 18,999
+     - 10,425,274 (top die)
+     - signoff_release_1_3.rst

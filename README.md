@@ -13,15 +13,15 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.3 is built on the working build of commit `4062942`,
-whose clean release run is recorded in `runs/signoff_release_1_3.rst`.**
-On the working build `ste_lane` is SIGNOFF PASS on its whole run (29
-checks) and on `--release` (30), and `ste_top` SIGNOFF PASS on its whole
-run (31 checks, with the kit's extra DRC rules); every project check
-passes except the zero-motion figure, which is reported, not held (DR-1),
-the power check after its activity window was mended, and `make handoff`
-completes. Release 1.3 is an area derivative of
-release 1.2:
+**Status: release 1.3 is signed off by one clean release run at its
+release commit `4062942`: `ste_lane` and `ste_top` SIGNOFF PASS on their
+whole runs (30 and 32 checks, the top's with the kit's extra DRC rules)
+and on `--release` (30 and 32), every project check passing except the
+zero-motion figure, which is reported, not held (DR-1), and `make
+handoff` completing (`runs/signoff_release_1_3.rst`).** Its `make
+signoff` took 1 h 40 min on a fresh clone with an empty `build/`, and gave
+the same layouts and figures as the working build. Release 1.3 is an area
+derivative of release 1.2:
 
 - The sources take ECO 1 of release 1.2 (RESIDUAL_LIMIT at 0x034 and
   RESIDUAL_COUNT at 0x038 in the control block, `doc/interface.rst`,
@@ -73,11 +73,11 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are from the working build of `4062942`: the sign-off command's
-whole runs of both levels and the lane's release run, the project's own
-checks and `make handoff` (`runs/top_area.rst` for the outline steps). The
-clean release run at the same commit is recorded in
-`runs/signoff_release_1_3.rst`.
+Figures are from the clean release run of `4062942`
+(`runs/signoff_release_1_3.rst`): the sign-off command's whole and release
+runs of both levels, the project's own checks and `make handoff`;
+`runs/top_area.rst` holds the outline steps. The working build gave the
+same figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -124,8 +124,9 @@ the sizing.
 ## Release 1.3 against 1.2
 
 The 1.2 column is the clean run of release 1.2 (the ECO's top with the
-released lane). The 1.3 column is the working build of `4062942`. Both
-tops are from one netlist each; the lane is the same block.
+released lane). The 1.3 column is the clean run of release 1.3. Both
+tops are from one netlist each; the lane is the same block, its GDS equal
+to release 1.2's but for time stamps.
 
 | Figure | Release 1.2 (`5fc737f`) | Release 1.3 |
 |---|---|---|
@@ -151,7 +152,8 @@ tops are from one netlist each; the lane is the same block.
 | Own IR map, top VDD at full load | 1.07% | 0.90% |
 | Stricter antenna deck, worst ratio (merged top) | 179.1, 0 markers | 179.2, 0 markers |
 | Hand-off worst input hold, fast (hand-off session) | +0.041 ns | +0.136 ns (func), +0.091 ns (shift) |
-| Sign-off | `ste_top_eco` whole and release PASS (33), lane whole and release PASS (30), released `ste_top` whole PASS (31) | `ste_top` whole PASS (31), lane whole PASS (29) and release PASS (30) on the working build |
+| Sign-off | `ste_top_eco` whole and release PASS (33), lane whole and release PASS (30), released `ste_top` whole PASS (31) | `ste_top` whole and release PASS (32), lane whole and release PASS (30) |
+| `make signoff` on a clean clone | 3 h 15 min (with the ECO's top) | 1 h 40 min |
 
 Figures that are worse than in release 1.2, and their causes:
 
@@ -268,11 +270,6 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 ## What is open
 
-- **The clean release run of 1.3.** The README's figures are from the
-  working build of `4062942`, and the top's `--release` run was not made
-  on it. The clean run at that commit (`make signoff` and `make handoff`
-  on a fresh clone with an empty `build/`) is recorded in
-  `runs/signoff_release_1_3.rst`, with what it gave.
 - **Skew and the tree.** Flat skew is 0.623 ns against the limit of
   0.7 ns and release 1.2's 0.573 ns; the worst pair and its cause are in
   the table above. The gather's gated branch to the bank output registers
