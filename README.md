@@ -343,7 +343,7 @@ commit; chip integration is described in `doc/integration.rst`.
 | `make signoff-lane`, `make signoff-top` | The sign-off command on one level |
 | `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, targets, the 512-point run, IR taps, the port trace, the stricter antenna deck |
 | `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
-| `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases |
+| `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases, and the top's worst input hold in each mode beside the same path on the sign-off command's parasitics (`make handoff-hold-trace`) |
 | `make pictures` | The pictures in `doc/images/` |
 
 ## Flow stages
