@@ -165,6 +165,17 @@ rows (step 4) it is 261.90 um. In no step did the gap run more than three
 single tracks over, all at its mouth on the column's east edge, so the
 gather's multiplexers stay in it.
 
+Grid and IR
+-----------
+
+The grid stage builds the same straps on each outline, with the six taps a
+rail at a sixth, a half and five sixths of the die's width, and its
+``check_power_grid`` passed on every step. The static drop needs a routed
+layout and the power runs, so it was measured on the routed step 4, not
+before the outline was chosen: the sign-off command read 0.79% on VDD and
+0.73% on VSS against the top's 1.0% (release 1.2: 0.80% and 0.75%), and
+the project's own map 0.90% on VDD (release 1.2: 1.07%).
+
 The outline
 -----------
 
