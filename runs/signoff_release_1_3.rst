@@ -131,4 +131,5 @@ Same results as the working build
   ``doc/images/`` and ``runs/power_reports.rst`` equal to the committed
   files byte for byte.
 - CI's test command, ``make ci``, started on the working tree at
-  ``4062942``, passed (14 passed, 0 failed).
+  ``4062942``, passed (14 passed, 0 failed), and again on a fresh clone of
+  ``5edc4c6`` with an empty ``build/`` (14 passed, 0 failed, 14 min).
