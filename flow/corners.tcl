@@ -67,20 +67,31 @@ proc report_corner_figures {stage} {
   report_to $stage.rpt [format "hold slow: wns %.3f ns" [worst_slack -min -corner slow]]
 }
 
+# Spares count apart from the function's cells, and fill and decap are
+# left out of both the count and the utilization.
 proc report_cell_figures {stage} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set used 0.0
   set cells 0
+  set spares 0
+  set decaps 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $::env(DECAP_CELLS)} {
+      incr decaps
+      continue
+    }
     if {[string match sg13g2_fill_* [$master getName]]} {
       continue
     }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-    if {![$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } elseif {![$master isBlock]} {
       incr cells
     }
   }
-  report_to $stage.rpt [format "cells %d, utilization %.1f%%" $cells [expr {100 * $used / ([$core dx] * double([$core dy]))}]]
+  report_to $stage.rpt [format "cells %d, spares %d, decap %d, utilization %.1f%%" $cells $spares $decaps \
+    [expr {100 * $used / ([$core dx] * double([$core dy]))}]]
 }

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 6_scan_stitch
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/spares.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -82,14 +83,29 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
 set cells 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-  if {![$master isBlock]} {
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {![$master isBlock]} {
     incr cells
   }
 }
-report_to 7_detail_place.rpt [format "placed cells %d, utilization %.1f%%" $cells [expr {100 * $used / $core_area}]]
+set cell_area [expr {$used - $spare_area}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set cell_area [expr {$cell_area - double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+}
+report_to 7_detail_place.rpt [format "placed cells %d and %d spares in %d groups, utilization %.1f%%" \
+  $cells $spares $group [expr {100 * $used / $core_area}]]
+report_to 7_detail_place.rpt [format "spare area %.0f um2, %.2f%% of the standard-cell area" \
+  [expr {$spare_area / $units / $units}] [expr {100 * $spare_area / $cell_area}]]
 
 estimate_parasitics -placement
 report_to 7_detail_place.rpt [format "setup wns %.3f ns, tns %.3f ns" [worst_slack -max] [total_negative_slack -max]]
