@@ -271,6 +271,16 @@ proc join_layer {net iterm} {
   return [expr {$lowest eq "" ? "none" : [$lowest getName]}]
 }
 
+# PLAIN FILL
+# Decap is LOCKED and stays; only the plain fill makes room for diodes.
+proc remove_plain_fill {} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # ONE ROUND
 # Fillers out, an incremental global route around the new diodes, the old
 # cells held where they stand while the diodes are legalised, the touched
@@ -329,7 +339,7 @@ proc repair_round {round gates} {
     return 0
   }
 
-  remove_fillers
+  remove_plain_fill
   global_route -start_incremental
   set held {}
   foreach inst [$::block getInsts] {

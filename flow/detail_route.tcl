@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 load_stage_corners 10_global_route
 set_macro_hold_margin
+source $::env(FLOW_DIR)/decap.tcl
 
 # DETAILED ROUTE
 # Metal1 takes only the way into the cells' pins; the guides keep signals on

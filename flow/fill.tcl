@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 load_stage_corners 11_detail_route
 
 # FILL CELLS
-# Plain fill only: the kit's decap cells break rule M1.b beside some cells.
+# Plain fill takes the sites that decap left, after routing.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -3,6 +3,22 @@ source $::env(FLOW_DIR)/corners.tcl
 
 load_stage_corners 13_antenna_eco
 
+# DECAP COUNT
+# Every decap cell inserted ahead of detailed routing must reach the GDS.
+set channel [open $::env(RESULTS_DIR)/decap_count.txt]
+set inserted [string trim [read $channel]]
+close $channel
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $::env(DECAP_CELLS)} {
+    incr decaps
+  }
+}
+if {$decaps != $inserted} {
+  error "$decaps decap cells in the final database, $inserted inserted before detailed routing"
+}
+report_to final.rpt "decap cells: $decaps, as inserted"
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches from the database it works on.
 save_stage final

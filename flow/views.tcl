@@ -53,7 +53,7 @@ if {$::env(LEVEL) eq "lane"} {
 # NETLIST AND CONSTRAINTS
 # The constraints are handed on as the flow reads them, drivers included.
 if {$corner eq "slow"} {
-  write_verilog -remove_cells $::env(FILL_CELLS) $views/$design.v
+  write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)] $views/$design.v
   read_sdc $::env(SDC_FILE)
   write_sdc $views/$design.sdc
 }
