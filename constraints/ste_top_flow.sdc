@@ -9,6 +9,18 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set scan_port_delay 1.0
 source [file join [file dirname [info script]] ste_top_common.sdc]
 
+# FRAME STREAM
+# Flat timing counts the frame stream's budget from the lanes' mean clock
+# arrival, 0.16 ns after the top's own in release 1.3, and the path from
+# s_axis_frame_tvalid to the clock control crosses the die from the west
+# pins. Once the tree is built, the flow gives the frame inputs 1.0 ns less
+# than sign-off, so that repair leaves that path 0.7 ns on the flat design.
+# Placement keeps sign-off's budget: weighted from the start, the path drew
+# logic into the column gap, which then overflowed at its mouth.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_input_delay {*}$core_outside -max 5.0 $frame_inputs
+}
+
 # RESETS
 # rst_core_n is asserted asynchronously and reaches only its two-flop reset
 # synchronizer, or the flops straight through the bypass in test mode, so its

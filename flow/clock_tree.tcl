@@ -83,8 +83,32 @@ if {$::env(LEVEL) eq "top"} {
   set x [expr {$x / [llength $lane_clock_pins]}]
   set y [expr {$y / [llength $lane_clock_pins]}]
   set root [list [expr {$x / $units}] [expr {$y / $units}]]
+  # A gate whose registers lie over 1 mm away on average moves halfway
+  # towards them. The gather's banks span the west column, 2.5 mm from the
+  # root, and its tree built from the root ended 0.03 ns after the latest
+  # lane, the flat design's latest arrival in release 1.3.
+  set gate_reach [expr {1000 * $units}]
   foreach gate $gates {
-    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    set gate_x $x
+    set gate_y $y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set sum_x [expr {$sum_x + $sink_x}]
+        set sum_y [expr {$sum_y + $sink_y}]
+        incr count
+      }
+    }
+    if {$count && hypot($sum_x / $count - $x, $sum_y / $count - $y) > $gate_reach} {
+      set gate_x [expr {($x + $sum_x / $count) / 2}]
+      set gate_y [expr {($y + $sum_y / $count) / 2}]
+      report_to 9_clock_tree.rpt [format "%s moved to (%.1f, %.1f) um, halfway to its registers" \
+        [$gate getName] [expr {$gate_x / $units}] [expr {$gate_y / $units}]]
+    }
+    $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
     $gate setPlacementStatus PLACED
   }
 

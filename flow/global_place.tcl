@@ -12,12 +12,12 @@ global_placement -timing_driven -density [expr {$::env(LEVEL) eq "lane" ? 0.60 :
 
 # SRAM OUTPUT REGISTERS
 # A 512-word read leaves about 1.5 ns of the period, so each output register
-# of the frame store's banks is moved to its data pin, in the row nearest the
-# pin outside the macro's halo, and detailed placement legalizes it there.
-# Left where the placer put them, the registers of the banks beside the
-# column gap followed the gather's multiplexers behind their bank and lost
-# 0.6 ns. The point table's registers stay where the placer puts them: at
-# its pins they crowded the spine's channel beside it.
+# of the frame store's banks and of the point table is moved to its data
+# pin, in the row nearest the pin outside the macro's halo, and detailed
+# placement legalizes it there. Left where the placer put them, the
+# registers of the banks beside the column gap followed the gather's
+# multiplexers behind their bank and lost 0.6 ns, and the table's lay up to
+# 280 um from its pins behind two buffers.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 if {$::env(LEVEL) ne "lane"} {
@@ -30,7 +30,7 @@ if {$::env(LEVEL) ne "lane"} {
   set moved 0
   foreach macro [$block getInsts] {
     set macro_name [string map {\\ {}} [$macro getName]]
-    if {![[$macro getMaster] isBlock] || ![string match u_frame_store.* $macro_name]} {
+    if {![[$macro getMaster] isBlock] || ![string match u_frame_store.* $macro_name] && ![string match u_point_table.* $macro_name]} {
       continue
     }
     set wrapper [string range $macro_name 0 [string last . $macro_name]]
