@@ -145,7 +145,7 @@ endef
 	$(call run_layout_stage,6_scan_stitch,scan_stitch)
 
 %/7_detail_place.stamp: %/6_scan_stitch.odb FORCE
-	$(call stamp,$< $(@D)/6_scan_chains.tsv $(SDC_INPUTS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_place.tcl $(LAYOUT_VIEWS),$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(@D)/6_scan_chains.tsv $(SDC_INPUTS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(LAYOUT_VIEWS),$(LAYOUT_SETTINGS))
 
 %/7_detail_place.odb: %/7_detail_place.stamp
 	$(call run_layout_stage,7_detail_place,detail_place)
@@ -181,9 +181,10 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 GDS_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 ANTENNA_CELL := sg13g2_antennanp
 
-export FAST_LIB_FILES TYP_LIB_FILES RCX_RULES FILL_CELLS ANTENNA_CELL
+export FAST_LIB_FILES TYP_LIB_FILES RCX_RULES FILL_CELLS DECAP_CELLS ANTENNA_CELL
 
 $(LANE_DIR)/%: export FAST_MACRO_LIB_FILES := $(call sram_corner_libs,$(LANE_MACROS),$(SRAM_FAST_CORNER))
 $(LANE_DIR)/%: export TYP_MACRO_LIB_FILES := $(call sram_corner_libs,$(LANE_MACROS),$(TYP_CORNER))
@@ -208,7 +209,7 @@ CORNER_SCRIPTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/corners.tcl $(LAYOUT_HOOKS)
 
 # DETAILED ROUTE, FILL AND FINAL DATABASE
 %/11_detail_route.stamp: %/10_global_route.odb FORCE
-	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/detail_route.tcl $(CORNER_VIEWS),$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/decap.tcl $(CORNER_VIEWS),$(LAYOUT_SETTINGS) $(DECAP_CELLS))
 
 %/11_detail_route.odb: %/11_detail_route.stamp
 	$(call run_layout_stage,11_detail_route,detail_route)
@@ -243,7 +244,7 @@ eco_environment = KLAYOUT_TECH='$(KLAYOUT_TECH)' GDS_LAYER_MAP='$(GDS_LAYER_MAP)
 	$(call run_layout_stage,13_antenna_eco,antenna_eco,$(eco_environment))
 
 %/final.stamp: %/13_antenna_eco.odb FORCE
-	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(CORNER_VIEWS) $(RCX_RULES),$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(CORNER_VIEWS) $(RCX_RULES),$(LAYOUT_SETTINGS) $(DECAP_CELLS))
 
 %/final.odb: %/final.stamp
 	$(call run_layout_stage,final,final)
@@ -296,7 +297,7 @@ define run_view_session
 endef
 
 %/views.stamp: %/final.odb FORCE
-	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/views.tcl $(CORNER_VIEWS) $(TYP_LIB_FILES) $(TYP_MACRO_LIB_FILES),$(LAYOUT_SETTINGS) $(FILL_CELLS))
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/views.tcl $(CORNER_VIEWS) $(TYP_LIB_FILES) $(TYP_MACRO_LIB_FILES),$(LAYOUT_SETTINGS) $(FILL_CELLS) $(DECAP_CELLS))
 
 $(LANE_HANDOFF) &: $(LANE_DIR)/views.stamp
 	@rm -f $(@D)/views.rpt
@@ -567,13 +568,34 @@ antenna-strict-bad:
 	@python3 scripts/antenna_strict.py --limit $(ANTENNA_LIMIT) --log $(ANTENNA_BAD_CASE) > $(CHECK_DIR)/antenna_bad.log 2>&1; \
 	  $(call expect_failure,antenna ratio check,$(CHECK_DIR)/antenna_bad.log,antenna_ratio,$(ANTENNA_BAD_CASE))
 
+# DECOUPLING CAPACITANCE
+# Each level's decap on its final database against the capacitance that its
+# standard cells switch in one cycle at full load, from the power check's
+# reports. The bad lane has fill and no decap.
+DECAP_BAD_CASE := tests/cases/decap_none.def
+DECAP_POWER = --lane-power $(CHECK_DIR)/power_full_ste_lane.rpt --top-power $(CHECK_DIR)/power_full.rpt
+
+.PHONY: decap-table decap-table-bad
+
+decap-table: $(LANE_DIR)/final.def $(CHECK_TOP_DIR)/final.def
+	@python3 scripts/decap_table.py --lane-def $(LANE_DIR)/final.def --top-def $(CHECK_TOP_DIR)/final.def $(DECAP_POWER) \
+	  --work $(CHECK_DIR)/decap --out $(CHECK_DIR)/decap_table.txt --rst $(CHECK_DIR)/decap_table.rst $(DECAP_OPTIONS)
+
+decap-table-bad:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/decap_table.py --lane-def $(DECAP_BAD_CASE) --top-def tests/cases/decap_top.def $(DECAP_POWER) \
+	  > $(CHECK_DIR)/decap_table_bad.log 2>&1; \
+	  $(call expect_failure,decap table,$(CHECK_DIR)/decap_table_bad.log,decap_ste_lane,$(DECAP_BAD_CASE))
+
 include scripts/throughput.mk
 include scripts/load_fractions.mk
 include scripts/port_trace.mk
+include scripts/spares.mk
 
 project-checks:
-	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad check-targets check-targets-bad \
-	  throughput-run throughput-run-bad check-ir-taps-bad port-trace port-trace-bad antenna-strict antenna-strict-bad
+	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad decap-table decap-table-bad \
+	  check-targets check-targets-bad check-spares check-spares-bad throughput-run throughput-run-bad check-ir-taps-bad \
+	  port-trace port-trace-bad antenna-strict antenna-strict-bad
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES
@@ -601,16 +623,19 @@ pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(CHECK_TOP_DIR)/final.
 # ---------------------------------------------------------------------------
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS and views, the sign-off command
-# on each, then the project's own checks. The lane's sign-off runs while
-# the top is built on the lane's views, and ends first, since the top's
-# levels check reads the lane's report. The release runs of both levels
-# follow, one sign-off run at a time, beside the project's own checks,
-# which read the same layouts and write only to their own folder.
+# on each, whole and --release, then the project's own checks. The lane's
+# two runs go one after the other while the top is built on the lane's
+# views, and end first, since the top's levels check reads the lane's
+# report. The top's two runs and the project's own checks then go side by
+# side on six cores each: they read the same layouts and write only to
+# their own folders, and decap made the top's DRC and antenna decks too
+# long to run them one after another.
+PARALLEL_SIGNOFF_CORES := 6
+
 signoff:
 	$(MAKE) gds-lane views-lane
-	$(MAKE) -j 2 signoff-lane top-layout
-	$(MAKE) signoff-top
-	$(MAKE) -j 2 release-runs own-checks
+	$(MAKE) -j 2 lane-runs top-layout
+	$(MAKE) -j 3 signoff-top top-release-run own-checks SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
 	$(MAKE) pictures
 
 top-layout: gds-top views-top
@@ -618,11 +643,19 @@ top-layout: gds-top views-top
 own-checks:
 	$(MAKE) netlist-sims project-checks
 
-release-runs:
+lane-runs:
+	$(MAKE) signoff-lane SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
+	$(MAKE) lane-release-run SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
+
+release-runs: lane-release-run top-release-run
+
+lane-release-run:
 	signoff run signoff/ste_lane.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_lane_release
+
+top-release-run: gds-top views-top check-ir-taps
 	signoff run signoff/ste_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_top_release
 
-.PHONY: signoff top-layout release-runs own-checks
+.PHONY: signoff top-layout release-runs lane-runs lane-release-run top-release-run own-checks
 
 # ---------------------------------------------------------------------------
 # HAND-OFF

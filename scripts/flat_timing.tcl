@@ -65,7 +65,51 @@ proc time_session {mode corner figures_file report_file} {
     error "no clk_core sink has a clock arrival"
   }
 
+  # BRANCHES
+  # The latest arrival behind each of the top's root clock gates, found by
+  # tracing the gate's output through the tree's buffers and inverters, and
+  # behind each lane's gate by the lane's instance name. The rest of the
+  # top's sinks hang on the ungated branch.
+  set branch_of [dict create]
+  foreach gate [get_cells u_clock_control.*u_gate] {
+    set name [lindex [split [get_full_name $gate] .] end-1]
+    set frontier [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $frontier]} {
+      set next {}
+      foreach driver $frontier {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+            lappend next [get_pins -of_objects $cell -filter "direction == output"]
+          } else {
+            dict set branch_of [get_full_name $load] $name
+          }
+        }
+      }
+      set frontier [concat {*}$next]
+    }
+  }
+  set branch_latest [dict create]
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set full [get_full_name $pin]
+    if {[regexp {^(u_lane\d+)/} $full -> lane]} {
+      set branch $lane
+    } elseif {[dict exists $branch_of $full]} {
+      set branch [dict get $branch_of $full]
+    } else {
+      set branch ungated
+    }
+    if {![dict exists $branch_latest $branch] || $arrival > [dict get $branch_latest $branch]} {
+      dict set branch_latest $branch $arrival
+    }
+  }
+
   set channel [open $figures_file w]
+  puts $channel [list branches [lsort -stride 2 -index 0 $branch_latest]]
   puts $channel [list setup [worst_slack -max] [total_negative_slack -max]]
   puts $channel [list hold [worst_slack -min] [total_negative_slack -min]]
   puts $channel [list sinks [llength $sinks] [llength $unclocked] [lrange $unclocked 0 4]]
@@ -135,8 +179,10 @@ foreach corner $corners {
     result [verdict [expr {$insertion <= $insertion_limit}]] insertion_$session \
       [format "%.3f ns at %s against %.1f ns" $insertion $pin $insertion_limit]
     lassign [figure $figures skew] skew early late
+    set latest_by_branch [lmap {branch arrival} [lindex [figure $figures branches] 0] {format "%s %.3f" $branch $arrival}]
     result [verdict [expr {$skew <= $skew_limit}]] skew_$session \
-      [format "%.3f ns, from %s to %s, against %.1f ns" $skew $early $late $skew_limit]
+      [format "%.3f ns, from %s to %s, against %.1f ns; latest by branch: %s" $skew $early $late $skew_limit \
+        [join $latest_by_branch {, }]]
   }
 }
 

@@ -13,6 +13,7 @@ DENSITY_STEPS = [0.25, 0.5, 0.75]
 DENSITY_COLOURS = [0xe0f3db, 0xbfe5b8, 0x90cd89, 0x5daa5d]
 MACRO_FILL, MACRO_FRAME = 0xc6dbef, 0x2b5c8a
 BLOCK_FRAME = 0xb2182b
+SPARE_COLOUR = 0xe6550d
 OUTLINE = 0x404040
 STRAP_COLOURS = {("VDD", "TopMetal2"): 0xf0a8a0, ("VSS", "TopMetal2"): 0xa8c8ec,
                  ("VDD", "TopMetal1"): 0xa01818, ("VSS", "TopMetal1"): 0x14447a}
@@ -55,6 +56,7 @@ class Design:
         self.straps = []
         self.taps = []
         cells = []
+        spares = {}
         section = None
         with open(path) as text:
             for line in text:
@@ -89,6 +91,9 @@ class Design:
                         self.macros.append((name, master, trans, trans * db.DBox(0, 0, width, height)))
                     else:
                         cells.append((x + width / 2, y + height / 2, width * height))
+                    group = re.match(r"spare_(g\d+)_", name)
+                    if group:
+                        spares.setdefault(group[1], []).append((x + width / 2, y + height / 2))
 
                 # SUPPLY PINS
                 elif section == "PINS" and strap_layers:
@@ -119,6 +124,7 @@ class Design:
         if self.die is None:
             sys.exit(f"{path}: no DIEAREA")
         self.cells = np.array(cells).reshape(-1, 3)
+        self.spares = np.array([np.mean(points, axis=0) for points in spares.values()]).reshape(-1, 2)
 
 
 # DRAWING
@@ -235,12 +241,23 @@ def floorplan(design, blocks, width, path):
     picture.layer(0xfafafa, OUTLINE).insert(design.die)
     shade_tiles(picture, density, design.die.p1, tile, DENSITY_STEPS, DENSITY_COLOURS)
     outlines(picture, design, blocks)
+
+    # SPARE GROUPS
+    spares = [design.spares]
+    for name, master, trans, box in design.macros:
+        if master in blocks:
+            spares.append(transform_points(trans, blocks[master].spares))
+    markers = picture.layer(SPARE_COLOUR, 0x000000)
+    half = 2.5 * picture.pixel
+    for x, y in np.concatenate(spares):
+        markers.insert(db.DBox(x - half, y - half, x + half, y + half))
+
     texts = picture.layer(frame=0x000000)
     for name, master, trans, box in design.macros:
         picture.label(texts, name if master in blocks else short_label(name), box.center().x, box.center().y)
     legend(picture, design.die.bottom - 16 * picture.pixel, "cell density",
            [(colour, text) for colour, text in zip(DENSITY_COLOURS, ("< 25%", "25-50%", "50-75%", "> 75%"))] +
-           [(MACRO_FILL, "SRAM")])
+           [(MACRO_FILL, "SRAM"), (SPARE_COLOUR, "spare group")])
     picture.save(path)
 
 
