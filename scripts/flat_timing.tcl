@@ -28,9 +28,34 @@ proc time_session {mode corner figures_file report_file} {
     source [input FLAT_EXTRA]
   }
 
-  with_output_to_variable annotation report_parasitic_annotation
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  # PARASITICS
+  # A driver that loads nothing, such as the output of an unused spare
+  # cell, has no wire to annotate; every other unannotated driver counts.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> found]} {
     error "no parasitic annotation report"
+  }
+  set unannotated 0
+  set open_outputs 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^(Found|Unannotated|Partially)} $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr unannotated
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr open_outputs
+    } else {
+      incr unannotated
+    }
+  }
+  if {$unannotated + $open_outputs != $found} {
+    error "read [expr {$unannotated + $open_outputs}] of $found unannotated drivers from the report"
   }
 
   # CLOCK SINKS
@@ -115,7 +140,7 @@ proc time_session {mode corner figures_file report_file} {
   puts $channel [list sinks [llength $sinks] [llength $unclocked] [lrange $unclocked 0 4]]
   puts $channel [list insertion [expr {$latest - $port_arrival}] $latest_pin]
   puts $channel [list skew [expr {$latest - $earliest}] $earliest_pin $latest_pin]
-  puts $channel [list unannotated $unannotated]
+  puts $channel [list unannotated $unannotated $open_outputs]
   close $channel
 
   with_output_to_variable paths {
@@ -166,8 +191,9 @@ foreach corner $corners {
     }
     set figures [read_figures $figures_file]
 
-    set unannotated [figure $figures unannotated]
-    result [verdict [expr {$unannotated == 0}]] parasitics_$session "$unannotated nets without parasitics"
+    lassign [figure $figures unannotated] unannotated open_outputs
+    result [verdict [expr {$unannotated == 0}]] parasitics_$session \
+      "$unannotated loaded nets without parasitics, $open_outputs drivers that load nothing left out"
     foreach check {setup hold} {
       lassign [figure $figures $check] wns tns
       result [verdict [expr {$wns >= 0}]] ${check}_$session [format "wns %.3f ns, tns %.3f ns" $wns $tns]
