@@ -349,3 +349,74 @@ commit with no lock beside it.
        the gather's multiplexers stay in it.
      - the top's global route, overflow in the gap (``runs/top_area.rst``)
 
+
+The plan's section on release 1.4, spare cells and decap in both levels
+with release 1.2's timing margin back, was reviewed against the
+requirements, the plan, the release 1.3 floorplan note, the flow scripts,
+the sign-off configurations and records, the kit's LEF and the sign-off
+command's notes on layout and ECOs. Three serious and two minor findings
+were upheld.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - SP-1
+     - The decap cells are CORE SPACER, like fill: inserted after the
+       clock tree, every later legalization moves them, and the antenna
+       stage's ``remove_fillers`` deletes them, so the GDS would hold none.
+     - serious
+     - Decap goes in at the start of the detailed-route stage, after the
+       global-route stage's diodes and repair, LOCKED, with a fourth of the
+       decap taken out again away from the clock tree so that repair and
+       diodes find sites. The antenna stage removes and places only plain
+       fill, by master name. The final stage fails when the decap count
+       differs from the count inserted.
+     - ``final.rpt`` of each level (``decap cells: N, as inserted``),
+       ``make decap-table`` on the final DEFs, sign-off's ``drc`` with
+       the extra rules at both levels
+   * - SP-2
+     - A metal-only ECO under ``[frozen] base_layers`` cannot add a diode
+       or a buffer; ECO 1 needed one diode and 27 repair cells.
+     - serious
+     - Each spare group holds two antenna diodes, two delay cells and two
+       buffers; the groups near any register hold more than ECO 1 needed.
+       The next job's ECO uses only spares or a change of layer.
+     - the spare count by kind in the floorplan note and in ``make
+       check-spares``; the next job's ``[frozen]`` check
+   * - SP-3
+     - Plain spare flops would add functional flops outside every chain,
+       which neither the chain check nor the shift simulation would see.
+     - serious
+     - The spare flops are the kit's scan flops with SCD and SCE tied. The
+       chain check exempts unused ``spare_*`` flops by name and fails on
+       any functional flop without a scan input or off the chain table.
+     - ``make check-spares`` (``scan_chains_*``) and ``make
+       check-spares-bad`` with a plain flop in the lane's function
+       (``chain_plain_flop.txt``); ``make scan-sim``
+   * - SP-4
+     - The top's groups left the bank channels' 512 output registers up to
+       800 um from a group.
+     - minor
+     - Groups follow the registers: a greedy cover at 180 um puts groups
+       in each bank channel as well, and the resulting share of the
+       level's cell area is stated.
+     - ``make check-spares`` (``spare_reach_*``, largest
+       register-to-group distance on the final DEF) and ``make
+       check-spares-bad`` with the lane's eastern groups dropped
+       (``spare_group_dropped.txt``)
+   * - SP-5
+     - The decap was to be sized from sign-off's top power, which includes
+       the SRAMs and the lanes' own runs, and P / (V^2 f) was called a
+       charge.
+     - minor
+     - Each level's decap is set against the capacitance that its
+       standard cells switch in a cycle at full load, from the power
+       check's standard-cell rows; the droop is labelled an estimate.
+     - ``make decap-table`` (``scripts/decap_table.py``), the table in the
+       floorplan note

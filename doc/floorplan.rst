@@ -106,6 +106,133 @@ core, both 2:1. Release 1.2's die was 4754.88 x 2377.62 um (11.305 mm2).
   of cuts, so that signals keep most of the Metal2 and Metal4 tracks under
   the 10 um straps.
 
+Spare cells
+-----------
+
+Both levels carry groups of unused cells for a metal-only change. The
+flow creates them on the globally placed database (``flow/spares.tcl``),
+before detailed placement, which legalizes them with the other cells. A
+group stands at a register of the placed logic: of every tenth register as
+a candidate, the one that reaches the most registers not yet served within
+180 um takes a group, until every register is served, and each group then
+moves to the register nearest the mean of those it serves. The groups
+therefore follow the logic rather than a grid. In the lane they fill the
+engines' band between the window buffers and the east part with the
+control and port registers; in the top they lie along the spine and the
+column gap, beside the point table and in each of the four bank channels,
+whose output registers sit at the banks' pins. 180 um at creation leaves
+room for legalization under the 200 um that a metal-only connection spans
+on Metal2 to Metal5 without a repeater at this period.
+
+A group's mix follows the cells that the level's own synthesized netlist
+uses most, with one of each kind that a small logic change needs:
+
+============================ ============== ============== =========================================
+Kind                         Lane netlist   Top netlist    In a group (lane, top)
+============================ ============== ============== =========================================
+flop with reset              5,102          2,677          2, 2 ``sg13g2_sdfrbpq_1``
+inverter                     3,708          1,638          3, 2 ``sg13g2_inv_1``
+``a22oi``                    3,025          2,135          2, 2
+``o21ai``                    2,436            934          2, 1
+``nand2`` and ``nand2b``     2,337            881          2, 2 ``sg13g2_nand2_1``
+``a21oi``                    1,070            348          1, 1
+``nor2`` and ``nor2b``       1,501            555          2, 2 ``sg13g2_nor2_1``
+``xnor2`` and ``xor2``       1,382            774          1 and 1 of each
+buffer                         891            880          1 ``buf_2`` and 1 ``buf_4``
+``nand4``                       34            244          0, 1
+``mux2``                         1              7          1, 1
+delay cell                      --             --          2, 2 ``sg13g2_dlygate4sd3_1``
+antenna diode                   --             --          2, 2 ``sg13g2_antennanp``
+tie cells                        2              2          1 ``sg13g2_tiehi`` and 1 ``sg13g2_tielo``
+============================ ============== ============== =========================================
+
+The delay cells, buffers and diodes are sized from ECO 1, which took 27
+repair cells and one new diode on a rerouted net: every group holds four
+cells that can repair hold or slew and two diodes, so that the groups near
+any change hold more than that ECO needed. The flops are the kit's scan
+flops, so that a change can splice one into a nearby chain in metal and
+keep full scan.
+
+Every input is tied through the group's own tie cells and every output is
+left open. The combinational spares and the tie nets are dont_touch, so
+that repair neither removes them nor buffers the ties. The flops are not,
+since the tree builder stops at a dont_touch flop. Their clock pins are
+tied low, like their data, scan and scan-enable pins, and their resets
+high. We tie them rather than hang them on the tree for two reasons. A
+flop used by a change takes its clock from the branch that its function
+needs, gated or not, so a clock that is already connected would be a
+guess. Clocked spares in the bank channels and the column gap would also
+stretch the ungated branch across the die and cost skew. The spare flops
+are in no chain, and the project's chain check exempts them by name while
+unused (``make check-spares``).
+
+On the working build of release 1.4 (``make check-spares``, and
+``7_detail_place.rpt`` for the share of the cell area without spares):
+
+======= ====== ===== ========== ======================= ===================
+Level   Groups Cells Area (um2) Share of the cell area  Largest distance
+======= ====== ===== ========== ======================= ===================
+lane    26     650   9,105      1.71% (1.81% of the     186.5 um (mean 92.7)
+                                function's cells)
+top     38     912   13,169     3.99% (4.24%)           188.4 um (mean 81.7)
+======= ====== ===== ========== ======================= ===================
+
+The lane's share lies inside the 1% to 2% that the plan starts from, and
+its utilization is 53.6% with the spares, against 52.9% without them. The
+top's is over 2%, since its registers are few and spread over the whole
+die, from the bank channels to the clock root: the reach, not the budget,
+sets its 38 groups.
+
+Decoupling capacitance
+----------------------
+
+The kit's decap cells are CORE SPACER, like fill, so the legalizer moves
+them and ``remove_fillers`` deletes them. The flow therefore places them
+at the start of the detailed-route stage (``flow/decap.tcl``), after the
+global-route stage's boundary diodes and repair, and sets them LOCKED, so
+that the router routes around them and nothing moves them later. Every
+free run of sites that takes ``sg13g2_decap_8`` or ``sg13g2_decap_4`` gets
+one. Away from the clock tree every fourth decap cell in row order is
+taken out again, so that the routed repair and the antenna stage find free
+sites near any pin; within 15 um of a clock gate or tree buffer, where
+current switches every cycle, the decap stays whole. Plain fill then takes
+the sites that are left, after routing. The antenna stage removes and
+places again only the plain fill, found by master name, and the final
+stage fails if the decap count differs from the count inserted.
+
+The capacitance of each decap cell comes from the kit's cell netlists and
+device models (``scripts/decap_cells.spice``): a thin-oxide NMOS with its
+gate on VDD and a PMOS with its gate on VSS, both in inversion at 1.2 V.
+A small AC source at 100 MHz and a slow ramp through 1.2 V both give
+17.92 fF for ``sg13g2_decap_4`` and 35.47 fF for ``sg13g2_decap_8``, 75%
+of the drawn gate area times the model cards' oxide capacitance, since
+poly depletion and the inversion layer add to the oxide in series.
+
+A level whose standard cells draw P at full load switches C = P / (V^2 f)
+in every cycle and draws Q = P / (V f). The droop that one cycle's charge
+would cause if the decap alone supplied it, V x C / C_decap, is an
+estimate only: it leaves out the cells that do not switch, the wells, the
+grid and the current that the grid delivers within the cycle, and
+sign-off analyses static drop only. The top is set against the design's
+standard-cell power, which includes the lanes, so its row counts the
+lanes' decap too.
+
+The table is ``make decap-table`` on the final DEFs of the working build,
+with the standard-cell power of the full-load run (``make power-ratio``):
+the design's 123.775 mW and the busiest lane's 28.004 mW.
+
+======== ======= ======= ========= ============= ============ ========= ================
+Level    decap_4 decap_8 Own decap Decap with    Leakage of   Switched  Droop estimate
+                         (nF)      blocks (nF)   decap (mW)   (nF)      (mV)
+======== ======= ======= ========= ============= ============ ========= ================
+lane     5,480   34,035  1.306     1.306         0.029        0.169     155
+top      3,686   140,461 5.049     10.27         0.113        0.747     87
+======== ======= ======= ========= ============= ============ ========= ================
+
+The decap holds 7.7 times the lane's switched capacitance and 13.7 times
+the design's. Its leakage, 0.23 mW over the whole design, counts in every
+power figure.
+
 Clock tree
 ----------
 

@@ -238,6 +238,41 @@ antenna diodes beside its input ports and, at the top, beside each gate
 that a lane drives; the antenna stage adds one beside each gate that the
 deck reads at or over 180 (15 in each lane and 52 in the top).
 
+Spare cells and decap
+---------------------
+
+Both levels hold groups of spare cells for a metal-only change, each
+within about 200 um of every register of its level: in the lane across the
+engines' band and the east part with the control and port registers, in
+the top along the spine and the column gap, beside the point table and in
+each bank channel. The picture of each level in the README marks them. A
+group holds, all named ``spare_gNN_*``:
+
+- 2-input NAND and NOR gates, inverters, ``a21oi``, ``a22oi``, ``o21ai``,
+  a ``mux2``, an XOR and an XNOR, and two buffers (the top adds a
+  ``nand4``);
+- two delay cells (``sg13g2_dlygate4sd3_1``) and two antenna diodes;
+- two scan flops with asynchronous reset (``sg13g2_sdfrbpq_1``);
+- the group's ``sg13g2_tiehi`` and ``sg13g2_tielo``, which tie every input
+  of the group (the flops' CLK, D, SCD and SCE low, RESET_B high).
+
+A metal-only change uses them as follows. It runs no fill removal and no
+fill placement and adds no cell, since every cell, fill and decap of the
+base stays where it is. A spare is connected by moving its inputs from the
+group's tie nets to the new logic and routing its output. A used spare
+flop takes its clock from a leaf of the branch that its function needs,
+and its SCD and SCE are spliced into a nearby chain of the same clock, so
+that full scan holds; the project's chain check then counts it as a
+functional flop. Hold is repaired with the delay cells and buffers of the
+nearest group, and an antenna over the limit with a spare diode or by
+moving the net's upper run to another layer.
+
+Decap fills the free sites of both levels, LOCKED: 39,515 decap cells
+(1.31 nF) in each lane and 144,147 (5.05 nF) in the top. Plain fill takes
+the sites where no decap cell fits and those kept free for repair. The
+hand-off netlists leave out fill and decap, which carry no logic; the GDS
+and the DEF hold both.
+
 Hand-off files
 --------------
 
@@ -253,7 +288,7 @@ File                                        Use                                 
 ``ste_top.lef``                             abstract for placement and routing                         ``make handoff`` (top),
                                                                                                        ``make views-lane`` (lane)
 ``ste_top_{slow,typ,fast}.lib``             timing view, one corner a file                             as the abstract
-``ste_top.v``                               final netlist with scan, no fill cells                     ``make views-top``
+``ste_top.v``                               final netlist with scan and spares, no fill or decap       ``make views-top``
 ``ste_top_prescan.v``                       synthesized netlist, before scan                           ``make synth-top``
 ``ste_top_{slow,typ,fast}.spef``            routed parasitics of each corner                           ``make views-top``
 ``ste_top_{func,shift,mbist}_CORNER.sdc``   stand-alone constraints of each mode and corner            ``make handoff``

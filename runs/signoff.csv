@@ -3,18 +3,18 @@ ste_lane,bench_cycles,45304
 ste_lane,bench_load_end_ns,393885
 ste_lane,bench_load_start_ns,76.1
 ste_lane,bench_point_cycles,2777.4
-ste_lane,cell_area_um2,523050
+ste_lane,cell_area_um2,532044
 ste_lane,core_area_um2,1.33993e+06
 ste_lane,die_area_um2,1.38349e+06
 ste_lane,excepted_endpoints,0
 ste_lane,exceptions,6
-ste_lane,hold_slack_ns,0.089665
+ste_lane,hold_slack_ns,0.090661
 ste_lane,period_ns,8.695
-ste_lane,power_mw,36.143
-ste_lane,setup_slack_ns,1.45818
+ste_lane,power_mw,36.2431
+ste_lane,setup_slack_ns,1.40049
 ste_lane,synth_cells,22906
 ste_lane,timed_endpoints,33636
-ste_lane,wire_length_um,1.62686e+06
+ste_lane,wire_length_um,1.61803e+06
 ste_top,bench_bist_cycles,10385
 ste_top,bench_cycles,45494
 ste_top,bench_idle_cycles,11305
@@ -25,17 +25,17 @@ ste_top,bench_partial_point_cycles,2805.4
 ste_top,bench_point_cycles,696.1
 ste_top,bench_zero_idle_cycles,9655
 ste_top,bench_zero_point_cycles,726.7
-ste_top,cell_area_um2,322279
+ste_top,cell_area_um2,330333
 ste_top,core_area_um2,9.88026e+06
 ste_top,die_area_um2,1.04253e+07
 ste_top,excepted_endpoints,800
 ste_top,exceptions,18
-ste_top,hold_slack_ns,0.120839
+ste_top,hold_slack_ns,0.095219
 ste_top,max_delays_ns,8.695
 ste_top,period_ns,8.695
 ste_top,point_cycles_times_pes,35501.1
-ste_top,power_mw,161.247
-ste_top,setup_slack_ns,0.560357
+ste_top,power_mw,161.649
+ste_top,setup_slack_ns,0.729798
 ste_top,synth_cells,12069
 ste_top,timed_endpoints,28423
-ste_top,wire_length_um,3.09612e+06
+ste_top,wire_length_um,3.04615e+06
