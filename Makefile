@@ -610,7 +610,7 @@ ir_picture = $(PYTHON_EXE) scripts/ir_picture.py --def $(2)/final.def --lef $(PI
 
 pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(CHECK_TOP_DIR)/final.def
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(LANE_DIR)/final.def --lef $(PICTURE_LEFS) \
-	  --width 600 --out doc/images/ste_lane.png
+	  --width 680 --out doc/images/ste_lane.png
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(CHECK_TOP_DIR)/final.def --block $(LANE_DIR)/final.def \
 	  --lef $(PICTURE_LEFS) --width 800 --out doc/images/ste_top.png --grid doc/images/ste_top_grid.png
 	$(call ir_picture,ste_top,$(CHECK_TOP_DIR),VDD)

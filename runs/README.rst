@@ -416,3 +416,25 @@ own in this folder.
      - 27,333 + 18,999
      - 10,425,274 (top die)
      - signoff_release_1_3.rst
+   * - release 1.4 trials on release 1.3's lane: spares, table registers at pins, root gates halfway, frame budget
+     - top
+     - detailed route
+     - +0.675 (flow, extracted; test ports included)
+     - 0
+     - +0.121 (flow)
+     - 0 (84 with the frame budget applied from placement on)
+     - -
+     - -
+     - 10,425,274 (top die)
+     - signoff_release_1_4.rst
+   * - release 1.4 working build (b0a4a14 to 7d7a5de), lane whole and release, top record checks
+     - both
+     - sign-off, project checks, hand-off
+     - +0.730 (top), +1.400 (lane), +0.813 (flat)
+     - 0
+     - +0.095 (top), +0.066 (flat)
+     - 0
+     - 0 (lane; top in the clean run)
+     - 26,978 + 650 spares, 18,556 + 912 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_4.rst

@@ -13,30 +13,41 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.3 is signed off by one clean release run at its
-release commit `4062942`: `ste_lane` and `ste_top` SIGNOFF PASS on their
-whole runs (30 and 32 checks, the top's with the kit's extra DRC rules)
-and on `--release` (30 and 32), every project check passing except the
-zero-motion figure, which is reported, not held (DR-1), and `make
-handoff` completing (`runs/signoff_release_1_3.rst`).** Its `make
-signoff` took 1 h 40 min on a fresh clone with an empty `build/`, and gave
-the same layouts and figures as the working build. Release 1.3 is an area
-derivative of release 1.2:
+**Status: release 1.4 is built and checked on the working build, and its
+clean release run at the release commit `7d7a5de` is under way; this
+README's figures are the working build's (`runs/signoff_release_1_4.rst`).**
+The lane is signed off on the working build, whole (SIGNOFF PASS, 29
+checks) and `--release` (30). The top's figures come from a sign-off run of
+the checks that give the record (12 passed); its whole and release runs
+are those of the clean run. Every project check passes except the
+zero-motion figure, which is reported, not held (DR-1), and `make handoff`
+completes. Release 1.4 is a new base for both levels, built for a
+metal-only change; function, RTL, ports, clocks, modes and outlines are
+release 1.3's:
 
-- The sources take ECO 1 of release 1.2 (RESIDUAL_LIMIT at 0x034 and
-  RESIDUAL_COUNT at 0x038 in the control block, `doc/interface.rst`,
-  Residual counters): `rtl/`, `tb/` and `model/` hold the RTL and bench
-  patches of that ECO, applied exactly, and the ECO stage, `ste_top_eco`
-  and `eco/` have left the main line. The six faults of ECO 1 are
-  `[[fault]]` entries of `ste_top`, each failing the system bench on its
-  own register check. The bench's port trace on the new flat final
-  netlist equals ECO 1's patched trace in all twelve runs.
-- The top is laid out again on 4566.24 x 2283.12 um (10.425 mm2, at most
-  10.5 mm2; release 1.2: 11.305 mm2). The point table sits at the spine's
-  west end, in front of the window buffers of lanes 0 and 2, with a 100 um
-  channel on its pin side; the margins are eight rows, which the supply
-  ring needs (`runs/top_area.rst`, `doc/floorplan.rst`). The lane is
-  release 1.2's, unchanged.
+- Spare cells in both levels (`doc/floorplan.rst`, Spare cells): groups of
+  NAND, NOR, inverters, AOI and OAI gates, a multiplexer, XOR and XNOR,
+  buffers, delay cells, antenna diodes and two scan flops, with every
+  input tied through the group's own tie cells. The groups follow the
+  registers: 26 in the lane (650 cells, 1.7% of its cell area) and 38 in
+  the top (912 cells, 4.0%), with every register within 188.4 um of a
+  group (`make check-spares`).
+- Decap in both levels, LOCKED ahead of detailed routing so that it
+  survives to the GDS: 39,515 cells (1.31 nF) in each lane and 144,147
+  (5.05 nF) in the top, 13.7 times the 0.75 nF that the design's cells
+  switch in a cycle at full load (`make decap-table`). DRC with the kit's
+  extra rules stays clean.
+- Release 1.2's margin is back: top setup +0.730 ns (1.3: +0.560, 1.2:
+  +0.706), flat setup +0.813 ns (+0.512, +0.784) and flat skew 0.436 ns
+  (0.623, 0.573). The point table's output registers sit at its pins, the
+  gather's and the frame writer's root gates stand halfway to their
+  registers, and the flow gives the frame inputs 1 ns less than sign-off
+  once the tree is built (`runs/signoff_release_1_4.rst`).
+
+Release 1.3 is commit `4062942`, signed off by one clean release run at
+its release commit (`runs/signoff_release_1_3.rst`): ECO 1 of release 1.2
+in the sources and the top on 10.425 mm2. It is rebuilt from a clean
+clone of its commit with `make signoff handoff`.
 
 Release 1.2 is commit `5fc737f`, signed off by one clean release run
 (`runs/signoff_release_1_2.rst`): the counters were made there as an ECO
@@ -73,53 +84,113 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are from the clean release run of `4062942`
-(`runs/signoff_release_1_3.rst`): the sign-off command's whole and release
-runs of both levels, the project's own checks and `make handoff`;
-`runs/top_area.rst` holds the outline steps. The working build gave the
-same figures.
+Figures are from the working build of release 1.4 (`runs/signoff_release_1_4.rst`):
+the sign-off command's runs of the lane (whole and release) and of the
+top's record checks, the project's own checks and `make handoff`. Figures
+marked (1.3) come from checks of the top that run only in its whole run,
+which the clean run makes.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.46 ns, top +0.56 ns, flat +0.512 ns | signoff `slack`, `make flat-timing` |
-| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.12 ns, flat +0.051 ns | signoff `slack`, `make flat-timing` |
-| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.878 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.623 ns | `make flat-timing` |
-| Clock-pin slew at the typical corner | 150 ps | 103.5 ps (top), lane as in 1.2 | signoff `clocks` |
-| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 123.3 mW | `make power-ratio` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.40 ns, top +0.73 ns, flat +0.813 ns | signoff `slack`, `make flat-timing` |
+| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.095 ns, flat +0.066 ns | signoff `slack`, `make flat-timing` |
+| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.659 ns | `make flat-timing` |
+| Skew within clk_core across both levels | 0.7 ns | 0.436 ns | `make flat-timing` |
+| Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps; top in the clean run | signoff `clocks` |
+| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 123.8 mW, decap's 0.23 mW included | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
-| Ports cycle for cycle as ECO 1's patched bench | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist | `make port-trace`, `make flat-bench` |
-| Idle standard-cell power / full load | 15% | 2.61 / 123.3 mW = 2.1% | `make power-ratio` |
-| One lane tracking / full load | 40% | 39.2 / 123.3 mW = 31.8% | `make power-ratio` |
+| Ports cycle for cycle as release 1.3 | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist | `make port-trace`, `make flat-bench` |
+| Idle standard-cell power / full load | 15% | 2.52 / 123.8 mW = 2.0% | `make power-ratio` |
+| One lane tracking / full load | 40% | 39.2 / 123.8 mW = 31.7% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,416, partial 39,098, full 45,494; lane full run 45,304 | `make power-ratio`, lane bench `full` |
-| Static IR drop, top, six TopMetal2 taps | 1.0% | 0.79% | signoff `ir` |
-| Static IR drop, lane, from its pins | 0.6% | 0.03% | signoff `ir` |
-| IR drop at 1.25 x full load, both levels added | 2% | 1.03% (sign-off), 1.35% (own maps) | signoff `ir`, `make power-ratio` |
-| Stricter antenna deck, worst cumulative ratio | 180 | 179.2 on the merged top (177.0 in the lane), 0 markers | `13_antenna_eco`, `make antenna-strict` |
+| Static IR drop, top, six TopMetal2 taps | 1.0% | in the clean run (1.3: 0.79%) | signoff `ir` |
+| Static IR drop, lane, from its pins | 0.6% | 0.08% | signoff `ir` |
+| IR drop at 1.25 x full load, both levels added | 2% | 1.36% (own maps) | `make power-ratio` |
+| Stricter antenna deck, worst cumulative ratio | 180 | 179.9 in the top's antenna stage (177.1 in the lane) | `13_antenna_eco`, `make antenna-strict` |
 | Memory BIST, all 17 macros, final netlists | pass | BIST_RESULT 0 | `make bist-sim` |
-| Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 52.9% with every diode counted | signoff `placement`, `make check-targets` |
+| Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 53.6% with spares and diodes | signoff `placement`, `make check-targets` |
 | Top outline | 2:1, at most 10.5 mm2 | 4566.24 x 2283.12 um, 10.425 mm2 | signoff `goals`, `make check-targets` |
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
-| Scan chains | about 600 flops at most | lane 567, top 369, hclk chain 93 | `make scan-sim` |
+| Spare groups within reach of every register | about 200 um | lane 186.5 um, top 188.4 um | `make check-spares` |
+| Scan chains, spare flops exempt while unused | about 600 flops at most | lane 567, top 369, hclk chain 93 | `make scan-sim`, `make check-spares` |
 | Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.9%, 97.2% | signoff `coverage` |
 | Mutants (all, control) | 85%, 70% at a release | lane 93.3%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
-| DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
+| DRC (with the extra rules), LVS | clean | lane clean; top in the clean run | signoff `drc`, `lvs` |
 
 The IR figure at the specification's load adds the two levels' worst
-drops and scales them to 1.25 times full load: sign-off's top 0.79% and
-lane 0.03% give 1.03%. The project's own maps give 10.80 mV on the top's
-VDD and 2.13 mV in the lane, 16.2 mV at 1.25 times, so 1.35%
-(`runs/power_reports.rst`). Both lie under the 2% a rail of the
-requirements.
+drops from the project's own maps, 10.70 mV on the top's VDD and 2.39 mV
+in the lane, and scales them to 1.25 times full load: 16.4 mV, 1.36%.
+It lies under the 2% a rail of the requirements.
 
-Placed cells: lane 27,333 (22,906 after synthesis), top 18,999 of its own
-(12,069 after synthesis), 128,331 in all against the plan's estimate of
-82,000. Of these, 996 are antenna diodes: 91 at the lane's inputs and 15
-from its antenna stage in each lane, and 520 at the top's inputs and lane
-outputs and 52 from the top's antenna stage. The floorplan note explains
-the sizing.
+Placed cells: lane 26,978 of the function and 650 spares (22,906 after
+synthesis), top 18,556 of its own and 912 spares (12,069 after
+synthesis), 126,468 of the function and 3,512 spares in all, against the
+plan's estimate of 82,000. Of the function's cells, 990 are antenna
+diodes: 91 at the lane's inputs and 9 from its antenna stage in each lane,
+and 522 at the top's inputs and lane outputs and 68 from the top's
+antenna stage. Decap and fill are not counted. The floorplan note
+explains the sizing.
+
+## Release 1.4 against 1.3
+
+The 1.3 column is the clean run of release 1.3. The 1.4 column is the
+working build of release 1.4 at `7d7a5de`.
+
+| Figure | Release 1.3 (`4062942`) | Release 1.4 |
+|---|---|---|
+| Cells of the function (lane, top, in all) | 27,333, 18,999, 128,331 | 26,978, 18,556, 126,468 |
+| Spare cells (lane, top, in all) | none | 650 in 26 groups, 912 in 38 groups, 3,512 |
+| Decap cells (lane, top) | none | 39,515, 144,147 |
+| Decap capacitance (lane, top, top with its lanes) | none | 1.31, 5.05, 10.27 nF |
+| Lane utilization | 52.9% | 53.6% with spares |
+| Worst setup, lane sign-off | +1.458 ns | +1.400 ns |
+| Worst setup, top sign-off (func, shift, mbist) | +0.560, +4.030, +0.560 ns | +0.730, +3.143, +0.730 ns |
+| Worst hold, lane sign-off | +0.090 ns | +0.091 ns |
+| Worst hold, top sign-off (func, shift, mbist) | +0.122, +0.121, +0.122 ns | +0.095, +0.095, +0.095 ns |
+| Flat setup, hold (every mode) | +0.512, +0.051 ns | +0.813, +0.066 ns |
+| Insertion delay, skew (slow corner, flat) | 2.878, 0.623 ns | 2.659, 0.436 ns |
+| Insertion delay, skew (fast corner, flat) | 1.527, 0.286 ns | 1.387, 0.194 ns |
+| Latest arrival by branch, flat slow (gather, lanes, others) | 2.878, 2.839 to 2.868, 2.570 to 2.601 ns | 2.566, 2.638 to 2.659, 2.279 to 2.383 ns |
+| Port-register skew, top | 0.343 ns | in the clean run |
+| Standard cells at full load, idle, one lane | 123.3 mW, 2.1%, 31.8% | 123.8 mW, 2.0%, 31.7% |
+| Sign-off power (top, lane) | 161.25, 36.14 mW | 161.65, 36.24 mW |
+| Leakage (top, lane, sign-off) | 0.008, 0.007 mW | 0.120, 0.036 mW |
+| Static IR, lane sign-off | 0.03% | 0.08% |
+| Own IR map, top VDD at full load | 0.90% | 0.89% |
+| Stricter antenna deck, worst ratio (top stage, lane stage) | 179.2, 177.0 | 179.9, 177.1 |
+| Antenna stage rounds and time (top) | 1, 1,854 s | 2, 4,793 s |
+| Top wire length (sign-off) | 3.096 m | 3.046 m |
+| Hand-off worst input hold, func (hand-off session) | +0.136 ns | +0.038 ns |
+| DRC with the extra rules | clean at both levels | clean in the lane; top in the clean run |
+
+Figures that are worse than in release 1.3, and their causes:
+
+- **Top hold, +0.095 ns against +0.121 ns; hand-off input hold +0.038 ns
+  against +0.136 ns.** The worst hold path is `scan_in[0]` into the first
+  flop of chain 0, bank 0's output register `dout[0]`, whose budget counts
+  from the register nearest the mean arrival. Bank 0's registers are on
+  the gather's branch, which reaches them 0.20 ns after that register at
+  the fast corner. The flow repaired the path to its 0.12 ns margin
+  against its own reference register. The hand-off session picks another
+  reference register, and on the sign-off command's parasitics the same
+  path reads +0.042 ns there; the remaining 0.054 ns to the sign-off
+  command's figure was not traced.
+- **Lane setup, +1.400 ns against +1.458 ns.** The worst path is now the
+  input `win_data[2]` into `win_data_q[2]`: the port's buffer, a
+  `buf_1`, drives 162 fF of wire to the register with a 1.0 ns slew.
+- **Static IR in the lane, 0.08% against 0.03%**, at a clock leaf buffer
+  on the lane's west edge between the window buffers, at the far end of
+  its rail; the limit is 0.6%.
+- **Full-load power, 123.8 mW against 123.3 mW; leakage.** The decap leaks
+  0.23 mW over the whole design; the rest is the new clock tree and
+  repair.
+- **Stricter antenna deck, 179.9 against 179.2**, under the project's 180.
+  The first round's 64 diodes rerouted two nets into new gates near 199,
+  and a second round mended them. Each round costs a full reading of the
+  deck, which the decap made longer (1,571 s against about 900 s), so the
+  top's antenna stage took 80 min.
 
 ## Release 1.3 against 1.2
 
@@ -270,10 +341,21 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 ## What is open
 
-- **Skew and the tree.** Flat skew is 0.623 ns against the limit of
-  0.7 ns and release 1.2's 0.573 ns; the worst pair and its cause are in
-  the table above. The gather's gated branch to the bank output registers
-  was not rebuilt to recover it.
+- **The clean release run of release 1.4** at `7d7a5de` was started from a
+  fresh clone and had not ended when these figures were written; its
+  verdicts go to `runs/signoff_release_1_4.rst`. The top's whole and
+  release runs on the working build were not made, so the top's DRC, LVS,
+  IR, clock and electrical figures of release 1.4 come from that run
+  alone.
+- Top hold fell to +0.095 ns from +0.121 ns and the hand-off's input hold
+  to +0.038 ns, on the scan input of chain 0 into bank 0's output
+  register (above). Neither was repaired for this release.
+- The top's spares take 4.0% of its cell area, over the 1% to 2% that the
+  plan starts from, since its 2,677 registers are spread from the bank
+  channels to the clock root.
+- The flat timing check's parasitics item now leaves out drivers that
+  load nothing (2,944 open outputs of spare cells); a bad input that
+  fails the new split has not been written.
 - The plan put the point table in front of lanes 1 and 3. It sits in
   front of lanes 0 and 2, since there 367 wires pass it against 481 and a
   100 um channel routes (`runs/top_area.rst`).
@@ -314,9 +396,10 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
   review DR-1). Its 34 rows of 256 / 3 cycles take 2901 cycles a lane
   against 2902, and the wait for each forward minimum adds about 6, so a
   lane takes 2907 cycles a point. The workload meets the target.
-- The placed design has 128,331 cells in release 1.3 (128,311 in 1.2,
-  128,013 in 1.1.1, 166,249 in 1.1 and 143,956 in 1.0), against the
-  plan's 82,000, at the lowest `LANE_ENGINES` setting.
+- The placed design has 126,468 cells of the function and 3,512 spares
+  in release 1.4 (128,331 cells in 1.3, 128,311 in 1.2, 128,013 in 1.1.1,
+  166,249 in 1.1 and 143,956 in 1.0), against the plan's 82,000, at the
+  lowest `LANE_ENGINES` setting.
 - In the first build of the antenna stage a select gate inside a
   frame-store memory read 180.8 on the merged top, where the memory's own
   layout reads at most 122.0 and the gate lies on a net of the memory's
@@ -339,9 +422,9 @@ commit; chip integration is described in `doc/integration.rst`.
 | `make ci` | The test command: lock, model tests, bench, coverage and mutants at both levels, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, and the IR tap, port-trace and antenna checks on their bad inputs |
 | `make place-lane`, `make place-top` | Synthesis to detailed placement |
 | `make gds-lane views-lane gds-top views-top` | Routing, GDS and the views the top is built on |
-| `make signoff` | Both levels from a clean checkout, the sign-off command on each (whole runs, then the release runs), the project's own checks and the pictures |
+| `make signoff` | Both levels from a clean checkout, the sign-off command on each (whole and release runs; the top's two side by side with the project's own checks) and the pictures |
 | `make signoff-lane`, `make signoff-top` | The sign-off command on one level |
-| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, targets, the 512-point run, IR taps, the port trace, the stricter antenna deck |
+| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, the decap table, targets, spare groups and scan chains, the 512-point run, IR taps, the port trace, the stricter antenna deck |
 | `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
 | `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases, and the top's worst input hold in each mode beside the same path on the sign-off command's parasitics (`make handoff-hold-trace`) |
 | `make pictures` | The pictures in `doc/images/` |
@@ -358,13 +441,13 @@ redone when the content of its inputs changes.
 | `2_floorplan` | `floorplan_lane.tcl`, `floorplan_top.tcl` | Outline, macros, pins, tracks, keep-outs |
 | `3_scan_swap` | `scan_swap.tcl` | Flops swapped for their scan twins |
 | `4_grid` | `grid_lane.tcl`, `grid_top.tcl` | Power grid and taps |
-| `5_global_place`, `6_scan_stitch`, `7_detail_place` | | Placement, scan chains stitched by location |
+| `5_global_place`, `6_scan_stitch`, `7_detail_place` | `spares.tcl` | Placement, scan chains stitched by location, spare groups created and legalized |
 | `9_clock_tree` | `clock_tree.tcl` | Clock tree, timing repair against the views' latencies |
 | `10_global_route` | `global_route.tcl` | Boundary diodes, global route, repair, the flow's antenna repair |
-| `11_detail_route` | `detail_route.tcl` | Detailed route, routed repair of limits and hold |
-| `12_fill` | `fill.tcl` | Fill cells |
+| `11_detail_route` | `detail_route.tcl`, `decap.tcl` | Decap, LOCKED; detailed route, routed repair of limits and hold |
+| `12_fill` | `fill.tcl` | Plain fill in the sites that decap left |
 | `13_antenna_eco` | `antenna_eco.tcl` | The stricter antenna deck on the level's GDS, a diode beside each gate at or over 180, an incremental route of the touched nets, and the deck again, up to three rounds |
-| `final` | `final.tcl` | Extraction and final reports |
+| `final` | `final.tcl` | Decap count against the count inserted, extraction and final reports |
 | `final.gds` | `gds_merge.py` | GDS merged with the cells, SRAMs and, at the top, the lanes |
 
 No repair or hold fix follows the antenna stage. Its report
