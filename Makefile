@@ -473,10 +473,13 @@ $(BENCH_RUN_DIR)/%.saif: $(BENCH_RUN_DIR)/%.log
 	@mv $@.partial $@
 
 # POWER RATIO
+# The activity comes from the hand-off netlists, and the power from the
+# stage netlists of the same layouts, which hold the decap too, so that its
+# leakage counts in every figure.
 POWER_LIBS := $(TYP_LIB_FILES) $(call all_sram_libs,$(TYP_CORNER))
 POWER_INPUTS = POWER_TOOL='$(run_layout)' POWER_THREADS=$(CHECK_THREADS) \
   POWER_CHECK_DIR=$(CHECK_DIR) POWER_WORK_DIR=$(CHECK_DIR)/power POWER_RESULT=$(CHECK_DIR)/power_ratio.txt \
-  POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_LANE_NETLIST=$(LANE_NETLIST) POWER_LIBS="$(POWER_LIBS)" \
+  POWER_TOP_NETLIST=$(CHECK_TOP_DIR)/final.v POWER_LANE_NETLIST=$(LANE_DIR)/final.v POWER_LIBS="$(POWER_LIBS)" \
   POWER_TOP_SPEF=$(call top_spef,typ) POWER_LANE_SPEF=$(call lane_spef,typ) \
   POWER_TOP_SDC=constraints/ste_top_func.sdc POWER_LANE_SDC=constraints/ste_lane_func.sdc \
   POWER_TOP_DATABASE=$(CHECK_TOP_DIR)/final.odb POWER_LANE_DATABASE=$(LANE_DIR)/final.odb \

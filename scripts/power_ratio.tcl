@@ -180,7 +180,7 @@ proc power_session {run saif figures_file report_file} {
   lassign [power_groups] groups text components
 
   set channel [open $report_file w]
-  puts $channel [format "%s run, typical corner: activity from the simulator on the final netlists %s and %s, %.0f ns of %s\n" \
+  puts $channel [format "%s run, typical corner: power of the final netlists %s and %s, fill and decap included, with the simulator's activity over %.0f ns of %s\n" \
     $run [input POWER_TOP_NETLIST] [input POWER_LANE_NETLIST] $duration $saif]
   puts $channel $text
   puts $channel [group_table $components]\n
