@@ -219,14 +219,15 @@ lanes' decap too.
 
 The table is ``make decap-table`` on the final DEFs of the working build,
 with the standard-cell power of the full-load run (``make power-ratio``):
-the design's 123.775 mW and the busiest lane's 28.004 mW.
+the design's 124.004 mW and the busiest lane's 28.034 mW, the decap's own
+leakage included.
 
 ======== ======= ======= ========= ============= ============ ========= ================
 Level    decap_4 decap_8 Own decap Decap with    Leakage of   Switched  Droop estimate
                          (nF)      blocks (nF)   decap (mW)   (nF)      (mV)
 ======== ======= ======= ========= ============= ============ ========= ================
-lane     5,480   34,035  1.306     1.306         0.029        0.169     155
-top      3,686   140,461 5.049     10.27         0.113        0.747     87
+lane     5,480   34,035  1.306     1.306         0.029        0.169     156
+top      3,686   140,461 5.049     10.27         0.113        0.749     88
 ======== ======= ======= ========= ============= ============ ========= ================
 
 The decap holds 7.7 times the lane's switched capacitance and 13.7 times

@@ -54,8 +54,8 @@ load nothing, and the flat check then met 37 of 37 items. The other items::
       u_lane2/g_engine[2].u_engine.staged_row[120]$_DFF_P_/CLK, against 0.7 ns; latest by branch:
       u_accumulator_gate 2.383, u_gather_gate 2.566, u_lane0 2.657, u_lane1 2.656, u_lane2 2.659,
       u_lane3 2.638, u_writer_gate 2.279, ungated 2.354
-    PASS ratio_idle: standard cells 2.523 mW against 123.775 mW at full load, 2.0% against 15%
-    PASS ratio_partial: standard cells 39.242 mW against 123.775 mW at full load, 31.7% against 40%
+    PASS ratio_idle: standard cells 2.752 mW against 124.005 mW at full load, 2.2% against 15%
+    PASS ratio_partial: standard cells 39.471 mW against 124.005 mW at full load, 31.8% against 40%
     PASS ir_ste_top_VDD: worst drop 10.70 mV (0.890% of 1.20 V) at full load, fed at 6 sources
     PASS scan_chains_ste_top: 2677 functional flops, each with a scan input and on one of 8 chains
       traced from input to output; 76 unused spare flops exempt and on no chain
@@ -65,6 +65,17 @@ load nothing, and the flat check then met 37 of 37 items. The other items::
     the spare check caught every fault of tests/cases/chain_plain_flop.txt
     the spare check caught every fault of tests/cases/spare_group_dropped.txt
     the decap table caught every fault of tests/cases/decap_none.def
+
+The power check first read its power from the hand-off netlists, which
+leave the decap out: standard-cell leakage 0.030 mW at full load, against
+the 0.120 mW that the sign-off command reads on the top's layout alone.
+``b16afc5`` takes the power from the stage netlists of the same layouts,
+which hold the decap and the fill, with the activity of the hand-off
+netlists; full load then reads 124.004 mW with 0.259 mW of leakage, idle
+2.752 mW (2.2%) and one lane 39.471 mW (31.8%). The timer books the
+decap's leakage in its clock-network group. ``b16afc5`` is the release
+commit, and the first clean run, started at ``7d7a5de``, was stopped for
+it in the lane's antenna stage.
 
 ``make handoff``: 50 files, the stand-alone constraint check 37 of 37,
 both bad cases caught, and the hold trace: func, worst hold from an input
@@ -131,6 +142,6 @@ Clean release run
 -----------------
 
 ``make signoff`` and then ``make handoff`` on a fresh clone of the release
-commit ``7d7a5de``, with an empty ``build/`` (a link to a new cache
+commit ``b16afc5``, with an empty ``build/`` (a link to a new cache
 folder), in a folder beside the project so that the lock check ran,
-started at 06:02 UTC.
+started at 06:10 UTC.

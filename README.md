@@ -14,7 +14,7 @@ store, gather, point table, drift correction and control. The design holds
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
 **Status: release 1.4 is built and checked on the working build, and its
-clean release run at the release commit `7d7a5de` is under way; this
+clean release run at the release commit `b16afc5` is under way; this
 README's figures are the working build's (`runs/signoff_release_1_4.rst`).**
 The lane is signed off on the working build, whole (SIGNOFF PASS, 29
 checks) and `--release` (30). The top's figures come from a sign-off run of
@@ -97,13 +97,13 @@ which the clean run makes.
 | Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.659 ns | `make flat-timing` |
 | Skew within clk_core across both levels | 0.7 ns | 0.436 ns | `make flat-timing` |
 | Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps; top in the clean run | signoff `clocks` |
-| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 123.8 mW, decap's 0.23 mW included | `make power-ratio` |
+| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 124.0 mW, the decap's 0.23 mW of leakage included | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
 | Ports cycle for cycle as release 1.3 | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist | `make port-trace`, `make flat-bench` |
-| Idle standard-cell power / full load | 15% | 2.52 / 123.8 mW = 2.0% | `make power-ratio` |
-| One lane tracking / full load | 40% | 39.2 / 123.8 mW = 31.7% | `make power-ratio` |
+| Idle standard-cell power / full load | 15% | 2.75 / 124.0 mW = 2.2% | `make power-ratio` |
+| One lane tracking / full load | 40% | 39.5 / 124.0 mW = 31.8% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,416, partial 39,098, full 45,494; lane full run 45,304 | `make power-ratio`, lane bench `full` |
 | Static IR drop, top, six TopMetal2 taps | 1.0% | in the clean run (1.3: 0.79%) | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.08% | signoff `ir` |
@@ -136,7 +136,7 @@ explains the sizing.
 ## Release 1.4 against 1.3
 
 The 1.3 column is the clean run of release 1.3. The 1.4 column is the
-working build of release 1.4 at `7d7a5de`.
+working build of release 1.4 (`b16afc5`).
 
 | Figure | Release 1.3 (`4062942`) | Release 1.4 |
 |---|---|---|
@@ -154,9 +154,10 @@ working build of release 1.4 at `7d7a5de`.
 | Insertion delay, skew (fast corner, flat) | 1.527, 0.286 ns | 1.387, 0.194 ns |
 | Latest arrival by branch, flat slow (gather, lanes, others) | 2.878, 2.839 to 2.868, 2.570 to 2.601 ns | 2.566, 2.638 to 2.659, 2.279 to 2.383 ns |
 | Port-register skew, top | 0.343 ns | in the clean run |
-| Standard cells at full load, idle, one lane | 123.3 mW, 2.1%, 31.8% | 123.8 mW, 2.0%, 31.7% |
+| Standard cells at full load, idle, one lane | 123.3 mW, 2.1%, 31.8% | 124.0 mW, 2.2%, 31.8% |
 | Sign-off power (top, lane) | 161.25, 36.14 mW | 161.65, 36.24 mW |
 | Leakage (top, lane, sign-off) | 0.008, 0.007 mW | 0.120, 0.036 mW |
+| Standard-cell leakage, flat at full load | 0.030 mW | 0.259 mW |
 | Static IR, lane sign-off | 0.03% | 0.08% |
 | Own IR map, top VDD at full load | 0.90% | 0.89% |
 | Stricter antenna deck, worst ratio (top stage, lane stage) | 179.2, 177.0 | 179.9, 177.1 |
@@ -183,9 +184,11 @@ Figures that are worse than in release 1.3, and their causes:
 - **Static IR in the lane, 0.08% against 0.03%**, at a clock leaf buffer
   on the lane's west edge between the window buffers, at the far end of
   its rail; the limit is 0.6%.
-- **Full-load power, 123.8 mW against 123.3 mW; leakage.** The decap leaks
-  0.23 mW over the whole design; the rest is the new clock tree and
-  repair.
+- **Full-load power, 124.0 mW against 123.3 mW; idle ratio 2.2% against
+  2.1%.** The decap leaks 0.23 mW over the whole design, which the idle
+  run feels most. The other 0.47 mW is switching power: 0.23 mW on the
+  combinational nets, 0.14 mW on the registers' and 0.23 mW on the clock
+  network's, against 0.15 mW less internal power in the tree.
 - **Stricter antenna deck, 179.9 against 179.2**, under the project's 180.
   The first round's 64 diodes rerouted two nets into new gates near 199,
   and a second round mended them. Each round costs a full reading of the
@@ -341,7 +344,7 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 ## What is open
 
-- **The clean release run of release 1.4** at `7d7a5de` was started from a
+- **The clean release run of release 1.4** at `b16afc5` was started from a
   fresh clone and had not ended when these figures were written; its
   verdicts go to `runs/signoff_release_1_4.rst`. The top's whole and
   release runs on the working build were not made, so the top's DRC, LVS,
