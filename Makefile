@@ -632,13 +632,16 @@ pictures: $(LANE_DIR)/final.def $(LANE_DIR)/ste_lane.lef $(CHECK_TOP_DIR)/final.
 # report. The top's two runs and the project's own checks then go side by
 # side on six cores each: they read the same layouts and write only to
 # their own folders, and decap made the top's DRC and antenna decks too
-# long to run them one after another.
+# long to run them one after another. Only one make at a time may look at
+# the stages' stamps, so the runs that go beside the own checks have no
+# prerequisites.
 PARALLEL_SIGNOFF_CORES := 6
 
 signoff:
 	$(MAKE) gds-lane views-lane
-	$(MAKE) -j 2 lane-runs top-layout
-	$(MAKE) -j 3 signoff-top top-release-run own-checks SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
+	$(MAKE) -j 2 lane-runs top-layout SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
+	$(MAKE) check-ir-taps
+	$(MAKE) -j 3 top-whole-run top-release-run own-checks SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
 	$(MAKE) pictures
 
 top-layout: gds-top views-top
@@ -646,19 +649,21 @@ top-layout: gds-top views-top
 own-checks:
 	$(MAKE) netlist-sims project-checks
 
-lane-runs:
-	$(MAKE) signoff-lane SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
-	$(MAKE) lane-release-run SIGNOFF_CORES=$(PARALLEL_SIGNOFF_CORES)
+lane-runs: signoff-lane
+	signoff run signoff/ste_lane.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_lane_release
 
 release-runs: lane-release-run top-release-run
 
 lane-release-run:
 	signoff run signoff/ste_lane.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_lane_release
 
-top-release-run: gds-top views-top check-ir-taps
+top-whole-run:
+	signoff run signoff/ste_top.toml -j $(SIGNOFF_CORES)
+
+top-release-run:
 	signoff run signoff/ste_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/ste_top_release
 
-.PHONY: signoff top-layout release-runs lane-runs lane-release-run top-release-run own-checks
+.PHONY: signoff top-layout release-runs lane-runs lane-release-run top-whole-run top-release-run own-checks
 
 # ---------------------------------------------------------------------------
 # HAND-OFF
