@@ -73,9 +73,8 @@ the 0.120 mW that the sign-off command reads on the top's layout alone.
 which hold the decap and the fill, with the activity of the hand-off
 netlists; full load then reads 124.004 mW with 0.259 mW of leakage, idle
 2.752 mW (2.2%) and one lane 39.471 mW (31.8%). The timer books the
-decap's leakage in its clock-network group. ``b16afc5`` is the release
-commit, and the first clean run, started at ``7d7a5de``, was stopped for
-it in the lane's antenna stage.
+decap's leakage in its clock-network group. The first clean run, started
+at ``7d7a5de``, was stopped for it in the lane's antenna stage.
 
 ``make handoff``: 50 files, the stand-alone constraint check 37 of 37,
 both bad cases caught, and the hold trace: func, worst hold from an input
@@ -141,7 +140,14 @@ into new gates near 199 and a second round of four diodes mended them.
 Clean release run
 -----------------
 
+The second clean run, at ``b16afc5``, stopped 19 minutes in: with the
+top's runs side by side, ``make signoff`` ran the lane's sign-off in a make
+of its own beside the make that built the top, and both rewrote the lane's
+synthesis stamp at once (``mv: cannot stat
+'build/flow/ste_lane/1_synth.stamp.new'``). ``e9700e0`` leaves one make
+at a time to look at the stamps.
+
 ``make signoff`` and then ``make handoff`` on a fresh clone of the release
-commit ``b16afc5``, with an empty ``build/`` (a link to a new cache
+commit ``e9700e0``, with an empty ``build/`` (a link to a new cache
 folder), in a folder beside the project so that the lock check ran,
-started at 06:10 UTC.
+started at 06:42 UTC.

@@ -14,7 +14,7 @@ store, gather, point table, drift correction and control. The design holds
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
 **Status: release 1.4 is built and checked on the working build, and its
-clean release run at the release commit `b16afc5` is under way; this
+clean release run at the release commit `e9700e0` is under way; this
 README's figures are the working build's (`runs/signoff_release_1_4.rst`).**
 The lane is signed off on the working build, whole (SIGNOFF PASS, 29
 checks) and `--release` (30). The top's figures come from a sign-off run of
@@ -136,7 +136,7 @@ explains the sizing.
 ## Release 1.4 against 1.3
 
 The 1.3 column is the clean run of release 1.3. The 1.4 column is the
-working build of release 1.4 (`b16afc5`).
+working build of release 1.4 (`e9700e0`).
 
 | Figure | Release 1.3 (`4062942`) | Release 1.4 |
 |---|---|---|
@@ -344,7 +344,7 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 ## What is open
 
-- **The clean release run of release 1.4** at `b16afc5` was started from a
+- **The clean release run of release 1.4** at `e9700e0` was started from a
   fresh clone and had not ended when these figures were written; its
   verdicts go to `runs/signoff_release_1_4.rst`. The top's whole and
   release runs on the working build were not made, so the top's DRC, LVS,
