@@ -438,3 +438,14 @@ own in this folder.
      - 26,978 + 650 spares, 18,556 + 912 spares
      - 10,425,274 (top die)
      - signoff_release_1_4.rst
+   * - release 1.4, clean make signoff and make handoff at e9700e0
+     - both
+     - sign-off, release, hand-off
+     - +0.730 (top), +1.400 (lane), +0.813 (flat)
+     - 0
+     - +0.095 (top), +0.066 (flat)
+     - 0
+     - 0
+     - 26,978 + 650 spares, 18,556 + 912 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_4.rst

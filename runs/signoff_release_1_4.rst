@@ -149,5 +149,44 @@ at a time to look at the stamps.
 
 ``make signoff`` and then ``make handoff`` on a fresh clone of the release
 commit ``e9700e0``, with an empty ``build/`` (a link to a new cache
-folder), in a folder beside the project so that the lock check ran,
-started at 06:42 UTC.
+folder), in a folder beside the project so that the lock check ran. Both
+ran from start to end without a stop: ``make signoff`` from 06:42:42 to
+09:09:49 UTC (2 h 27 min), ``make handoff`` to 09:20:40 (10.9 min).
+Later commits change only records, documents and pictures.
+
+Verdicts::
+
+    signoff run signoff/ste_lane.toml -j 6
+      PASS  drc          3 of 3 items passed, 1416 s
+      PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ste_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/ste_lane.toml --release -j 6 --out build/signoff/ste_lane_release
+    SIGNOFF PASS ste_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/ste_top.toml -j 6            (beside the release run and the own checks)
+      PASS  drc          3 of 3 items passed          (the kit's extra rules included)
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  goals        3 of 3 items passed, 0 s
+      PASS  faults       6 of 6 items passed, 138 s
+      PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS ste_top: 32 passed; not applicable: frozen, rebuilt
+    signoff run signoff/ste_top.toml --release -j 6 --out build/signoff/ste_top_release
+    SIGNOFF PASS ste_top: 32 passed; not applicable: frozen, rebuilt
+    make netlist-sims       9 passed, 0 failed   (scan 53 chains, four-state 17, BIST 6 items)
+    make project-checks    17 passed, 0 failed   (flat timing 37 of 37, power 13 of 13, targets 16 of 17 with the zero-motion MISS)
+    make handoff           rc 0: 50 files, stand-alone constraint check 37 of 37, both bad cases caught
+
+Figures of the top's whole run::
+
+    setup_slack_ns=0.7298 hold_slack_ns=0.0952 power_mw=161.65 wire_length_um=3.0462e+06
+    placed_cells=19468 clock_slew_ps=87.4 port_skew_ns=0.147 clock_latency_ns=2.301
+    ir: VDD 0.79 % (9.49 mV), VSS 0.73 % (8.78 mV); lane: VDD 0.08 %, VSS 0.03 %
+    mutants (release): all 93.333 %, control 80 %; coverage: lines 98.93 %
+
+Port-register skew is 0.147 ns against release 1.3's 0.343 ns and release
+1.2's 0.196 ns. The clean run's lane GDS equals the working build's record
+for record but for the time stamps (``scripts/gds_same.py``: 4,086,048
+records), and the top's final DEF equals the working build's. The lane's
+antenna stage took 1,000 s, the top's 4,715 s (1,720, 1,520 and 1,475 s of
+deck). The top's two DRC runs side by side took 1,674 and 2,785 s. The IR
+pictures of the top and ``runs/power_reports.rst`` are those of the
+clean run; the other pictures equal the working build's.
