@@ -23,10 +23,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # RESETS
 # rst_core_n is asserted asynchronously and reaches only its two-flop reset
-# synchronizer, or the flops straight through the bypass in test mode, so its
-# delay is bounded to one clk_core period.
+# synchronizers, one on each clock, or the flops straight through the bypass in
+# test mode, so its delay is bounded to one clk_core period.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_core_n]
-# Its removal against clk_core is random by nature and the synchronizer absorbs it.
+# Its removal against either clock is random by nature and the synchronizers absorb it.
 set_false_path -hold -from [get_ports rst_core_n]
 # hresetn is asserted asynchronously and reaches only its two-flop reset
 # synchronizer, or the flops straight through the bypass in test mode, so its

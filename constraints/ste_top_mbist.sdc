@@ -22,9 +22,10 @@ source [file join [file dirname [info script]] ste_top_common.sdc]
 
 # RESETS
 # rst_core_n is asserted asynchronously and reaches only its two-flop reset
-# synchronizer, so its delay is bounded to one clk_core period.
+# synchronizers, one on each clock, so its delay is bounded to one clk_core
+# period.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_core_n]
-# Its removal against clk_core is random by nature and the synchronizer absorbs it.
+# Its removal against either clock is random by nature and the synchronizers absorb it.
 set_false_path -hold -from [get_ports rst_core_n]
 # hresetn is asserted asynchronously and reaches only its two-flop reset
 # synchronizer, so its delay is bounded to one clk_core period.
