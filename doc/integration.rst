@@ -169,8 +169,8 @@ period, and the resets 16 ns as inputs of their own domains.
 =========================== ================ ========= ============
 Chains                      ``scan_in``      Clock     Flops
 =========================== ================ ========= ============
-Top, 0 to 6                 bits 6:0         clk_core  365 or 366
-Top, hclk chain             bit 7            hclk      93
+Top, 0 to 6                 bits 6:0         clk_core  369 or 370
+Top, hclk chain             bit 7            hclk      95
 Lane l (0 to 3), 0 to 8     bits 9l+16:9l+8  clk_core  566 or 567
 =========================== ================ ========= ============
 
@@ -190,7 +190,8 @@ driven over the bus:
 #. Write 0x2 to COMMAND (0x008), which sets BIST_START.
 #. Poll STATUS (0x00C) until BIST_DONE (bit 3) is 1. A run takes about
    10,300 clk_core cycles. BIST_REFUSED (bit 5) set instead means that the
-   core was not idle, and nothing else happened.
+   core was not idle, and nothing else happened. BIST_DONE is set once the
+   macros are tested. The seed follows, with STATUS.BUSY at 1.
 #. Read BIST_RESULT (0x024).
 
 ============= ================================================

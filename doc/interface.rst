@@ -69,6 +69,9 @@ marks the frame as an R-wave frame, and TUSER on any other beat is ignored.
   writer's clock gate opens on TVALID, and for at least the two cycles after
   each TLAST beat.
 
+Between frames TREADY waits for TVALID. Beyond that, TREADY is low only in
+these cases, while BIST runs, and in reset.
+
 Frame pairs
 -----------
 
@@ -98,15 +101,19 @@ position alike, at::
     x = clamp(x0 + (i mod C) * sx, 8, 104)
     y = clamp(y0 + (i div C) * sy, 8, 104)
 
-with C = 0 read as 1. The grid registers are staged. Writing 1 to
-``COMMAND.COMMIT`` applies all of them together at the next pair boundary,
-that is when no pair is being tracked, or else once every result of the
-pair in progress is in the point table and any drift pass it starts has
-ended. The commit then seeds points 0 to N-1 (position and start position),
-clears their residual sums, restarts the pair numbering at 0 and ends the
-running cardiac cycle. The frame last stored stays in the store as frame n
-of the next pair. After ``rst_core_n`` the active and staged grids
-are all zero, so N is 0 and nothing is tracked until a commit.
+with C = 0 read as 1. The grid registers are staged, and read back the
+staged values. Writing 1 to ``COMMAND.COMMIT`` applies all of them together
+at the next pair boundary, that is when no pair is being tracked, or else
+once every result of the pair in progress is in the point table and any
+silent or drift pass has ended. A frame stored meanwhile is stored while the
+commit is pending. The commit then seeds points 0 to N-1 (position and start
+position), clears their residual sums, restarts the pair numbering at 0 and
+ends the running cardiac cycle. The frame last stored stays in the store as
+frame n of the next pair. A pair already issued to the gather is tracked on
+the old grid. A pair formed but not yet issued is not tracked, and its
+second frame becomes frame n of the first pair on the new grid. After
+``rst_core_n`` the active and staged grids are all zero, so N is 0 and
+nothing is tracked until a commit.
 
 A pair with N = 0 emits no records.
 
@@ -160,8 +167,10 @@ Drift correction
 
 A cardiac cycle runs from one R-wave frame to the next. Its pair count F
 counts the pairs whose results are all in since the cycle started, and
-saturates at 127. No cycle runs after a reset, a seed, a BIST run or RUN
-falling, until the next R-wave frame.
+saturates at 127. F reads 0 while no cycle runs. No cycle runs after a
+reset, a seed, a BIST run or RUN falling, until the next R-wave frame. An
+R-wave frame stored before RUN falls starts no cycle after it, neither at
+the end of its pair nor by its silent pass.
 
 - When the first frame after a reset, a BIST run or RUN rising is an R-wave
   frame, a cycle starts with a silent pass, as soon as every earlier pair
@@ -240,8 +249,9 @@ the hclk domain with no wait state, also while the core is in reset. Only 32-bit
 An access with ``hsize`` other than 2 or an unaligned address gets an ERROR
 response. Unused addresses read 0 and ignore writes. ``ID`` lives in the
 hclk domain. All other registers live in the clk_core domain and are reached
-through a request and acknowledge handshake, so such an access takes about
-ten hclk cycles of wait states.
+through a request and acknowledge handshake, so such an access takes four
+or five hclk cycles of wait states at the rated clocks, and up to seven when
+it follows another core-register access within two hclk cycles.
 
 ======= ============== ==== ================================================== =========
 Address Name           Type Fields                                             Reset
@@ -261,6 +271,9 @@ Address Name           Type Fields                                             R
 0x034   RESIDUAL_LIMIT RW   4:0 L                                              0x00000010
 0x038   RESIDUAL_COUNT RO   9:0 LAST, 25:16 LIVE                               0
 ======= ============== ==== ================================================== =========
+
+Bits not in the table read 0. A write to a read-only register is ignored,
+and takes a core register's wait states, or none for ID.
 
 STATUS bits: 0 BUSY (a frame is being written or a point is in flight or a
 pass is running), 1 COMMIT_PENDING, 2 BIST_BUSY, 3 BIST_DONE, 4 BIST_FAIL
@@ -287,16 +300,15 @@ software judge a pair's tracking quality without reading its records.
   with N = 0 sets LAST to 0.
 - A pair ends in the clk_core cycle in which FRAMES' pairs completed counts
   it (the count itself saturates, the end of a pair always moves LAST). This
-  is before the pair's TLAST record leaves on ``m_axis_disp``, so a read
-  issued after that record reads the pair's LAST.
+  is before the pair's TLAST record leaves on ``m_axis_disp``, and at most
+  three of its records have then yet to leave. A read issued after that
+  record therefore reads the pair's LAST.
 - ``rst_core_n`` sets L to 16 and both counts to 0. ``CLEAR_COUNTERS``
   clears LAST and LIVE and leaves L. Nothing else changes the counts:
   ``hresetn``, RUN cleared, a commit, and a BIST start accepted or refused
   leave them. A pair in flight when RUN is cleared still completes and
   counts, and a commit or an accepted BIST start waits for an idle core,
   where LIVE is 0 already.
-- A write to RESIDUAL_COUNT is taken with the wait states of a core
-  register and ignored.
 
 Where requests meet
 -------------------
@@ -321,19 +333,24 @@ Where requests meet
   counts a drift pass when it starts. Silent passes are not counted.
 - A frame stored while a commit is pending becomes frame n of the first pair
   on the new grid, and the pair that it would have closed on the old grid is
-  not tracked. STATUS.BUSY is 1 while the commit seeds the points.
+  not tracked. STATUS.BUSY is 1 while the commit seeds the points. A seed
+  takes about one clk_core cycle a point, and a silent pass about six.
 - IDLE_CYCLES counts, in each cycle, the idle engines of every lane that
   holds a point (a window load sent and its result not yet taken), so it
   does not move while the engine has no point in flight.
 - BIST_START is accepted only when the core is idle: no frame being written,
-  no point in flight, no pair waiting to start, no pass running and no
-  commit pending. Otherwise the
-  request sets STATUS.BIST_REFUSED and nothing else. An accepted start clears
-  BIST_DONE, BIST_REFUSED and BIST_RESULT, holds TREADY low, tests all 17
-  macros, then sets BIST_DONE and BIST_RESULT. BIST overwrites the frame
-  store and the point table, so afterwards both frame slots are empty, the
-  next frame is the first, the points are seeded again from the active grid
-  and a new cardiac cycle starts at the next R-wave.
+  no point in flight, no pair waiting to start, no pass running, no commit
+  pending, no seed running and no BIST running. Otherwise the request sets
+  STATUS.BIST_REFUSED and nothing else. A frame is being written from its
+  first beat taken. A BIST start accepted while a first beat waits at
+  TVALID holds that beat until BIST ends.
+- An accepted BIST start clears BIST_DONE, BIST_REFUSED and BIST_RESULT,
+  holds TREADY low and tests all 17 macros. BIST_DONE is set once the
+  macros are tested, and BIST_RESULT then holds their outcome. The seed
+  follows, with STATUS.BUSY at 1 from the next clk_core cycle. BIST
+  overwrites the frame store and the point table, so afterwards both frame
+  slots are empty, the next frame is the first, the points are seeded again
+  from the active grid and a new cardiac cycle starts at the next R-wave.
 - Frame writes and gather reads never meet in a bank, because the gather
   reads only full slots and the writer writes only a free one.
 - Point table accesses. The accumulator, the drift pass and the seed have
@@ -381,10 +398,12 @@ ignores a transfer whose address phase comes earlier (``hreadyout`` high,
 served. One to a core register then waits until the core has dropped its
 side of the last handshake.
 
-The bus side learns that the core has left reset through a synchronizer.
-An access to a core register whose address phase comes in the first five
-hclk cycles after ``rst_core_n`` ends may therefore still get an ERROR
-response, and every later one is served. ID is served throughout.
+The bus side keeps its own copy of ``rst_core_n``, which falls with it and
+is released through an hclk synchronizer, and then waits for the core's
+ready flag to cross. An access to a core register whose address phase comes
+in the first five hclk cycles after ``rst_core_n`` ends may therefore still
+get an ERROR response, and every later one is served. ID is served
+throughout. A read that ends OKAY returns a value that the register held.
 
 Memory BIST
 -----------

@@ -223,9 +223,13 @@ clk_core domain. An access sends a request with held address and data
 through a two-flop synchronizer, the core acts on it and raises an
 acknowledge, which comes back the same way. The held data has no reset and
 loads only on a write. After ``hresetn`` the bus side waits for the
-acknowledge to fall before its next request. The core's reset state reaches
-the bus side through a synchronizer, and an access that sees it ends with
-ERROR.
+acknowledge to fall before its next request. The bus side holds its own
+copy of ``rst_core_n``, asserted with it and released through an hclk
+synchronizer. A core access whose address phase or wait states see the copy
+low ends with ERROR before any acknowledge is taken, and so does one whose
+address phase comes before the core's ready flag has crossed. The core's
+read data register has no reset, so a core reset in the middle of a read
+never hands the bus side bits on their way to 0.
 
 Residual counters
 ~~~~~~~~~~~~~~~~~
@@ -266,7 +270,8 @@ Clocks
   or a round have gates of their own, below the lane's root gate (next
   section). No other gate is inferred by synthesis.
 - Each reset is asserted asynchronously and released through a synchronizer
-  of its own domain. The synchronizers are bypassed in test mode.
+  of its own domain, and ``rst_core_n`` through a second one on hclk for the
+  bus side's view of the core. The synchronizers are bypassed in test mode.
 
 Register clock gates in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,7 +329,8 @@ chain. Clock gates are the kit's test-enabled latch gates, opened by
 Throughput
 ----------
 
-With E = ``LANE_ENGINES``, a lane spends on each point:
+With E = ``LANE_ENGINES``, a lane spends on each point at steady state,
+with both buffers kept full:
 
 ========================================== =========================
 Item                                       Cycles
@@ -338,14 +344,13 @@ Target, 37,000 / PEs across four lanes     4 x 37,000 / (17 E) = 8706 / E
 ========================================== =========================
 
 ``LANE_ENGINES`` is 3 (51 PEs a lane), set from the first synthesis as the
-floorplan note explains. The target is then 2902 cycles a point for each
-lane. With both buffers kept full the lane's unit bench measures about 2913
-cycles a point at E = 3 with no vertical motion, and 2188 at E = 4 with no
-vertical motion (2060 with a vertical motion of 2), against 2176.5. The
-zero-motion case therefore misses by about 0.4 to 0.5% at either setting,
-and each pixel of vertical motion saves 256 / E cycles. The target is
-measured on the workload below, a frame pair of moving tissue, and the
-zero-motion figure is reported beside it.
+floorplan note explains, and the target and the figures of this section
+are given for that setting. The target is then 2902 cycles a point for
+each lane, or 725.5 across four lanes. With no vertical motion a lane
+takes about 2907 cycles a point, 0.2% over the target, and each pixel of
+vertical motion saves 256 / E cycles. The target is measured on the
+workload below, a frame pair of moving tissue, and the zero-motion figure
+is reported beside it.
 
 Measuring the time per point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,6 +381,8 @@ Figure                                              Run        Lanes Points
 ``partial_point_cycles``                            partial    1     12
 ``table_point_cycles``, ``table_pair_point_cycles`` throughput 4     512
 =================================================== ========== ===== ======
+
+``partial_point_cycles`` is reported and held to no figure.
 
 The throughput run tracks the workload pair on the full point table (512
 points at origin (8, 8), spacing (3, 6), 32 columns). It takes about
