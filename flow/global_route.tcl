@@ -117,11 +117,16 @@ global_route -end_incremental
 lassign [read_overflow $congestion_file] overflow edges
 report_to 10_global_route.rpt "overflow after repair: $overflow tracks on $edges gcell edges"
 
-# The incremental pass routes the repaired nets around all the others, and
-# in the top it left a single track over at the edge of a bank or the point
-# table. A whole second pass, with three times the default rounds of rip-up,
-# spreads every net again.
-if {$overflow > 0} {
+# Detailed routing starts only from routes that fit, or, in the top, that
+# miss by a few single tracks in gcells that a macro half covers, which it
+# clears.
+set overflow_allowed [expr {$::env(LEVEL) eq "lane" ? 0 : 4}]
+
+# The incremental pass routes the repaired nets around all the others. Where
+# it leaves more than the allowance, a whole second pass, with three times
+# the default rounds of rip-up, spreads every net again. It runs only then,
+# since in the top it can end with more tracks over than it started with.
+if {$overflow > $overflow_allowed} {
   file delete -force $congestion_file
   global_route -congestion_report_file $congestion_file -allow_congestion -congestion_iterations 150 -verbose
   lassign [read_overflow $congestion_file] overflow edges
@@ -141,12 +146,6 @@ report_to 10_global_route.rpt "global routes, after repair"
 report_corner_figures 10_global_route
 report_cell_figures 10_global_route
 
-# Detailed routing starts only from routes that fit, or that miss by a few
-# single tracks. In the top the second pass keeps one track over at the
-# point table's north-west corner and one at the row of tie cells above a
-# bank's mask pins, gcells that the macro half covers, and the detailed
-# route clears both.
-set overflow_allowed [expr {$::env(LEVEL) eq "lane" ? 0 : 4}]
 if {$overflow > $overflow_allowed} {
   write_db $::env(RESULTS_DIR)/10_global_route_overflow.odb
   error "global routes overflow by $overflow tracks after repair, see 10_congestion.rpt"
