@@ -2,8 +2,9 @@
 
 Run as: klayout -zz -r scripts/cell_gates.py -rd gds=CELLS.gds -rd out=TABLE
 A pin's gates are the channels (GatPoly over Activ) of every polysilicon
-finger that a contact joins to the pin's labelled Metal1. The table holds
-one line a channel, in microns from the cell's origin.
+finger joined to the pin's labelled Metal1, directly or through Metal1
+jumpers between fingers, by contacts off Activ. The table holds one line a
+channel, in microns from the cell's origin.
 """
 import os
 import sys
@@ -41,8 +42,17 @@ for cell in layout.each_cell():
             continue
         point = shape.text.trans.disp
         probe = pya.Region(pya.Box(point.x - 1, point.y - 1, point.x + 1, point.y + 1))
+        # A finger can reach further gates through a Metal1 jumper, as
+        # RESET_B does in the scan flop, so the net is grown to its closure.
         pin_metal = metal.interacting(probe)
-        fingers = poly.interacting(contacts.interacting(pin_metal).not_interacting(activ))
+        gate_contacts = contacts.not_interacting(activ)
+        fingers = pya.Region()
+        while True:
+            grown_fingers = poly.interacting(gate_contacts.interacting(pin_metal))
+            grown_metal = (pin_metal + metal.interacting(gate_contacts.interacting(grown_fingers))).merged()
+            if grown_fingers.count() == fingers.count() and grown_metal.count() == pin_metal.count():
+                break
+            fingers, pin_metal = grown_fingers, grown_metal
         for gate in (fingers & activ).each():
             box = gate.bbox()
             lines.append(f"{cell.name}\t{shape.text.string}\t{box.left * layout.dbu:.3f}\t{box.bottom * layout.dbu:.3f}"
