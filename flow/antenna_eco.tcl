@@ -72,10 +72,12 @@ proc measure_ratios {name} {
 # GATES TO PINS
 # A gate of the table is the channel under a polysilicon finger, in
 # microns. Its cell is the instance whose outline holds the gate's centre.
-# The kit's cell layouts give each input pin's channels, and the centre,
-# taken back into the cell's own frame, falls in one of them. A memory has
-# no such table. Instances are binned on a 20 um grid for the look-up.
-exec klayout -zz -r $::env(CELL_GATES_SCRIPT) -rd gds=$::env(CELL_GDS) -rd out=$eco_dir/cell_gates.tsv \
+# The kit's cell and memory layouts give each input pin's channels, and the
+# centre, taken back into the cell's own frame, falls in one of them.
+# Instances are binned on a 20 um grid for the look-up.
+set macro_gds [lsearch -all -inline -not -exact $::env(CELL_GDS_FILES) $::env(CELL_GDS)]
+exec klayout -zz -r $::env(CELL_GATES_SCRIPT) -rd gds=$::env(CELL_GDS) -rd macro_gds=$macro_gds \
+  -rd out=$eco_dir/cell_gates.tsv \
   > $eco_dir/cell_gates.log 2>@1
 array set channels {}
 set channel [open $eco_dir/cell_gates.tsv]
@@ -178,14 +180,13 @@ proc gate_pin {gate} {
       }
       return [list $inst $iterm channel]
     }
-    if {[info exists ::channels([[$inst getMaster] getName])]} {
+    if {[info exists ::channels([[$inst getMaster] getName])] && ![[$inst getMaster] isBlock]} {
       return [list $inst NULL none]
     }
-    # A memory's input gate usually lies beside its pin, so the nearest input
-    # pin is tried first. Where a diode there left the gate's ratio as it
-    # was, the next round takes, of the pins not tried, the one whose net
-    # carries the most wire on the layer that the deck names as the gate's
-    # worst, since the memory's select gates lie far inside.
+    # A memory gate that its table does not hold is tried at the nearest input
+    # pin first. Where a diode there left the gate's ratio as it was, the
+    # next round takes, of the pins not tried, the one whose net carries the
+    # most wire on the layer that the deck names as the gate's worst.
     set key "[$inst getName] $x1 $y1"
     set tried [expr {[info exists ::tried($key)] ? $::tried($key) : {}}]
     set best NULL

@@ -1,10 +1,12 @@
 """Gate channels of each standard cell by input pin, from the kit's cell GDS.
 
 Run as: klayout -zz -r scripts/cell_gates.py -rd gds=CELLS.gds -rd out=TABLE
+  [-rd macro_gds="MACRO.gds ..."]
 A pin's gates are the channels (GatPoly over Activ) of every polysilicon
 finger joined to the pin's labelled Metal1, directly or through Metal1
-jumpers between fingers, by contacts off Activ. The table holds one line a
-channel, in microns from the cell's origin.
+jumpers between fingers, by contacts off Activ. A memory's pins are traced
+through its whole layout up to Metal4 by netlist extraction. The table
+holds one line a channel, in microns from the cell's origin.
 """
 import os
 import sys
@@ -61,6 +63,52 @@ for cell in layout.each_cell():
 if not lines:
     print(f"no gate found in {gds}")
     sys.exit(1)
+
+# MEMORIES
+# A memory's input reaches its gates through every metal up to its pins on
+# Metal4, and its labels name buses as A_ADDR<5>, the LEF as A_ADDR[5].
+CONDUCTORS = [(5, 0), (6, 0), (8, 0), (19, 0), (10, 0), (29, 0), (30, 0), (49, 0), (50, 0)]
+LABELS = {(8, 0): (8, 25), (10, 0): (10, 25), (30, 0): (30, 25), (50, 0): (50, 25)}
+
+for path in globals().get("macro_gds", "").split():
+    macro_layout = pya.Layout()
+    macro_layout.read(path)
+    name = os.path.splitext(os.path.basename(path))[0]
+    macro = macro_layout.cell(name)
+    if macro is None:
+        print(f"no cell {name} in {path}")
+        sys.exit(1)
+    extractor = pya.LayoutToNetlist(pya.RecursiveShapeIterator(macro_layout, macro, []))
+    shapes = {key: extractor.make_layer(macro_layout.layer(*key), f"l{key[0]}_{key[1]}") for key in CONDUCTORS + [ACTIV]}
+    channels = shapes[GATPOLY] & shapes[ACTIV]
+    poly_wire = shapes[GATPOLY] - shapes[ACTIV]
+    stack = [poly_wire] + [shapes[key] for key in CONDUCTORS[1:]]
+    for lower, upper in zip(stack, stack[1:]):
+        extractor.connect(lower)
+        extractor.connect(upper)
+        extractor.connect(lower, upper)
+    extractor.connect(channels)
+    extractor.connect(channels, poly_wire)
+    for metal, text in LABELS.items():
+        index = macro_layout.find_layer(*text)
+        if index is not None:
+            extractor.connect(shapes[metal], extractor.make_text_layer(index, f"t{text[0]}"))
+    extractor.extract_netlist()
+    circuit = extractor.netlist().circuit_by_name(name)
+    count = 0
+    for net in circuit.each_net():
+        pin = net.name
+        if not pin or pin.rstrip("!") in SUPPLIES or pin.startswith("VDD"):
+            continue
+        pin = pin.replace("<", "[").replace(">", "]")
+        for gate in extractor.shapes_of_net(net, channels, True).each():
+            box = gate.bbox()
+            lines.append(f"{name}\t{pin}\t{box.left * macro_layout.dbu:.3f}\t{box.bottom * macro_layout.dbu:.3f}"
+                         f"\t{box.right * macro_layout.dbu:.3f}\t{box.top * macro_layout.dbu:.3f}")
+            count += 1
+    if not count:
+        print(f"no pin gate found in {path}")
+        sys.exit(1)
 os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
 with open(out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
