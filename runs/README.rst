@@ -449,3 +449,36 @@ own in this folder.
      - 26,978 + 650 spares, 18,556 + 912 spares
      - 10,425,274 (top die)
      - signoff_release_1_4.rst
+   * - release 1.5 working build, top at 5670145
+     - top
+     - global route
+     - +0.310 (flow)
+     - 0
+     - +0.120 (flow)
+     - 13 after the whole second pass (1 before it)
+     - -
+     - 18,244 + 888 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_5.rst
+   * - release 1.5 working build, top at ba19f42
+     - top
+     - antenna stage, stopped
+     - +0.931 (flow, extracted)
+     - 0
+     - +0.096 (flow)
+     - 1
+     - 0
+     - 18,309 + 888 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_5.rst
+   * - release 1.5, clean make signoff at c1bd672
+     - both
+     - sign-off, project checks, hand-off; top FAIL
+     - +0.794 (top func), -12.605 (top shift), +1.400 (lane), +0.931 (flat func)
+     - 0 (func); 1,023 (shift)
+     - +0.083 (top), +0.066 (flat)
+     - 1
+     - 0
+     - 27,628 lane with spares, 18,382 + 888 spares top
+     - 10,425,274 (top die)
+     - signoff_release_1_5.rst

@@ -13,12 +13,38 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.4 is signed off by one clean release run at its
+**Status: release 1.5 is not signed off.** It repairs two faults of the
+top's control logic: a core-register access cut by `rst_core_n` now ends
+with ERROR, and RUN falling drops every cycle start still pending
+(`runs/signoff_release_1_5.rst`). The top was laid out again; the lane is
+release 1.4's, its layout and views unchanged. The clean release run at
+`c1bd672` gave `ste_lane` SIGNOFF PASS on its whole run and on `--release`
+(30 and 30), and `ste_top` SIGNOFF FAIL on both (29 passed), with every
+netlist simulation and 15 of 17 project checks passing:
+
+- `slack` and the flat timing check in shift: `rst_core_n`, which now also
+  feeds the bus side's copy of the core reset, was timed against clk_core
+  alone, so the one-period bound between the clocks cut the tester's 16 ns
+  (-12.605 ns). `7f6b673` mends the constraints; on that run's layout the
+  sign-off command's slack check then passes 72 of 72 and the flat check
+  37 of 37. No clean run has been made with it.
+- `electrical`: the A_BIST_WEN pins of banks 0 and 1 reach 0.658 ns slew
+  against 0.595 ns, behind one `buf_4` driving three banks. Not mended.
+- `record`: the top's record still holds release 1.4's layout.
+- The stricter antenna deck reads 186.2 against the project's 180 on the
+  merged top. `e914d74` gives the antenna stage a gate table for the
+  memories, whose gates it had mapped to the wrong pins for two rounds;
+  no clean run has been made with it.
+
+The open items stand in `signoff/pending`. Release 1.4 remains the last
+signed-off release.
+
+Release 1.4 is signed off by one clean release run at its
 release commit `e9700e0`: `ste_lane` and `ste_top` SIGNOFF PASS on their
 whole runs (30 and 32 checks, with the kit's extra DRC rules) and on
 `--release` (30 and 32), every project check passing except the
 zero-motion figure, which is reported, not held (DR-1), and `make
-handoff` completing (`runs/signoff_release_1_4.rst`).** Its `make signoff`
+handoff` completing (`runs/signoff_release_1_4.rst`). Its `make signoff`
 took 2 h 27 min on a fresh clone with an empty `build/`, and gave the same
 layouts and figures as the working build. Release 1.4 is a new base for both levels, built for a
 metal-only change; function, RTL, ports, clocks, modes and outlines are
@@ -86,7 +112,9 @@ the same values as in release 1.0 in all twelve runs of the bench
 Figures are from the clean release run of `e9700e0`
 (`runs/signoff_release_1_4.rst`): the sign-off command's whole and release
 runs of both levels, the project's own checks and `make handoff`. The
-working build gave the same figures.
+working build gave the same figures. They are release 1.4's, the last
+signed-off layout. The figures of release 1.5's run at `c1bd672`, which
+misses the targets listed above, are in `runs/signoff_release_1_5.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -347,15 +375,33 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 ## What is open
 
+- Release 1.5's top is not signed off (status above): the A_BIST_WEN
+  slew at banks 0 and 1, the top's record, and the stricter antenna figure
+  (186.2) miss in the run at `c1bd672`, and the shift constraints and the
+  antenna stage's memory table of `7f6b673` and `e914d74` have had no clean
+  run. The flow's final stage lists a limit miss but does not fail on it.
+- The slave samples its copy of the core reset, which falls
+  asynchronously to hclk, in the flops of its state and response. A fall
+  inside the setup window of the edge at which an access would end OKAY
+  can leave those flops on different sides. No reset-domain crossing
+  analysis was run.
+- The bench's `limits` run fails at seed 2, on release 1.4's RTL as on
+  1.5's ("a noise pair at L = 2 counts results before the pair with N =
+  0"); sign-off runs seed 1. Not traced.
+- The `resets` run's sweep of `rst_core_n` over core-register accesses
+  checks its own reach (falls before, in and after each access, each hclk
+  cycle hit), and those checks were never seen failing on a bad input. The
+  reference model cannot take back the drift pass of a pair with N = 0,
+  so the bench never clears RUN with one in flight.
 - The top's whole and release runs were not made on the working build,
   only in the clean run; the record was renewed from a `--record` run of
   the checks that give its figures.
 - Top hold fell to +0.095 ns from +0.121 ns and the hand-off's input hold
   to +0.038 ns, on the scan input of chain 0 into bank 0's output
   register (above). Neither was repaired for this release.
-- The top's spares take 4.0% of its cell area, over the 1% to 2% that the
-  plan starts from, since its 2,677 registers are spread from the bank
-  channels to the clock root.
+- The top's spares take 4.0% of its cell area (3.9% in release 1.5's
+  run), over the 1% to 2% that the plan starts from, since its 2,677
+  registers are spread from the bank channels to the clock root.
 - The flat timing check's parasitics item now leaves out drivers that
   load nothing (2,944 open outputs of spare cells); a bad input that
   fails the new split has not been written.
