@@ -7,7 +7,8 @@ source $::env(FLOW_DIR)/corners.tcl
 # gate's cumulative ratio from this level's own GDS, the top's with the
 # lanes merged in. A gate at or over the limit gets a diode beside its pin
 # (the deck prints a tenth, so 180.0 may lie just over), the touched nets
-# are routed again by an incremental round, and the ratios are read again.
+# are routed again by an incremental round, the slew, capacitance and hold
+# misses of the new routes are repaired, and the ratios are read again.
 # Gates inside a lane are the lane's stage's and are only listed here. No
 # repair or hold fix may follow this stage.
 
@@ -369,6 +370,14 @@ proc repair_round {round gates} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer $::top_layer \
     -output_drc $::env(RESULTS_DIR)/13_antenna_eco_drc.rpt -verbose 1
+  # A round's routes can run far from the ones they replace: in release 1.5's
+  # top one net to three banks' A_BIST_WEN grew from 668 to 1,548 um and its
+  # slew from 0.30 to 0.64 ns. The misses are mended on the extracted routes
+  # before the fill goes back and the ratios are read again. The lane's
+  # rounds have left no miss, and its layout stays as released.
+  if {$::env(LEVEL) eq "top"} {
+    repair_routed $::env(RCX_RULES) $::hold_margin
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
