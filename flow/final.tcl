@@ -38,3 +38,10 @@ with_output_to_variable paths {
   report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 }
 report_to final.rpt $paths
+
+# Sign-off's electrical check holds the same limits an hour later, so a pin
+# over its limit stops the flow here.
+set over [regexp -all -line {\(VIOLATED\)} $limits]
+if {$over} {
+  error "$over pins over their slew, capacitance or fanout limit in the final database, see final.rpt"
+}
