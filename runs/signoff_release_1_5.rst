@@ -137,10 +137,17 @@ among them. Release 1.5 is therefore not signed off. The causes:
   command's slack check then passes 72 of 72 (setup +0.794 ns, hold
   +0.083 ns) and the flat timing check 37 of 37 (shift setup +3.202 ns).
 - **Slew at two memory pins.** ``rebuffer4066``, an ``sg13g2_buf_4`` at
-  (452.6, 733.3) um, drives A_BIST_WEN of banks 0, 1 and 2 over about
-  700 um. The flow's final stage already listed both pins (``0.595 0.643
-  -0.047 (VIOLATED)``) but does not fail on them, and the routed repair
-  left them. Not mended.
+  (452.6, 733.3) um, drives A_BIST_WEN of banks 0, 1 and 2. After the
+  detailed route its net was 668 um long with 0.301 ns at bank 0; the
+  antenna stage's rounds rerouted it to 1,548 um and 0.643 ns, and the
+  stage runs no repair. The flow's final stage listed both pins (``0.595
+  0.643 -0.047 (VIOLATED)``) and went on. On the antenna stage's database
+  the detailed-route stage's routed repair took both pins to 0.257 ns and
+  left no pin over a limit, with setup +0.931 ns and hold +0.121 ns in the
+  flow's extraction. ``19fbfb7`` runs that repair in each round of the
+  top, ahead of the round's reading of the ratios, and ``dbcef0d`` stops
+  the final stage on a pin over a limit (the lane's final stage passes it
+  with its DEF unchanged).
 - **Record.** The top's record holds release 1.4's layout, and was not
   renewed for the new one before the run.
 - **Stricter antenna deck.** The stage read 196.2 and 193.3 on gates inside
@@ -191,11 +198,8 @@ The flat skew grew by 0.048 ns to 0.484 ns (from
 Not done
 --------
 
-- The A_BIST_WEN slew was not mended, and the flow's final stage does not
-  fail on a limit miss.
 - The record was not renewed, and no clean run of the present flow
-  (``e914d74``, ``7f6b673``) was made. The memory table's effect on the top
-  was being built in the working build when the session ended.
+  (``7f6b673``, ``e914d74``, ``19fbfb7``, ``dbcef0d``) was made.
 - The slave samples its copy of the core reset, which falls asynchronously
   to hclk, in the flops of its state and response. A fall inside the
   setup window of the edge at which an access would end OKAY can leave

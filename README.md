@@ -29,7 +29,10 @@ netlist simulation and 15 of 17 project checks passing:
   sign-off command's slack check then passes 72 of 72 and the flat check
   37 of 37. No clean run has been made with it.
 - `electrical`: the A_BIST_WEN pins of banks 0 and 1 reach 0.658 ns slew
-  against 0.595 ns, behind one `buf_4` driving three banks. Not mended.
+  against 0.595 ns. The antenna stage's rounds had rerouted their net from
+  668 to 1,548 um. `19fbfb7` repairs each round's new routes in the top;
+  the same repair on that run's database took both pins to 0.257 ns.
+  `dbcef0d` stops the flow's final stage on any pin over a limit.
 - `record`: the top's record still holds release 1.4's layout.
 - The stricter antenna deck reads 186.2 against the project's 180 on the
   merged top. `e914d74` gives the antenna stage a gate table for the
@@ -377,9 +380,10 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 - Release 1.5's top is not signed off (status above): the A_BIST_WEN
   slew at banks 0 and 1, the top's record, and the stricter antenna figure
-  (186.2) miss in the run at `c1bd672`, and the shift constraints and the
-  antenna stage's memory table of `7f6b673` and `e914d74` have had no clean
-  run. The flow's final stage lists a limit miss but does not fail on it.
+  (186.2) miss in the run at `c1bd672`. The shift constraints
+  (`7f6b673`), the antenna stage's memory table (`e914d74`) and its repair
+  of each round's routes (`19fbfb7`) have had no clean run, and the record
+  was not renewed.
 - The slave samples its copy of the core reset, which falls
   asynchronously to hclk, in the flops of its state and response. A fall
   inside the setup window of the edge at which an access would end OKAY
