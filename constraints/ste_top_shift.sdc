@@ -16,16 +16,8 @@ source [file join [file dirname [info script]] ste_top_common.sdc]
 
 # RESETS
 # With the synchronizers bypassed, the tester drives both resets straight to
-# the flops as timed inputs of their own domains. rst_core_n also reaches the
-# bus side's copy of the core reset, so it is an input of hclk as well.
+# the flops as timed inputs of their own domains.
 set_input_delay {*}$core_outside -max 16.0 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}$bus_outside -max 16.0 -add_delay [get_ports rst_core_n]
-set_input_delay {*}$bus_outside -min 0.0 -add_delay [get_ports rst_core_n]
 set_input_delay {*}$bus_outside -max 16.0 [get_ports hresetn]
 set_input_delay {*}$bus_outside -min 0.0 [get_ports hresetn]
-# Each domain's flops take rst_core_n against their own clock, so its launch
-# against the other clock is no path; without this the crossings' one-period
-# bound of the common constraints would time the tester's 16 ns against 8.7.
-set_false_path -from [get_clocks clk_core] -through [get_ports rst_core_n] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports rst_core_n] -to [get_clocks clk_core]
