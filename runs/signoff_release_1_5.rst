@@ -129,13 +129,18 @@ among them. Release 1.5 is therefore not signed off. The causes:
 
 - **Shift timing.** ``rst_core_n`` now also feeds the bus side's copy of
   the core reset, whose two hclk flops take it at RESET_B, and in test mode
-  the bypass hands it to the slave's logic. The shift constraints timed it
-  only against clk_core, so the common constraints' one-period bound
-  between the two clocks applied to the tester's 16 ns. ``7f6b673`` gives
-  it the tester's 16 ns against hclk too, with a false path from each clock
-  through the port to the other. On this run's layout the sign-off
-  command's slack check then passes 72 of 72 (setup +0.794 ns, hold
-  +0.083 ns) and the flat timing check 37 of 37 (shift setup +3.202 ns).
+  the bypass hands it to the slave's logic. The shift constraints time it
+  against clk_core with the tester's 16 ns, so the common constraints'
+  one-period bound between the two clocks (8.695 ns, the limit for every
+  crossing) applies. ``7f6b673`` timed it against hclk too, with a false
+  path from each clock through the port to the other. On this run's layout
+  the sign-off command's slack check then passed 72 of 72 (setup
+  +0.794 ns, hold +0.083 ns) and the flat timing check 37 of 37, but the
+  constrained check refused the crossings left unbounded (``crossings/shift:
+  clk_core to hclk: no bound on the paths to u_ahb_slave.hreadyout ... and
+  52 more; hclk to clk_core: ... 2162 more``), and ``d0484fa`` took it back.
+  The mend belongs in the RTL: in test mode the copy must not take the
+  tester's ``rst_core_n``. Not done.
 - **Slew at two memory pins.** ``rebuffer4066``, an ``sg13g2_buf_4`` at
   (452.6, 733.3) um, drives A_BIST_WEN of banks 0, 1 and 2. After the
   detailed route its net was 668 um long with 0.301 ns at bank 0; the
@@ -167,7 +172,7 @@ Figure                                   Release 1.4       Release 1.5 run
 Cells of the top, spares (groups)        18,556, 912 (38)  18,382, 888 (37)
 Antenna stage diodes, rounds, time       68, 2, 4,793 s    73, 3, 5,923 s
 Setup, func and mbist, slow              +0.730 ns         +0.794 ns
-Setup, shift                             +3.143 ns         -12.605 ns (+3.202 ns flat with 7f6b673)
+Setup, shift                             +3.143 ns         -12.605 ns
 Hold, worst mode                         +0.095 ns         +0.083 ns (shift, fast)
 Flat setup, hold, skew (func)            +0.813, +0.066,   +0.931, +0.066,
                                          0.436 ns          0.484 ns
@@ -198,8 +203,9 @@ The flat skew grew by 0.048 ns to 0.484 ns (from
 Not done
 --------
 
-- The record was not renewed, and no clean run of the present flow
-  (``7f6b673``, ``e914d74``, ``19fbfb7``, ``dbcef0d``) was made.
+- Shift timing is not mended. The record was not renewed, and no clean
+  run of the present flow (``e914d74``, ``19fbfb7``, ``dbcef0d``) was
+  made.
 - The slave samples its copy of the core reset, which falls asynchronously
   to hclk, in the flops of its state and response. A fall inside the
   setup window of the edge at which an access would end OKAY can leave

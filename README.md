@@ -22,12 +22,16 @@ release 1.4's, its layout and views unchanged. The clean release run at
 (30 and 30), and `ste_top` SIGNOFF FAIL on both (29 passed), with every
 netlist simulation and 15 of 17 project checks passing:
 
-- `slack` and the flat timing check in shift: `rst_core_n`, which now also
-  feeds the bus side's copy of the core reset, was timed against clk_core
-  alone, so the one-period bound between the clocks cut the tester's 16 ns
-  (-12.605 ns). `7f6b673` mends the constraints; on that run's layout the
-  sign-off command's slack check then passes 72 of 72 and the flat check
-  37 of 37. No clean run has been made with it.
+- `slack` and the flat timing check in shift (-12.605 ns): in test mode
+  the tester's `rst_core_n`, timed against clk_core with 16 ns, reaches
+  the hclk flops of the bus side's copy of the core reset and, through its
+  bypass, the slave's logic, so the one-period bound between the clocks
+  applies to it. Timing it against hclk as well, with a false path across
+  the clocks, passes the slack check on that run's layout but leaves the
+  crossing unbounded, which the sign-off command's constrained check
+  refuses (`7f6b673`, taken back in `d0484fa`). The mend belongs in the
+  RTL: the copy must not take the tester's `rst_core_n` in test mode. Not
+  done.
 - `electrical`: the A_BIST_WEN pins of banks 0 and 1 reach 0.658 ns slew
   against 0.595 ns. The antenna stage's rounds had rerouted their net from
   668 to 1,548 um. `19fbfb7` repairs each round's new routes in the top;
@@ -380,10 +384,10 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 - Release 1.5's top is not signed off (status above): the A_BIST_WEN
   slew at banks 0 and 1, the top's record, and the stricter antenna figure
-  (186.2) miss in the run at `c1bd672`. The shift constraints
-  (`7f6b673`), the antenna stage's memory table (`e914d74`) and its repair
-  of each round's routes (`19fbfb7`) have had no clean run, and the record
-  was not renewed.
+  (186.2) miss in the run at `c1bd672`, and so does shift timing, whose
+  mend needs an RTL change. The antenna stage's memory table (`e914d74`)
+  and its repair of each round's routes (`19fbfb7`) have had no clean run,
+  and the record was not renewed.
 - The slave samples its copy of the core reset, which falls
   asynchronously to hclk, in the flops of its state and response. A fall
   inside the setup window of the edge at which an access would end OKAY
