@@ -271,7 +271,8 @@ Clocks
   section). No other gate is inferred by synthesis.
 - Each reset is asserted asynchronously and released through a synchronizer
   of its own domain, and ``rst_core_n`` through a second one on hclk for the
-  bus side's view of the core. The synchronizers are bypassed in test mode.
+  bus side's view of the core, which test mode holds released. The other
+  synchronizers are bypassed in test mode.
 
 Register clock gates in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
