@@ -139,8 +139,12 @@ among them. Release 1.5 is therefore not signed off. The causes:
   constrained check refused the crossings left unbounded (``crossings/shift:
   clk_core to hclk: no bound on the paths to u_ahb_slave.hreadyout ... and
   52 more; hclk to clk_core: ... 2162 more``), and ``d0484fa`` took it back.
-  The mend belongs in the RTL: in test mode the copy must not take the
-  tester's ``rst_core_n``. Not done.
+  ``420e168`` mends the RTL: the copy's input is ``rst_core_n |
+  test_mode`` and its bypass is tied off, so in test mode its flops are
+  never reset and shift like the other scan flops. All twelve bench runs
+  pass with it, the sign-off command's early run passes, and the timer
+  finds no path from ``rst_core_n`` to hclk in shift on the synthesized
+  netlist. The top has not been laid out with it.
 - **Slew at two memory pins.** ``rebuffer4066``, an ``sg13g2_buf_4`` at
   (452.6, 733.3) um, drives A_BIST_WEN of banks 0, 1 and 2. After the
   detailed route its net was 668 um long with 0.301 ns at bank 0; the
@@ -203,9 +207,9 @@ The flat skew grew by 0.048 ns to 0.484 ns (from
 Not done
 --------
 
-- Shift timing is not mended. The record was not renewed, and no clean
-  run of the present flow (``e914d74``, ``19fbfb7``, ``dbcef0d``) was
-  made.
+- The record was not renewed, and the top was not laid out with the
+  present RTL and flow (``420e168``, ``e914d74``, ``19fbfb7``,
+  ``dbcef0d``), so no clean run of them exists.
 - The slave samples its copy of the core reset, which falls asynchronously
   to hclk, in the flops of its state and response. A fall inside the
   setup window of the edge at which an access would end OKAY can leave

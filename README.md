@@ -29,9 +29,10 @@ netlist simulation and 15 of 17 project checks passing:
   applies to it. Timing it against hclk as well, with a false path across
   the clocks, passes the slack check on that run's layout but leaves the
   crossing unbounded, which the sign-off command's constrained check
-  refuses (`7f6b673`, taken back in `d0484fa`). The mend belongs in the
-  RTL: the copy must not take the tester's `rst_core_n` in test mode. Not
-  done.
+  refuses (`7f6b673`, taken back in `d0484fa`). `420e168` mends the RTL:
+  test mode keeps the tester's `rst_core_n` off the copy, whose flops then
+  shift like the others. The bench passes and the timer finds no such path
+  on the synthesized netlist, but the top has not been laid out with it.
 - `electrical`: the A_BIST_WEN pins of banks 0 and 1 reach 0.658 ns slew
   against 0.595 ns. The antenna stage's rounds had rerouted their net from
   668 to 1,548 um. `19fbfb7` repairs each round's new routes in the top;
@@ -384,10 +385,10 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 - Release 1.5's top is not signed off (status above): the A_BIST_WEN
   slew at banks 0 and 1, the top's record, and the stricter antenna figure
-  (186.2) miss in the run at `c1bd672`, and so does shift timing, whose
-  mend needs an RTL change. The antenna stage's memory table (`e914d74`)
+  (186.2) miss in the run at `c1bd672`, and so does shift timing. The RTL
+  mend for shift (`420e168`), the antenna stage's memory table (`e914d74`)
   and its repair of each round's routes (`19fbfb7`) have had no clean run,
-  and the record was not renewed.
+  and the record was not renewed. The top must be laid out again.
 - The slave samples its copy of the core reset, which falls
   asynchronously to hclk, in the flops of its state and response. A fall
   inside the setup window of the edge at which an access would end OKAY
