@@ -125,7 +125,10 @@ followed. Verdicts::
       FAIL antenna_ratio: worst cumulative metal ratio 186.2 over 180, gate at (333.24, 328.68) um
 
 The top's other 29 checks passed, DRC with the kit's extra rules and LVS
-among them. Release 1.5 is therefore not signed off. The causes:
+among them. ``make handoff`` then ended at 22:42:25 with exit status 0: its
+worst hold from an input is +0.117 ns in func (``scan_in[1]`` into
+``u_control.read_data[15]``; release 1.4: +0.038 ns) and +0.076 ns in shift
+(``hresetn`` into ``u_bus_reset_sync.first_stage``). Release 1.5 is therefore not signed off. The causes:
 
 - **Shift timing.** ``rst_core_n`` now also feeds the bus side's copy of
   the core reset, whose two hclk flops take it at RESET_B, and in test mode
