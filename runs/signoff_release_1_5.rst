@@ -207,6 +207,21 @@ The flat skew grew by 0.048 ns to 0.484 ns (from
 ``u_top_bist.lane_bist_run[0]`` to lane 2), inside 0.7 ns. The wire grew
 2.1%, and its cause was not traced.
 
+Working build after the run
+---------------------------
+
+The top's antenna stage and final stage were run again in the working build
+on the netlist of ``c1bd672`` (``420e168`` was not in it) with the memory
+table of ``e914d74``, the rounds' repair of ``19fbfb7`` and the final
+stage's limit check of ``dbcef0d``, outside make, from the same detailed
+route. Round 1 gave 68 diodes on 59 nets and read 182.5 on one net at
+(447.4, 1490) um, round 2 one diode (182.5 to under 180), and the stage
+ended with no gate at or over 180, worst 179.9, 69 diodes in all. The
+repair after round 1 kept its first pass (``pins at or over limits 22``,
+hold +0.121 ns). The final stage found no pin over a limit, A_BIST_WEN
+included, and passed; setup +0.909 ns and hold +0.121 ns in the flow's
+extraction. No sign-off ran on this layout.
+
 Not done
 --------
 

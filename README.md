@@ -41,8 +41,10 @@ netlist simulation and 15 of 17 project checks passing:
 - `record`: the top's record still holds release 1.4's layout.
 - The stricter antenna deck reads 186.2 against the project's 180 on the
   merged top. `e914d74` gives the antenna stage a gate table for the
-  memories, whose gates it had mapped to the wrong pins for two rounds;
-  no clean run has been made with it.
+  memories, whose gates it had mapped to the wrong pins for two rounds.
+  In the working build, on that run's netlist with the present flow, the
+  stage then ends at 179.9 after two rounds, and the final stage finds
+  no pin over a limit; no sign-off or clean run has been made with it.
 
 The open items stand in `signoff/pending`. Release 1.4 remains the last
 signed-off release.
