@@ -86,10 +86,12 @@ clone of its commit with `make signoff handoff`.
 
 Release 1.2 is commit `5fc737f`, signed off by one clean release run
 (`runs/signoff_release_1_2.rst`): the counters were made there as an ECO
-on the released top's routed database, with the patches in `eco/` applied
-to a copy of the sources (`runs/eco_residual_counters.rst`). Release 1.2
-is rebuilt from a clean clone of `5fc737f` with `make signoff handoff`, as
-releases 1.0 and 1.1 are from theirs.
+on the released top's routed database, with patches applied to a copy of
+the sources (`runs/eco_residual_counters.rst`). Release 1.2 is rebuilt
+from a clean clone of `5fc737f` with `make signoff handoff`, as releases
+1.0 and 1.1 are from theirs. The ECO's scripts, patches and sign-off
+configuration stay in `eco/release_1_2/`, outside the build and CI; they
+run at `5fc737f` (`eco/README.rst`).
 
 Release 1.1.1 is commit `e9c5e7b`, signed off at both levels with every
 project check passing (`runs/signoff_release_1_1_1.rst`). Release 1.1 is
