@@ -125,22 +125,24 @@ room for legalization under the 200 um that a metal-only connection spans
 on Metal2 to Metal5 without a repeater at this period.
 
 A group's mix follows the cells that the level's own synthesized netlist
-uses most, with one of each kind that a small logic change needs:
+uses most, with one of each kind that a small logic change needs (counts
+of the netlists of release 1.5, ``1_synth_cells.txt``; the top's mix was
+set on release 1.4's, which differs by at most 17 cells of a kind):
 
 ============================ ============== ============== =========================================
 Kind                         Lane netlist   Top netlist    In a group (lane, top)
 ============================ ============== ============== =========================================
-flop with reset              5,102          2,677          2, 2 ``sg13g2_sdfrbpq_1``
-inverter                     3,708          1,638          3, 2 ``sg13g2_inv_1``
-``a22oi``                    3,025          2,135          2, 2
-``o21ai``                    2,436            934          2, 1
-``nand2`` and ``nand2b``     2,337            881          2, 2 ``sg13g2_nand2_1``
-``a21oi``                    1,070            348          1, 1
-``nor2`` and ``nor2b``       1,501            555          2, 2 ``sg13g2_nor2_1``
-``xnor2`` and ``xor2``       1,382            774          1 and 1 of each
-buffer                         891            880          1 ``buf_2`` and 1 ``buf_4``
-``nand4``                       34            244          0, 1
-``mux2``                         1              7          1, 1
+flop with reset              5,102          2,679          2, 2 ``sg13g2_sdfrbpq_1``
+inverter                     3,708          1,653          3, 2 ``sg13g2_inv_1``
+``a22oi``                    3,025          2,148          2, 2
+``o21ai``                    2,436            921          2, 1
+``nand2`` and ``nand2b``     2,337            886          2, 2 ``sg13g2_nand2_1``
+``a21oi``                    1,070            355          1, 1
+``nor2`` and ``nor2b``       1,501            543          2, 2 ``sg13g2_nor2_1``
+``xnor2`` and ``xor2``       1,382            757          1 and 1 of each
+buffer                         891            864          1 ``buf_2`` and 1 ``buf_4``
+``nand4``                       34            229          0, 1
+``mux2``                         1              4          1, 1
 delay cell                      --             --          2, 2 ``sg13g2_dlygate4sd3_1``
 antenna diode                   --             --          2, 2 ``sg13g2_antennanp``
 tie cells                        2              2          1 ``sg13g2_tiehi`` and 1 ``sg13g2_tielo``
@@ -166,7 +168,7 @@ stretch the ungated branch across the die and cost skew. The spare flops
 are in no chain, and the project's chain check exempts them by name while
 unused (``make check-spares``).
 
-On the working build of release 1.4 (``make check-spares``, and
+In the clean release run of release 1.5 (``make check-spares``, and
 ``7_detail_place.rpt`` for the share of the cell area without spares):
 
 ======= ====== ===== ========== ======================= ===================
@@ -174,7 +176,7 @@ Level   Groups Cells Area (um2) Share of the cell area  Largest distance
 ======= ====== ===== ========== ======================= ===================
 lane    26     650   9,105      1.71% (1.81% of the     186.5 um (mean 92.7)
                                 function's cells)
-top     38     912   13,169     3.99% (4.24%)           188.4 um (mean 81.7)
+top     38     912   13,169     3.98% (4.23%)           173.7 um (mean 74.9)
 ======= ====== ===== ========== ======================= ===================
 
 The lane's share lies inside the 1% to 2% that the plan starts from, and

@@ -66,34 +66,34 @@ scan shift. Each port budget counts from the mean clock arrival at the
 block's registers, so the chip must deliver its own launching and capturing
 registers balanced to that arrival. The hand-off SDC states that arrival as
 a number for each corner, taken at the register nearest the mean. The
-figures below are from ``make handoff`` on the release 1.3 layout, with the
+figures below are from ``make handoff`` on the release 1.5 layout, with the
 lane by its timing view.
 
 ========= ======== ============================ =================================================
 Clock     Corner   Reference arrival            Reference register
                    (early, late)
 ========= ======== ============================ =================================================
-clk_core  slow     2.307, 2.599 ns              ``u_control.short_frames[5]``
-clk_core  typical  1.611, 1.821 ns              ``u_frame_writer.write_address[2]``
-clk_core  fast     1.200, 1.357 ns              ``u_frame_writer.short_frame``
-hclk      slow     0.554, 0.633 ns              ``u_ahb_slave.request_data[13]``
-hclk      typical  0.367, 0.421 ns              ``u_ahb_slave.hrdata[28]``
-hclk      fast     0.262, 0.302 ns              ``u_ahb_slave.hrdata[21]``
+clk_core  slow     2.183, 2.452 ns              ``u_clock_control.lane_clock_enable[3]``
+clk_core  typical  1.513, 1.703 ns              ``u_clock_control.lane_clock_enable[3]``
+clk_core  fast     1.122, 1.266 ns              ``u_top_bist.lane_bist_run[2]``
+hclk      slow     0.590, 0.671 ns              ``u_ahb_slave.hrdata[5]``
+hclk      typical  0.382, 0.434 ns              ``u_core_reset_bus_sync.second_stage``
+hclk      fast     0.261, 0.298 ns              ``u_ahb_slave.request_data[17]``
 ========= ======== ============================ =================================================
 
 The SDC adds the early arrival to every -min and the late one to every
 -max port delay. Inside each lane the mean clock arrival at its registers
 is 1.23 ns at the slow corner and 0.51 ns at the fast one (the lane's
 sign-off). Across both levels, the flat timing of the same layout (``make
-flat-timing``) gives at most 2.878 ns at the slow corner and 1.527 ns at
-the fast one, against the limit of 5.1 ns, with a skew of 0.623 ns at the
-slow corner and 0.286 ns at the fast one (release 1.2: 2.784 and 1.421 ns,
-0.573 and 0.292 ns). The latest register is a frame-store output register
-at bank 1, at the column's south-west corner, on the gather's gated branch;
-the earliest is ``u_clock_control.lane_outstanding[0]`` on the ungated
-branch beside the clock root. Release 1.1 adds one gating level inside the
-lanes for the rarely loading register groups; each gate opens in
-``test_mode``.
+flat-timing``) gives at most 2.715 ns at the slow corner and 1.474 ns at
+the fast one, against the limit of 5.1 ns, with a skew of 0.384 ns at the
+slow corner and 0.306 ns at the fast one (release 1.4: 2.659 and 1.387 ns,
+0.436 and 0.194 ns). The latest register is bank 6's output register
+``dout[0]``, on the gather's gated branch; the earliest is
+``u_frame_writer.beat_user`` on the frame writer's branch at the slow
+corner and the point table's output register ``dout[29]`` at the fast
+one. Release 1.1 adds one gating level inside the lanes for the rarely
+loading register groups; each gate opens in ``test_mode``.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
@@ -109,34 +109,30 @@ wire capacitance scaled by 0.88 at the fast corner, where the hand-off's
 fast SPEF is the flow's one extraction, and the reference register is
 chosen again from the arrivals that each session computes.
 
-In release 1.2 the hand-off's worst fast hold was +0.041 ns, from
-``s_axis_frame_tdata[52]`` to ``u_frame_writer.beat_data[52]``, where the
-sign-off command read +0.110 ns on the same path: the same reference
-register, ``u_gather.read_valid_q`` (1.077 and 1.031 ns), and a capturing
-clock on the frame writer's gated branch that the smaller capacitance made
-0.12 ns earlier (1.352 and 1.233 ns). On the release 1.3 tree
 ``make handoff-hold-trace`` times each mode's worst input hold path in the
 hand-off's session and again in a session on the sign-off command's own
-fast-corner parasitics:
+fast-corner parasitics, where the reference register is the sign-off
+command's. On the release 1.5 layout:
 
 ===== ============================================================== ============= ==============
 Mode  Path                                                           Hand-off      Sign-off's
                                                                      parasitics    parasitics
 ===== ============================================================== ============= ==============
-func  ``s_axis_frame_tdata[1]`` to ``u_frame_writer.beat_data[1]``   +0.136 ns     +0.140 ns
-shift ``rst_core_n`` to ``u_core_reset_sync.first_stage`` (removal)  +0.091 ns     +0.086 ns
+func  ``s_axis_frame_tdata[13]`` to ``u_frame_writer.beat_data[13]`` +0.162 ns     +0.171 ns
+shift ``rst_core_n`` to ``u_core_reset_sync.first_stage`` (removal)  +0.054 ns     +0.050 ns
 ===== ============================================================== ============= ==============
 
-The reference register at the fast corner is now on the frame writer's own
-branch (``u_frame_writer.short_frame`` with the hand-off's parasitics,
-``u_frame_writer.write_address[2]`` with the sign-off command's, as in its
-own constraints), so the capturing register no longer sits 0.28 ns behind
-it. The sign-off command itself reads +0.121 ns on the shift path, with the
-same reference register and parasitics: its arrivals at the reference
-(1.114 ns) and at the synchronizer (1.152 ns) differ from the second
-session's (1.096 and 1.166 ns) by under 0.02 ns each, which was not traced
-further. The func path is not among the paths that its report lists (its
-worst fast hold is +0.121 ns, at the point table's address).
+The hand-off's session takes ``u_top_bist.lane_bist_run[2]`` as the
+reference at the fast corner, the second session and the sign-off command
+``u_clock_control.lane_clock_enable[3]``. The sign-off command reads
++0.081 ns on the shift path, where the second session reads +0.050 ns
+with the same reference register: its arrivals at the reference
+(1.051 ns) and at the synchronizer (1.123 ns) differ from the second
+session's (1.037 and 1.137 ns) by 0.014 ns each, which was not traced
+further. Release 1.3's layout gave the same picture (+0.091 ns in the
+hand-off's session, +0.086 ns and +0.121 ns on the sign-off command's
+parasitics). The sign-off command's worst func hold is +0.105 ns, at the
+point table's data input.
 
 Resets
 ------
@@ -162,7 +158,9 @@ Scan
 
 The tester holds ``test_mode`` high for the whole test. This opens every
 root clock gate and bypasses the reset synchronizers, so both resets then
-reach the flops directly. ``scan_en`` high selects shift, and both clocks
+reach the flops directly. The one exception is the bus side's hclk copy of
+the core reset, which test mode holds released, so that ``rst_core_n``
+reaches no hclk flop; its two flops shift on the hclk chain. ``scan_en`` high selects shift, and both clocks
 run at 40 ns. The constraints give ``scan_in`` and ``scan_out`` 16 ns of the
 period, and the resets 16 ns as inputs of their own domains.
 
@@ -210,7 +208,7 @@ meet).
 Design rule checks
 ------------------
 
-The delivered GDS of release 1.3 was checked with the kit's KLayout decks,
+The delivered GDS of release 1.5 was checked with the kit's KLayout decks,
 without metal fill, and density was not checked, since the chip fills the
 die and checks density. Each level's check takes the blocks below it as
 black boxes (their pins, and spacing and shorts to their metal), so every
@@ -225,19 +223,19 @@ Stricter antenna deck       top, lanes merged       every antenna rule, lanes in
 =========================== ======================= ========================================= =========
 
 Both runs with the extra rules are sign-off's ``drc`` in the whole runs of
-release 1.3 (the runs record of release 1.3). At release 1.0 the top's extra rules
+release 1.5 (the runs record of release 1.5). At release 1.0 the top's extra rules
 were run only after the release, on the GDS with the lanes read inside,
 and found 8,192 corners of Metal1 pin marks 1 nm off the 5 nm grid, all in
 the kit's 256x64 SRAM layouts inside the lanes. Pin marks are not mask
 data; from 1.1 the GDS merge puts them on the grid and stops if a pin shape
 is still off it. The antenna deck is a stricter copy of the kit's, which
 credits a diode only from the metal on which it joins the net. It writes no
-marker on the merged top of release 1.3, and its
-largest cumulative metal ratio there is 179.2 against the kit's
+marker on the merged top of release 1.5, and its
+largest cumulative metal ratio there is 179.9 against the kit's
 200 and the project's 180 (the antenna ratios record). Each level places
 antenna diodes beside its input ports and, at the top, beside each gate
 that a lane drives; the antenna stage adds one beside each gate that the
-deck reads at or over 180 (15 in each lane and 52 in the top).
+deck reads at or over 180 (9 in each lane and 69 in the top).
 
 Spare cells and decap
 ---------------------
