@@ -482,3 +482,25 @@ own in this folder.
      - 27,628 lane with spares, 18,382 + 888 spares top
      - 10,425,274 (top die)
      - signoff_release_1_5.rst
+   * - release 1.5, working build and first clone at 0c9ff44
+     - both
+     - sign-off and project checks in the clone; top FAIL on pending rows and record only
+     - +0.957 (top), +1.400 (lane), +1.117 (flat)
+     - 0
+     - +0.081 (top), +0.066 (flat)
+     - 3 after repair, within 4
+     - 0
+     - 26,978 + 650 spares, 18,556 + 912 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_5.rst
+   * - release 1.5, clean make signoff at 7c18367
+     - both
+     - sign-off PASS both levels whole and release, project checks 17 of 17, hand-off
+     - +0.957 (top), +1.400 (lane), +1.117 (flat)
+     - 0
+     - +0.081 (top), +0.066 (flat)
+     - 3 after repair, within 4
+     - 0
+     - 26,978 + 650 spares, 18,556 + 912 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_5.rst

@@ -102,8 +102,8 @@ The top was built from synthesis, and stopped twice:
 A first clean run at ``5b0cbe3`` was stopped in the top's antenna stage for
 the second fault.
 
-Clean release run
------------------
+First clean run, at c1bd672
+---------------------------
 
 ``make signoff`` on a fresh clone of ``c1bd672`` with an empty ``build/``,
 beside the project, from 19:57:18 to 22:33:08 UTC (2 h 36 min). It ended
@@ -128,7 +128,7 @@ The top's other 29 checks passed, DRC with the kit's extra rules and LVS
 among them. ``make handoff`` then ended at 22:42:25 with exit status 0: its
 worst hold from an input is +0.117 ns in func (``scan_in[1]`` into
 ``u_control.read_data[15]``; release 1.4: +0.038 ns) and +0.076 ns in shift
-(``hresetn`` into ``u_bus_reset_sync.first_stage``). Release 1.5 is therefore not signed off. The causes:
+(``hresetn`` into ``u_bus_reset_sync.first_stage``). That run therefore signed off nothing. The causes:
 
 - **Shift timing.** ``rst_core_n`` now also feeds the bus side's copy of
   the core reset, whose two hclk flops take it at RESET_B, and in test mode
@@ -171,10 +171,10 @@ worst hold from an input is +0.117 ns in func (``scan_in[1]`` into
   input gates by netlist extraction of its layout (1,132 gates on 284 pins
   for the 512x64 bank).
 
-Figures of the top's whole run against release 1.4's clean run:
+Figures of that run's top whole run against release 1.4's clean run:
 
 ======================================== ================= =================
-Figure                                   Release 1.4       Release 1.5 run
+Figure                                   Release 1.4       Run at c1bd672
 ======================================== ================= =================
 Cells of the top, spares (groups)        18,556, 912 (38)  18,382, 888 (37)
 Antenna stage diodes, rounds, time       68, 2, 4,793 s    73, 3, 5,923 s
@@ -222,12 +222,128 @@ hold +0.121 ns). The final stage found no pin over a limit, A_BIST_WEN
 included, and passed; setup +0.909 ns and hold +0.121 ns in the flow's
 extraction. No sign-off ran on this layout.
 
+Second layout, at 0c9ff44
+-------------------------
+
+The top was laid out from synthesis with the RTL of ``420e168`` and the
+flow of ``e914d74``, ``19fbfb7`` and ``dbcef0d``, at ``0c9ff44``, twice
+side by side: in the working build and in a fresh clone with an empty
+``build/``. Both gave the same final DEF and netlist. The lane's synthesis
+ran again and gave the same netlist; its antenna and final stages ran again
+for their changed scripts and gave the same final DEF, netlist, abstract and
+timing views as the first run and release 1.4, byte for byte.
+
+- Synthesis: 12,058 cells besides the nine memories and four lanes, 2,679
+  of them registers (release 1.4: 12,069 and 2,677).
+- Global route: 3 tracks over on 3 gcell edges after repair, within the
+  top's allowance of 4, so no second pass ran; setup +1.154 ns, hold
+  +0.121 ns in the flow's estimate. Detailed route: 0 violations.
+- Antenna stage, 3,737 s: before its rounds 2,558 gates at or over 100,
+  worst 199.9; round 1 gave 66 diodes on 58 nets (worst then 193.7), round
+  2 three diodes on three nets, and the stage ended at 179.9 with no gate
+  at or over 180. Each round's repair of the top's new routes kept the
+  pins at or over the repair's own aim (its limits less a margin) at 4,
+  and the final stage found no pin over a library limit.
+- Final stage: setup +1.117 ns, hold +0.121 ns in the flow's extraction;
+  18,556 cells of the function and 912 spares (38 groups), 144,248 decap
+  cells.
+
+The clone's ``make signoff`` (00:23 to 02:24 UTC) gave ``ste_lane``
+SIGNOFF PASS on its whole run and on ``--release`` (30 and 30), and every
+project check and netlist simulation passed (17 and 9). ``ste_top`` passed
+every item of its slack and electrical checks and failed them only because
+their pending rows were no longer needed ("nothing fails under the pending
+row ste_top:slack: remove the row"); its record missed the new layout's
+excepted endpoints (808 against 800) and setup slack (+0.957 against
++0.730 ns). ``7c18367`` renews the top's rows of ``runs/signoff.csv`` and
+empties ``signoff/pending``: ``signoff run --record --only`` with the
+checks that carry recorded figures, on the working build, and once more
+with ``--only power,levels`` for ``power_mw``, which adds the lanes' power
+only when the levels check runs (161.789 mW, the top alone 16.817 mW).
+
+Clean release run
+-----------------
+
+``make signoff`` on a fresh clone of the release commit ``7c18367`` with an
+empty ``build/``, beside the project (its lock check ran), from 02:30:51 to
+04:35:37 UTC (2 h 5 min), with exit status 0. ``make handoff`` followed.
+Verdicts::
+
+    signoff run signoff/ste_lane.toml -j 6
+    SIGNOFF PASS ste_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/ste_lane.toml --release -j 6 --out build/signoff/ste_lane_release
+    SIGNOFF PASS ste_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/ste_top.toml -j 6             (beside the release run and the own checks)
+      PASS  drc          3 of 3 items passed          (862 rules, the kit's extra rules included)
+      PASS  faults       6 of 6 items passed, 140 s
+      PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS ste_top: 32 passed; not applicable: frozen, rebuilt
+    signoff run signoff/ste_top.toml --release -j 6 --out build/signoff/ste_top_release
+    SIGNOFF PASS ste_top: 32 passed; not applicable: frozen, rebuilt
+    make netlist-sims       9 passed, 0 failed   (scan 53 chains, four-state 17, BIST 6 items)
+    make project-checks    17 passed, 0 failed   (flat timing 37 of 37, power 13 of 13,
+                                                  targets 16 of 17 with the zero-motion MISS,
+                                                  stricter antenna deck 179.9, 0 markers)
+    make handoff           rc 0 at 04:44:20: 50 files, stand-alone constraint check 37 of 37, both bad cases caught
+
+The release runs leave the kit's extra DRC rules out, since each level is
+over 10,000 cells (590 rules); the whole runs ran them. The top's and the
+lane's final DEF and netlist equal those of the working build and of the
+first clone at ``0c9ff44``, and the lane's equal release 1.4's.
+
+Figures of the top's whole run::
+
+    setup_slack_ns=0.9573 hold_slack_ns=0.0809 power_mw=161.79 wire_length_um=3.0221e+06
+    placed_cells=19468 clock_slew_ps=81.0 port_skew_ns=0.216 clock_latency_ns=2.383
+    setup func/shift/mbist +0.957/+3.744/+0.957 ns; hold +0.105/+0.081/+0.105 ns
+    ir: VDD 0.79 % (9.50 mV), VSS 0.73 % (8.79 mV); lane: VDD 0.08 %
+    mutants (release): all 93.333 %, control 80 %; coverage: lines 98.83 %, branches 97.24 %
+    worst slew: u_frame_store.gen_bank[3].u_bank.u_macro/A_DIN[36] 0.369 ns (at most 0.595)
+
+The lane's figures are release 1.4's: setup +1.400 ns, hold +0.091 ns,
+sign-off power 36.24 mW, wire 1.618 m.
+
+Figures against release 1.4
+---------------------------
+
+The README's table "Release 1.5 against 1.4" holds both clean runs' main
+figures. The figures that got worse, and their causes:
+
+- **Top hold in shift, +0.081 ns against +0.095 ns.** The worst hold is
+  the removal check of ``rst_core_n`` into
+  ``u_core_reset_sync.first_stage`` in shift at the fast corner. The
+  port's budget counts from ``u_clock_control.lane_clock_enable[3]``,
+  whose clock arrives at 1.051 ns, while the synchronizer's flop hangs
+  from another leaf of the ungated branch at 1.123 ns; the path through
+  ``rebuffer1632`` and ``rebuffer6890`` takes 0.134 ns, against 0.050 ns
+  of uncertainty and a removal time of 0.069 ns. In func and mbist the
+  worst hold is +0.105 ns, at the point table's ``A_DIN[43]``.
+- **Clock insertion and skew.** Slow insertion 2.715 ns against 2.659 ns,
+  fast 1.474 ns against 1.387 ns, fast skew 0.306 ns against 0.194 ns,
+  port-register skew 0.216 ns against 0.147 ns. The tree was built anew
+  on the new netlist, and the gather's gated branch now ends latest, at
+  ``u_frame_store.gen_bank[6].u_bank.dout[0]`` (2.715 ns, against 2.685 ns
+  for the latest lane). In shift every scan flop counts as a port
+  register, and the same register, at 2.599 ns against the mean of
+  2.383 ns, sets the port-register figure (limit 1.2 ns in shift); in
+  func it is 0.132 ns (limit 0.5 ns). The slow skew fell to 0.384 ns.
+- **Full-load power, 124.142 mW against 124.004 mW** (one lane 31.9%
+  against 31.8%, sign-off 161.79 mW against 161.65 mW). The clock network
+  reads 28.558 mW against 28.427 mW: its buffers' internal power rose
+  0.298 mW and its switching power fell 0.168 mW. Registers and logic
+  changed by under 0.01 mW (``runs/power_reports.rst``).
+- **Hand-off input hold in shift, +0.054 ns**, on the path of the first
+  item, with ``u_top_bist.lane_bist_run[2]`` as the hand-off session's
+  reference; a session on the sign-off command's parasitics and reference
+  register reads +0.050 ns. Release 1.4's record gave the func figure
+  only (+0.038 ns, now +0.162 ns).
+
+The top keeps release 1.4's counts of cells and spares, its wire is 0.8%
+shorter, and setup gained 0.227 ns at the top and 0.304 ns flat.
+
 Not done
 --------
 
-- The record was not renewed, and the top was not laid out with the
-  present RTL and flow (``420e168``, ``e914d74``, ``19fbfb7``,
-  ``dbcef0d``), so no clean run of them exists.
 - The slave samples its copy of the core reset, which falls asynchronously
   to hclk, in the flops of its state and response. A fall inside the
   setup window of the edge at which an access would end OKAY can leave
@@ -240,7 +356,10 @@ Not done
   access, every hclk cycle hit) were never seen failing on a bad input.
 - The reference model cannot take back the drift pass of a pair with N = 0,
   which has no records, so the bench never clears RUN with one in flight.
+- The 0.031 ns between the sign-off command and a session on its own
+  parasitics, on the shift input hold, was not traced.
 
-The run's top floorplan, drawn by ``scripts/layout_picture.py`` from its
-final DEF, is ``doc/images/ste_top_release_1_5.png``. The README's other
-pictures are release 1.4's.
+Pictures: ``doc/images/ste_top.png`` and the top's grid and IR pictures are
+this run's (``make pictures``); the lane's equal release 1.4's.
+``doc/images/ste_top_1_5_first_run.png`` is the top of the first clean run
+at ``c1bd672``.

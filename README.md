@@ -13,51 +13,43 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.5 is not signed off.** It repairs two faults of the
-top's control logic: a core-register access cut by `rst_core_n` now ends
-with ERROR, and RUN falling drops every cycle start still pending
-(`runs/signoff_release_1_5.rst`). The top was laid out again; the lane is
-release 1.4's, its layout and views unchanged. The clean release run at
-`c1bd672` gave `ste_lane` SIGNOFF PASS on its whole run and on `--release`
-(30 and 30), and `ste_top` SIGNOFF FAIL on both (29 passed), with every
-netlist simulation and 15 of 17 project checks passing:
+**Status: release 1.5 is signed off** by one clean release run at its
+release commit `7c18367`: `ste_lane` and `ste_top` SIGNOFF PASS on their
+whole runs (30 and 32 checks, the kit's extra DRC rules included) and on
+`--release` (30 and 32), every netlist simulation (9 of 9) and every
+project check (17 of 17) passing, and `make handoff` completing
+(`runs/signoff_release_1_5.rst`). Its `make signoff` took 2 h 5 min on a fresh
+clone with an empty `build/`. The zero-motion figure is reported, not
+held, and still misses (DR-1).
 
-- `slack` and the flat timing check in shift (-12.605 ns): in test mode
-  the tester's `rst_core_n`, timed against clk_core with 16 ns, reaches
-  the hclk flops of the bus side's copy of the core reset and, through its
-  bypass, the slave's logic, so the one-period bound between the clocks
-  applies to it. Timing it against hclk as well, with a false path across
-  the clocks, passes the slack check on that run's layout but leaves the
-  crossing unbounded, which the sign-off command's constrained check
-  refuses (`7f6b673`, taken back in `d0484fa`). `420e168` mends the RTL:
-  test mode keeps the tester's `rst_core_n` off the copy, whose flops then
-  shift like the others. The bench passes and the timer finds no such path
-  on the synthesized netlist, but the top has not been laid out with it.
-- `electrical`: the A_BIST_WEN pins of banks 0 and 1 reach 0.658 ns slew
-  against 0.595 ns. The antenna stage's rounds had rerouted their net from
-  668 to 1,548 um. `19fbfb7` repairs each round's new routes in the top;
-  the same repair on that run's database took both pins to 0.257 ns.
-  `dbcef0d` stops the flow's final stage on any pin over a limit.
-- `record`: the top's record still holds release 1.4's layout.
-- The stricter antenna deck reads 186.2 against the project's 180 on the
-  merged top. `e914d74` gives the antenna stage a gate table for the
-  memories, whose gates it had mapped to the wrong pins for two rounds.
-  In the working build, on that run's netlist with the present flow, the
-  stage then ends at 179.9 after two rounds, and the final stage finds
-  no pin over a limit; no sign-off or clean run has been made with it.
+Release 1.5 repairs two faults of the top's control logic:
 
-The open items stand in `signoff/pending`. Release 1.4 remains the last
-signed-off release.
+- An AHB access to a core register that `rst_core_n` cuts, or whose
+  address phase comes while the core is in reset, ends with ERROR. The
+  bus side keeps an hclk copy of the core reset, asserted with the port
+  and released through two hclk flops, and the slave tests it at the
+  address phase and ahead of the core's acknowledge. A read that ends
+  OKAY returns a value the register held.
+- RUN falling drops every cycle start still pending, and the silent pass
+  of a first R-wave frame runs as soon as the earlier pairs are in.
 
-Release 1.4 is signed off by one clean release run at its
-release commit `e9700e0`: `ste_lane` and `ste_top` SIGNOFF PASS on their
+The top was laid out again from synthesis; the lane is release 1.4's, its
+layout and views unchanged byte for byte. Function, ports, clocks, modes
+and outlines are otherwise release 1.4's. A first clean run at `c1bd672`
+failed the top's shift timing, a memory pin's slew, the record and the
+stricter antenna deck; the RTL, the antenna stage and the final stage
+were mended, and the record renewed, before the release run (the run
+record gives each cause).
+
+Release 1.4 is commit `e9700e0`, signed off by one clean release run at
+that commit: `ste_lane` and `ste_top` SIGNOFF PASS on their
 whole runs (30 and 32 checks, with the kit's extra DRC rules) and on
 `--release` (30 and 32), every project check passing except the
 zero-motion figure, which is reported, not held (DR-1), and `make
 handoff` completing (`runs/signoff_release_1_4.rst`). Its `make signoff`
 took 2 h 27 min on a fresh clone with an empty `build/`, and gave the same
-layouts and figures as the working build. Release 1.4 is a new base for both levels, built for a
-metal-only change; function, RTL, ports, clocks, modes and outlines are
+layouts and figures as the working build. Release 1.4 is a new base for
+both levels, built for a metal-only change; function, RTL, ports, clocks, modes and outlines are
 release 1.3's:
 
 - Spare cells in both levels (`doc/floorplan.rst`, Spare cells): groups of
@@ -121,56 +113,122 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are from the clean release run of `e9700e0`
-(`runs/signoff_release_1_4.rst`): the sign-off command's whole and release
+Figures are from the clean release run of `7c18367`
+(`runs/signoff_release_1_5.rst`): the sign-off command's whole and release
 runs of both levels, the project's own checks and `make handoff`. The
-working build gave the same figures. They are release 1.4's, the last
-signed-off layout. The figures of release 1.5's run at `c1bd672`, which
-misses the targets listed above, are in `runs/signoff_release_1_5.rst`.
+working build and a first clone at `0c9ff44` gave the same layouts.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.40 ns, top +0.73 ns, flat +0.813 ns | signoff `slack`, `make flat-timing` |
-| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.095 ns, flat +0.066 ns | signoff `slack`, `make flat-timing` |
-| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.659 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.436 ns | `make flat-timing` |
-| Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps, top 87.4 ps | signoff `clocks` |
-| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 124.0 mW, the decap's 0.23 mW of leakage included | `make power-ratio` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.40 ns, top +0.957 ns, flat +1.117 ns | signoff `slack`, `make flat-timing` |
+| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.081 ns, flat +0.066 ns | signoff `slack`, `make flat-timing` |
+| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.715 ns | `make flat-timing` |
+| Skew within clk_core across both levels | 0.7 ns | 0.384 ns | `make flat-timing` |
+| Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps, top 81.0 ps | signoff `clocks` |
+| Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 124.1 mW, the decap's 0.23 mW of leakage included | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
-| Ports cycle for cycle as release 1.3 | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist | `make port-trace`, `make flat-bench` |
-| Idle standard-cell power / full load | 15% | 2.75 / 124.0 mW = 2.2% | `make power-ratio` |
-| One lane tracking / full load | 40% | 39.5 / 124.0 mW = 31.8% | `make power-ratio` |
+| Ports cycle for cycle as expected | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist; ten runs as release 1.4, `streams` and `resets` renewed for the repair | `make port-trace`, `make flat-bench` |
+| Idle standard-cell power / full load | 15% | 2.79 / 124.1 mW = 2.2% | `make power-ratio` |
+| One lane tracking / full load | 40% | 39.6 / 124.1 mW = 31.9% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,416, partial 39,098, full 45,494; lane full run 45,304 | `make power-ratio`, lane bench `full` |
 | Static IR drop, top, six TopMetal2 taps | 1.0% | 0.79% | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.08% | signoff `ir` |
-| IR drop at 1.25 x full load, both levels added | 2% | 1.09% (sign-off), 1.36% (own maps) | signoff `ir`, `make power-ratio` |
-| Stricter antenna deck, worst cumulative ratio | 180 | 179.9 in the top's antenna stage (177.1 in the lane) | `13_antenna_eco`, `make antenna-strict` |
+| IR drop at 1.25 x full load, both levels added | 2% | 1.09% (sign-off), 1.30% (own maps) | signoff `ir`, `make power-ratio` |
+| Stricter antenna deck, worst cumulative ratio | 180 | 179.9 on the merged top, after the top's antenna stage (177.1 in the lane) | `13_antenna_eco`, `make antenna-strict` |
 | Memory BIST, all 17 macros, final netlists | pass | BIST_RESULT 0 | `make bist-sim` |
 | Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 53.6% with spares and diodes | signoff `placement`, `make check-targets` |
 | Top outline | 2:1, at most 10.5 mm2 | 4566.24 x 2283.12 um, 10.425 mm2 | signoff `goals`, `make check-targets` |
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
-| Spare groups within reach of every register | about 200 um | lane 186.5 um, top 188.4 um | `make check-spares` |
-| Scan chains, spare flops exempt while unused | about 600 flops at most | lane 567, top 369, hclk chain 93 | `make scan-sim`, `make check-spares` |
-| Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.9%, 97.2% | signoff `coverage` |
+| Spare groups within reach of every register | about 200 um | lane 186.5 um, top 173.7 um | `make check-spares` |
+| Scan chains, spare flops exempt while unused | about 600 flops at most | lane 567, top 370, hclk chain 95 | `make scan-sim`, `make check-spares` |
+| Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.8%, 97.2% | signoff `coverage` |
 | Mutants (all, control) | 85%, 70% at a release | lane 93.3%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
 | DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 
 The IR figure at the specification's load adds the two levels' worst
 drops and scales them to 1.25 times full load: sign-off's top 0.79% and
-lane 0.08% give 1.09%. From the project's own maps, 10.70 mV on the top's VDD and 2.39 mV
-in the lane, and scales them to 1.25 times full load: 16.4 mV, 1.36%.
-It lies under the 2% a rail of the requirements.
+lane 0.08% give 1.09%. The project's own maps give 10.10 mV on the top's
+VDD and 2.39 mV in the lane, 15.6 mV (1.30%) at 1.25 times full load.
+Both lie under the 2% a rail of the requirements.
 
 Placed cells: lane 26,978 of the function and 650 spares (22,906 after
-synthesis), top 18,556 of its own and 912 spares (12,069 after
+synthesis), top 18,556 of its own and 912 spares (12,058 after
 synthesis), 126,468 of the function and 3,512 spares in all, against the
-plan's estimate of 82,000. Of the function's cells, 990 are antenna
+plan's estimate of 82,000. Of the function's cells, 989 are antenna
 diodes: 91 at the lane's inputs and 9 from its antenna stage in each lane,
-and 522 at the top's inputs and lane outputs and 68 from the top's
+and 520 at the top's inputs and lane outputs and 69 from the top's
 antenna stage. Decap and fill are not counted. The floorplan note
 explains the sizing.
+
+## Release 1.5 against 1.4
+
+The 1.4 column is the clean run of release 1.4, the 1.5 column the clean
+run of release 1.5. The lane is the same block in both.
+
+| Figure | Release 1.4 (`e9700e0`) | Release 1.5 |
+|---|---|---|
+| Top netlist (cells without memories and lanes, registers) | 12,069, 2,677 | 12,058, 2,679 |
+| Cells of the top, spares (groups) | 18,556, 912 (38) | 18,556, 912 (38) |
+| Top antenna diodes (boundary, antenna stage) | 522, 68 | 520, 69 |
+| Top decap cells | 144,147 | 144,248 |
+| Worst setup, top sign-off (func, shift, mbist) | +0.730, +3.143, +0.730 ns | +0.957, +3.744, +0.957 ns |
+| Worst hold, top sign-off (func, shift, mbist) | +0.095, +0.095, +0.095 ns | +0.105, +0.081, +0.105 ns |
+| Flat setup, hold (every mode) | +0.813, +0.066 ns | +1.117, +0.066 ns |
+| Insertion delay, skew (slow corner, flat) | 2.659, 0.436 ns | 2.715, 0.384 ns |
+| Insertion delay, skew (fast corner, flat) | 1.387, 0.194 ns | 1.474, 0.306 ns |
+| Latest arrival by branch, flat slow (gather, lanes, others) | 2.566, 2.638 to 2.659, 2.279 to 2.383 ns | 2.715, 2.647 to 2.685, 2.351 to 2.453 ns |
+| Port-register skew to the mean, clk_core slow (worst mode) | 0.147 ns | 0.216 ns (shift; func 0.132 ns) |
+| Clock-pin slew at typical, top | 87.4 ps | 81.0 ps |
+| Static IR, top sign-off (VDD, VSS) | 0.79%, 0.73% | 0.79%, 0.73% |
+| Standard cells at full load, idle, one lane | 124.0 mW, 2.2%, 31.8% | 124.1 mW, 2.2%, 31.9% |
+| Clock network at full load (flat) | 28.43 mW | 28.56 mW |
+| Sign-off power (top with its lanes) | 161.65 mW | 161.79 mW |
+| Own IR map, top VDD at full load | 0.89% | 0.84% |
+| Stricter antenna deck, worst ratio (top stage, lane stage) | 179.9, 177.1 | 179.9, 177.1 |
+| Antenna stage rounds and time (top) | 2, 4,793 s | 2, 3,737 s |
+| Top wire length (sign-off) | 3.046 m | 3.022 m |
+| Hand-off worst input hold (hand-off session; func, shift) | +0.038 ns (func) | +0.162, +0.054 ns |
+| Sign-off | `ste_top` whole and release PASS (32), lane whole and release PASS (30) | `ste_top` whole and release PASS (32), lane whole and release PASS (30) |
+| `make signoff` on a clean clone | 2 h 27 min | 2 h 5 min |
+
+Figures that are worse than in release 1.4, and their causes:
+
+- **Top hold in shift, +0.081 ns against +0.095 ns.** The worst hold is
+  now the removal check of `rst_core_n` into the core reset
+  synchronizer's first flop, in shift at the fast corner. The port's
+  budget counts from the reference register
+  `u_clock_control.lane_clock_enable[3]`, whose clock arrives at
+  1.051 ns; the synchronizer's flop hangs from another leaf of the
+  ungated branch at 1.123 ns, and the path through two buffers takes
+  0.134 ns. The hand-off's own session reads +0.054 ns on the same path
+  (below). In func and mbist the worst hold rose to +0.105 ns.
+- **Insertion delay, 2.715 ns against 2.659 ns slow and 1.474 ns against
+  1.387 ns fast; fast skew 0.306 ns against 0.194 ns; port-register skew
+  0.216 ns against 0.147 ns.** The tree was built anew on the new netlist,
+  and the gather's gated branch now ends latest, at bank 6's output
+  register `dout[0]` (2.715 ns flat slow, against the lanes' 2.685 ns).
+  In shift every scan flop counts as a port register, so the same
+  register at 2.599 ns against the mean of 2.383 ns sets the
+  port-register figure; in func it reads 0.132 ns. Each stays inside its
+  limit (5.1, 0.7 and 0.5 or 1.2 ns). The slow skew fell to 0.384 ns.
+- **Full-load power, 124.1 mW against 124.0 mW (124.142 against
+  124.004); one lane 31.9% against 31.8%; sign-off power 161.79 mW
+  against 161.65 mW.** In the project's flat analysis all of it is the
+  top's new clock tree: its buffers' internal power rose 0.30 mW and its
+  wires' switching power fell 0.17 mW (clock network 28.56 against
+  28.43 mW; in the one-lane run 11.25 against 11.12 mW), and the
+  registers and logic moved by under 0.01 mW. The sign-off command's
+  figure grew in the top's own part (16.82 against 16.68 mW, the lanes
+  unchanged); its split by group in release 1.4's run was not kept.
+- **Hand-off input hold in shift, +0.054 ns**, the path of the first
+  item; 1.4's record gave the func figure only. The sign-off command reads
+  +0.081 ns on it; the hand-off's session picks
+  `u_top_bist.lane_bist_run[2]` as the reference register, and a session
+  on the sign-off command's parasitics and reference register reads
+  +0.050 ns. The 0.031 ns between that session and the sign-off command
+  was not traced (`doc/integration.rst`, Hold at the inputs).
 
 ## Release 1.4 against 1.3
 
@@ -377,8 +435,10 @@ after a reset with the clock stopped); its outlines follow the new cell
 area. Release 1.1.1 changes only a comment of the lane's scheduler, which
 stated the order of the backward rows wrongly (`c744704`). Release 1.3
 takes the RTL and bench patches of release 1.2's ECO 1 into `rtl/`, `tb/`
-and `model/` (`0c9a128`), which the lock now holds. Outlines of release
-1.0:
+and `model/` (`0c9a128`), which the lock now holds. Release 1.5 changes
+the top's bus slave, control block, sequencer and top module (`5670145`
+and `420e168`) and the bench and its reference model (`5b0cbe3`); the
+lane's RTL is release 1.4's. Outlines of release 1.0:
 
 | Level | Die (um) | Area (um2) |
 |---|---|---|
@@ -387,12 +447,6 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
 
 ## What is open
 
-- Release 1.5's top is not signed off (status above): the A_BIST_WEN
-  slew at banks 0 and 1, the top's record, and the stricter antenna figure
-  (186.2) miss in the run at `c1bd672`, and so does shift timing. The RTL
-  mend for shift (`420e168`), the antenna stage's memory table (`e914d74`)
-  and its repair of each round's routes (`19fbfb7`) have had no clean run,
-  and the record was not renewed. The top must be laid out again.
 - The slave samples its copy of the core reset, which falls
   asynchronously to hclk, in the flops of its state and response. A fall
   inside the setup window of the edge at which an access would end OKAY
@@ -406,15 +460,12 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
   cycle hit), and those checks were never seen failing on a bad input. The
   reference model cannot take back the drift pass of a pair with N = 0,
   so the bench never clears RUN with one in flight.
-- The top's whole and release runs were not made on the working build,
-  only in the clean run; the record was renewed from a `--record` run of
-  the checks that give its figures.
-- Top hold fell to +0.095 ns from +0.121 ns and the hand-off's input hold
-  to +0.038 ns, on the scan input of chain 0 into bank 0's output
-  register (above). Neither was repaired for this release.
-- The top's spares take 4.0% of its cell area (3.9% in release 1.5's
-  run), over the 1% to 2% that the plan starts from, since its 2,677
-  registers are spread from the bank channels to the clock root.
+- The top's whole and release runs of release 1.5 were made in the two
+  clean clones only; on the working build the record was renewed from
+  `--record --only` runs of the checks that give its figures.
+- The top's spares take 4.0% of its cell area, over the 1% to 2% that
+  the plan starts from, since its 2,679 registers are spread from the
+  bank channels to the clock root.
 - The flat timing check's parasitics item now leaves out drivers that
   load nothing (2,944 open outputs of spare cells); a bad input that
   fails the new split has not been written.
@@ -422,11 +473,11 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
   front of lanes 0 and 2, since there 367 wires pass it against 481 and a
   100 um channel routes (`runs/top_area.rst`).
 - In shift mode the hand-off's worst input hold (`rst_core_n` into its
-  synchronizer) reads +0.091 ns in the hand-off's session, +0.086 ns in a
-  session on the sign-off command's own parasitics with the same reference
-  register, and +0.121 ns in the sign-off command. The remaining
-  0.035 ns, arrivals that differ by under 0.02 ns each, was not traced
-  (`doc/integration.rst`, Hold at the inputs).
+  synchronizer) reads +0.054 ns in the hand-off's session, +0.050 ns in a
+  session on the sign-off command's parasitics and reference register,
+  and +0.081 ns in the sign-off command. The 0.031 ns between the sessions was not traced
+  (release 1.3: +0.091 and +0.121 ns; `doc/integration.rst`, Hold at the
+  inputs).
 - The residual counters' register logic: the mutant draw of the merged
   RTL put no mutant in it, so the six `[[fault]]` entries of `ste_top`
   stand for it. The bench assumes that a result's record leaves within 32
@@ -459,7 +510,7 @@ and `model/` (`0c9a128`), which the lock now holds. Outlines of release
   against 2902, and the wait for each forward minimum adds about 6, so a
   lane takes 2907 cycles a point. The workload meets the target.
 - The placed design has 126,468 cells of the function and 3,512 spares
-  in release 1.4 (128,331 cells in 1.3, 128,311 in 1.2, 128,013 in 1.1.1,
+  in releases 1.5 and 1.4 (128,331 cells in 1.3, 128,311 in 1.2, 128,013 in 1.1.1,
   166,249 in 1.1 and 143,956 in 1.0), against the plan's 82,000, at the
   lowest `LANE_ENGINES` setting.
 - In the first build of the antenna stage a select gate inside a
@@ -508,11 +559,14 @@ redone when the content of its inputs changes.
 | `10_global_route` | `global_route.tcl` | Boundary diodes, global route, repair, the flow's antenna repair |
 | `11_detail_route` | `detail_route.tcl`, `decap.tcl` | Decap, LOCKED; detailed route, routed repair of limits and hold |
 | `12_fill` | `fill.tcl` | Plain fill in the sites that decap left |
-| `13_antenna_eco` | `antenna_eco.tcl` | The stricter antenna deck on the level's GDS, a diode beside each gate at or over 180, an incremental route of the touched nets, and the deck again, up to three rounds |
-| `final` | `final.tcl` | Decap count against the count inserted, extraction and final reports |
+| `13_antenna_eco` | `antenna_eco.tcl` | The stricter antenna deck on the level's GDS, a diode beside each gate at or over 180 (memory gates mapped to their pins by a table extracted from each memory's layout), an incremental route of the touched nets, at the top a routed repair of limits and hold, and the deck again, up to three rounds |
+| `final` | `final.tcl` | Decap count against the count inserted, extraction and final reports; stops on any pin over a slew, capacitance or fanout limit |
 | `final.gds` | `gds_merge.py` | GDS merged with the cells, SRAMs and, at the top, the lanes |
 
-No repair or hold fix follows the antenna stage. Its report
+At the top each round's new routes are repaired for limits and hold
+before the deck reads them again; the lane's rounds have needed no repair,
+and none runs there. Nothing changes the routes after the deck's last
+reading. The stage's report
 (`13_antenna_eco.rpt`) lists each diode with its gate, pin, net, the
 layers on which the net reaches the diode and the gate, and the gate's
 ratio before and after.
