@@ -251,7 +251,8 @@ response. Unused addresses read 0 and ignore writes. ``ID`` lives in the
 hclk domain. All other registers live in the clk_core domain and are reached
 through a request and acknowledge handshake, so such an access takes four
 or five hclk cycles of wait states at the rated clocks, and up to seven when
-it follows another core-register access within two hclk cycles.
+it follows another core-register access, or the end of hresetn, within two
+hclk cycles.
 
 ======= ============== ==== ================================================== =========
 Address Name           Type Fields                                             Reset
