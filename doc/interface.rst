@@ -380,8 +380,13 @@ Resets
   ports. While it is low and until its synchronizer releases,
   ``s_axis_frame_tready`` and ``m_axis_disp_tvalid`` are 0 and AHB accesses to
   any register but ID get an ERROR response. An access in flight when it
-  falls ends with ERROR and its write may or may not land whole. It must stay
-  low for at least 8 clk_core cycles and at least 3 hclk cycles.
+  falls ends with ERROR and its write may or may not land whole. The slave
+  samples the reset at each hclk edge and answers from the sample, so an
+  access whose address phase or a wait state comes in the hclk cycle of the
+  fall may take one more wait state before its ERROR response. A fall within
+  the setup and hold window of the edge at which an access would end OKAY
+  may give either response. ``rst_core_n`` must stay low for at least 8
+  clk_core cycles and at least 3 hclk cycles.
 - ``hresetn`` resets the hclk domain only. While it is low the core keeps
   tracking with its configuration, and the slave takes no transfer and
   drives ``hreadyout`` high and ``hresp`` low. A write that it cuts off lands

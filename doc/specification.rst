@@ -225,11 +225,20 @@ acknowledge, which comes back the same way. The held data has no reset and
 loads only on a write. After ``hresetn`` the bus side waits for the
 acknowledge to fall before its next request. The bus side holds its own
 copy of ``rst_core_n``, asserted with it and released through an hclk
-synchronizer. A core access whose address phase or wait states see the copy
-low ends with ERROR before any acknowledge is taken, and so does one whose
-address phase comes before the core's ready flag has crossed. The core's
-read data register has no reset, so a core reset in the middle of a read
-never hands the bus side bits on their way to 0.
+synchronizer. The copy falls at any time in an hclk cycle, so one register
+samples it at each hclk edge, and the state machine, the request and the
+response act on that sample alone. A fall is then taken by all of them at
+one edge or by none. A core access whose address phase or wait states see
+the sample set ends with ERROR, and its request drops at the same edge. In
+the cycle after the edge that takes the acknowledge, the response is the
+first cycle of an ERROR response if that edge set the sample, so an access
+that the reset cuts before its answering edge never ends OKAY. The request
+drops within two hclk cycles of the fall, before the core can leave a reset
+of the minimum length of three hclk cycles, so no request outlives a core
+reset. An access whose address phase comes before the core's ready flag
+has crossed also ends with ERROR. The core's read data register has no
+reset, so a core reset in the middle of a read never hands the bus side
+bits on their way to 0.
 
 Residual counters
 ~~~~~~~~~~~~~~~~~
