@@ -373,6 +373,7 @@ ir-taps: $(TOP_DIR)/4_grid.odb
 # Each *-bad target runs its check on the bad input under tests/cases and
 # passes only when the check fails there as that input says it must.
 include tools/sim.mk
+include tools/timing_sim.mk
 #
 # The checks read the top's own folder unless CHECK_TOP_DIR names another.
 CHECK_TOP_DIR ?= $(TOP_DIR)
@@ -594,11 +595,12 @@ include scripts/throughput.mk
 include scripts/load_fractions.mk
 include scripts/port_trace.mk
 include scripts/spares.mk
+include scripts/slave_timing.mk
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad decap-table decap-table-bad \
 	  check-targets check-targets-bad check-spares check-spares-bad throughput-run throughput-run-bad check-ir-taps-bad \
-	  port-trace port-trace-bad antenna-strict antenna-strict-bad
+	  port-trace port-trace-bad antenna-strict antenna-strict-bad slave-timing-sweep slave-timing-sweep-bad
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES
