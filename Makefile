@@ -596,11 +596,13 @@ include scripts/load_fractions.mk
 include scripts/port_trace.mk
 include scripts/spares.mk
 include scripts/slave_timing.mk
+include scripts/core_reset_check.mk
 
 project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad decap-table decap-table-bad \
 	  check-targets check-targets-bad check-spares check-spares-bad throughput-run throughput-run-bad check-ir-taps-bad \
-	  port-trace port-trace-bad antenna-strict antenna-strict-bad slave-timing-sweep slave-timing-sweep-bad
+	  port-trace port-trace-bad antenna-strict antenna-strict-bad slave-timing-sweep slave-timing-sweep-bad \
+	  check-core-reset-copy check-core-reset-copy-bad
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES
