@@ -243,7 +243,17 @@ eco_environment = KLAYOUT_TECH='$(KLAYOUT_TECH)' GDS_LAYER_MAP='$(GDS_LAYER_MAP)
 %/13_antenna_eco.odb: %/13_antenna_eco.stamp
 	$(call run_layout_stage,13_antenna_eco,antenna_eco,$(eco_environment))
 
-%/final.stamp: %/13_antenna_eco.odb FORCE
+# LIMIT ECO
+# Nets that the antenna rounds left with a pin over its library limit are
+# routed again on the routed database. A level without one keeps the
+# antenna stage's database.
+%/14_limit_eco.stamp: %/13_antenna_eco.odb FORCE
+	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/limit_eco.tcl $(CORNER_VIEWS) $(RCX_RULES),$(LAYOUT_SETTINGS))
+
+%/14_limit_eco.odb: %/14_limit_eco.stamp
+	$(call run_layout_stage,14_limit_eco,limit_eco)
+
+%/final.stamp: %/14_limit_eco.odb FORCE
 	$(call stamp,$< $(SDC_INPUTS) $(CORNER_SCRIPTS) $(FLOW_DIR)/final.tcl $(CORNER_VIEWS) $(RCX_RULES),$(LAYOUT_SETTINGS) $(DECAP_CELLS))
 
 %/final.odb: %/final.stamp

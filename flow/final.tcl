@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-load_stage_corners 13_antenna_eco
+load_stage_corners 14_limit_eco
 
 # DECAP COUNT
 # Every decap cell inserted ahead of detailed routing must reach the GDS.
