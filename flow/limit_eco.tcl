@@ -47,8 +47,12 @@ extract_for_timing $::env(RCX_RULES)
 lassign [pins_over_limits] pins limits
 if {![llength $pins]} {
   report_to $report "pins over their library limits: 0, the antenna stage's database kept"
+  # A copy keeps its source's date, which would leave it older than this
+  # stage's stamp and make the stage run again at every call.
+  set now [clock seconds]
   foreach suffix {odb def v} {
     file copy -force $::env(RESULTS_DIR)/13_antenna_eco.$suffix $::env(RESULTS_DIR)/14_limit_eco.$suffix
+    file mtime $::env(RESULTS_DIR)/14_limit_eco.$suffix $now
   }
   exit
 }
