@@ -168,7 +168,7 @@ stretch the ungated branch across the die and cost skew. The spare flops
 are in no chain, and the project's chain check exempts them by name while
 unused (``make check-spares``).
 
-In the clean release run of release 1.5 (``make check-spares``, and
+In the clean release run of release 1.6 (``make check-spares``, and
 ``7_detail_place.rpt`` for the share of the cell area without spares):
 
 ======= ====== ===== ========== ======================= ===================
@@ -176,14 +176,14 @@ Level   Groups Cells Area (um2) Share of the cell area  Largest distance
 ======= ====== ===== ========== ======================= ===================
 lane    26     650   9,105      1.71% (1.81% of the     186.5 um (mean 92.7)
                                 function's cells)
-top     38     912   13,169     3.98% (4.23%)           173.7 um (mean 74.9)
+top     40     960   13,862     4.19% (4.40%)           180.4 um (mean 72.2)
 ======= ====== ===== ========== ======================= ===================
 
 The lane's share lies inside the 1% to 2% that the plan starts from, and
 its utilization is 53.6% with the spares, against 52.9% without them. The
 top's is over 2%, since its registers are few and spread over the whole
 die, from the bank channels to the clock root: the reach, not the budget,
-sets its 38 groups.
+sets its 40 groups.
 
 Decoupling capacitance
 ----------------------

@@ -504,3 +504,36 @@ own in this folder.
      - 26,978 + 650 spares, 18,556 + 912 spares
      - 10,425,274 (top die)
      - signoff_release_1_5.rst
+   * - release 1.6 working build, top at 54006ef
+     - top
+     - final stage stopped: 4 memory pins over their slew limit after the antenna rounds
+     - +0.742 (flow)
+     - 0
+     - +0.118 (flow)
+     - 0
+     - 0
+     - 18,563 + 960 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_6.rst
+   * - release 1.6 working build, limit ECO at 4c74459
+     - top
+     - sign-off whole with --record: FAIL on the old resets trace only; bench, coverage, mutants, gatesim pass with the new one
+     - +0.572 (top), +0.756 (flat)
+     - 0
+     - +0.073 (top), +0.066 (flat)
+     - 0
+     - 0
+     - 18,563 + 960 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_6.rst
+   * - release 1.6, clean make signoff at fb9919b
+     - both
+     - sign-off PASS both levels whole and release, netlist simulations 9 of 9, project checks 21 of 21, hand-off
+     - +0.572 (top), +1.400 (lane), +0.756 (flat)
+     - 0
+     - +0.073 (top), +0.066 (flat)
+     - 0
+     - 0
+     - 26,978 + 650 spares, 18,563 + 960 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_6.rst

@@ -13,33 +13,44 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.5 is signed off** by one clean release run at its
-release commit `7c18367`: `ste_lane` and `ste_top` SIGNOFF PASS on their
+**Status: release 1.6 is signed off** by one clean release run at its
+release commit `fb9919b`: `ste_lane` and `ste_top` SIGNOFF PASS on their
 whole runs (30 and 32 checks, the kit's extra DRC rules included) and on
 `--release` (30 and 32), every netlist simulation (9 of 9) and every
-project check (17 of 17) passing, and `make handoff` completing
-(`runs/signoff_release_1_5.rst`). Its `make signoff` took 2 h 5 min on a fresh
-clone with an empty `build/`. The zero-motion figure is reported, not
-held, and still misses (DR-1).
+project check (21 of 21) passing, and `make handoff` completing
+(`runs/signoff_release_1_6.rst`). Its `make signoff` took 2 h 13 min on a
+fresh clone with an empty `build/`. The zero-motion figure is reported,
+not held, and still misses (DR-1). The commits after `fb9919b` change
+documents, pictures, CI's package list and the date that the limit ECO
+gives its copies, which leaves every layout as it was.
 
-Release 1.5 repairs two faults of the top's control logic:
+Release 1.6 mends the top's bus slave. The bus side's copy of
+`rst_core_n` falls at any time in an hclk cycle, and in release 1.5 it fed
+84 of the slave's registers at once, so a fall just before an edge could
+leave the request up while the state took the ERROR branch (a later core
+access then hung) or give two first cycles of an ERROR response. One
+register, `core_in_reset`, now samples the copy, and the state machine,
+the request and the response follow it. An access that the reset cuts
+before its answering edge ends with ERROR, every ERROR response has
+AHB-Lite's two cycles, and no request outlives a core reset. An access
+whose address phase or a wait state comes in the hclk cycle of the fall
+may take one more wait state before its ERROR response (interface note,
+Resets). Two checks come with it: a timing sweep of the fall over a core
+access on the slave's netlist with the slow corner's delays (`make
+slave-timing-sweep`), and a trace of the copy's fanout in the top's
+netlists (`make check-core-reset-copy`); both fail on release 1.5's
+slave. The top was laid out again from synthesis, with a new stage,
+`14_limit_eco`, that routes again each net that the antenna rounds left
+over a pin limit. The lane is release 1.5's, its layout and views
+unchanged byte for byte. Function, ports, clocks, modes and outlines are
+otherwise release 1.5's.
 
-- An AHB access to a core register that `rst_core_n` cuts, or whose
-  address phase comes while the core is in reset, ends with ERROR. The
-  bus side keeps an hclk copy of the core reset, asserted with the port
-  and released through two hclk flops, and the slave tests it at the
-  address phase and ahead of the core's acknowledge. A read that ends
-  OKAY returns a value the register held.
-- RUN falling drops every cycle start still pending, and the silent pass
-  of a first R-wave frame runs as soon as the earlier pairs are in.
-
-The top was laid out again from synthesis; the lane is release 1.4's, its
-layout and views unchanged byte for byte. Function, ports, clocks, modes
-and outlines are otherwise release 1.4's. A first clean run at `c1bd672`
-failed the top's shift timing, a memory pin's slew, the record and the
-stricter antenna deck; the RTL, the antenna stage and the final stage
-were mended, and the record renewed, before the release run (the run
-record gives each cause).
+Release 1.5 is commit `7c18367`, signed off by one clean release run at
+that commit (`runs/signoff_release_1_5.rst`). It made an AHB access to a
+core register that `rst_core_n` cuts, or whose address phase comes while
+the core is in reset, end with ERROR, and it made RUN falling drop every
+cycle start still pending. The top was laid out again from synthesis; the
+lane was release 1.4's.
 
 Release 1.4 is commit `e9700e0`, signed off by one clean release run at
 that commit: `ste_lane` and `ste_top` SIGNOFF PASS on their
@@ -113,54 +124,132 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are from the clean release run of `7c18367`
-(`runs/signoff_release_1_5.rst`): the sign-off command's whole and release
+Figures are from the clean release run of `fb9919b`
+(`runs/signoff_release_1_6.rst`): the sign-off command's whole and release
 runs of both levels, the project's own checks and `make handoff`. The
-working build and a first clone at `0c9ff44` gave the same layouts.
+working build gave the same layouts.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.40 ns, top +0.957 ns, flat +1.117 ns | signoff `slack`, `make flat-timing` |
-| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.081 ns, flat +0.066 ns | signoff `slack`, `make flat-timing` |
-| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.715 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.384 ns | `make flat-timing` |
-| Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps, top 81.0 ps | signoff `clocks` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.40 ns, top +0.572 ns, flat +0.756 ns | signoff `slack`, `make flat-timing` |
+| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.073 ns, flat +0.066 ns | signoff `slack`, `make flat-timing` |
+| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.717 ns | `make flat-timing` |
+| Skew within clk_core across both levels | 0.7 ns | 0.431 ns | `make flat-timing` |
+| Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps, top 84.7 ps | signoff `clocks` |
 | Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 124.1 mW, the decap's 0.23 mW of leakage included | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
-| Ports cycle for cycle as expected | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist; ten runs as release 1.4, `streams` and `resets` renewed for the repair | `make port-trace`, `make flat-bench` |
-| Idle standard-cell power / full load | 15% | 2.79 / 124.1 mW = 2.2% | `make power-ratio` |
-| One lane tracking / full load | 40% | 39.6 / 124.1 mW = 31.9% | `make power-ratio` |
+| Ports cycle for cycle as expected | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist; eleven runs as release 1.5, `resets` renewed for the repair | `make port-trace`, `make flat-bench` |
+| Idle standard-cell power / full load | 15% | 2.88 / 124.1 mW = 2.3% | `make power-ratio` |
+| One lane tracking / full load | 40% | 39.5 / 124.1 mW = 31.8% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,416, partial 39,098, full 45,494; lane full run 45,304 | `make power-ratio`, lane bench `full` |
 | Static IR drop, top, six TopMetal2 taps | 1.0% | 0.79% | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.08% | signoff `ir` |
-| IR drop at 1.25 x full load, both levels added | 2% | 1.09% (sign-off), 1.30% (own maps) | signoff `ir`, `make power-ratio` |
-| Stricter antenna deck, worst cumulative ratio | 180 | 179.9 on the merged top, after the top's antenna stage (177.1 in the lane) | `13_antenna_eco`, `make antenna-strict` |
+| IR drop at 1.25 x full load, both levels added | 2% | 1.09% (sign-off), 1.48% (own maps, VSS) | signoff `ir`, `make power-ratio` |
+| Stricter antenna deck, worst cumulative ratio | 180 | 179.7 on the merged top, after the top's antenna stage and limit ECO (177.1 in the lane) | `13_antenna_eco`, `make antenna-strict` |
 | Memory BIST, all 17 macros, final netlists | pass | BIST_RESULT 0 | `make bist-sim` |
 | Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 53.6% with spares and diodes | signoff `placement`, `make check-targets` |
 | Top outline | 2:1, at most 10.5 mm2 | 4566.24 x 2283.12 um, 10.425 mm2 | signoff `goals`, `make check-targets` |
 | Channels between lanes | <= 25 um | 24.96 um | `make check-targets` |
-| Spare groups within reach of every register | about 200 um | lane 186.5 um, top 173.7 um | `make check-spares` |
-| Scan chains, spare flops exempt while unused | about 600 flops at most | lane 567, top 370, hclk chain 95 | `make scan-sim`, `make check-spares` |
-| Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.8%, 97.2% | signoff `coverage` |
+| Spare groups within reach of every register | about 200 um | lane 186.5 um, top 180.4 um | `make check-spares` |
+| Scan chains, spare flops exempt while unused | about 600 flops at most | lane 567, top 370, hclk chain 96 | `make scan-sim`, `make check-spares` |
+| Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.8%, 97.3% | signoff `coverage` |
 | Mutants (all, control) | 85%, 70% at a release | lane 93.3%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
 | DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
 
 The IR figure at the specification's load adds the two levels' worst
 drops and scales them to 1.25 times full load: sign-off's top 0.79% and
-lane 0.08% give 1.09%. The project's own maps give 10.10 mV on the top's
-VDD and 2.39 mV in the lane, 15.6 mV (1.30%) at 1.25 times full load.
-Both lie under the 2% a rail of the requirements.
+lane 0.08% give 1.09%. The project's own maps give 12.00 mV on the top's
+VSS and 2.16 mV in the lane, 17.7 mV (1.48%) at 1.25 times full load, and
+10.40 mV and 2.39 mV on VDD, 16.0 mV (1.33%). Both lie under the 2% a
+rail of the requirements.
 
 Placed cells: lane 26,978 of the function and 650 spares (22,906 after
-synthesis), top 18,556 of its own and 912 spares (12,058 after
-synthesis), 126,468 of the function and 3,512 spares in all, against the
-plan's estimate of 82,000. Of the function's cells, 989 are antenna
+synthesis), top 18,563 of its own and 960 spares (12,066 after
+synthesis), 126,475 of the function and 3,560 spares in all, against the
+plan's estimate of 82,000. Of the function's cells, 993 are antenna
 diodes: 91 at the lane's inputs and 9 from its antenna stage in each lane,
-and 520 at the top's inputs and lane outputs and 69 from the top's
+and 520 at the top's inputs and lane outputs and 73 from the top's
 antenna stage. Decap and fill are not counted. The floorplan note
 explains the sizing.
+
+## Release 1.6 against 1.5
+
+The 1.5 column is the clean run of release 1.5, the 1.6 column the clean
+run of release 1.6. The lane is the same block in both.
+
+| Figure | Release 1.5 (`7c18367`) | Release 1.6 |
+|---|---|---|
+| Top netlist (cells without memories and lanes, registers) | 12,058, 2,679 | 12,066, 2,680 |
+| Cells of the top, spares (groups) | 18,556, 912 (38) | 18,563, 960 (40) |
+| Top antenna diodes (boundary, antenna stage) | 520, 69 | 520, 73 |
+| Top decap cells | 144,248 | 144,098 |
+| Worst setup, top sign-off (func, shift, mbist) | +0.957, +3.744, +0.957 ns | +0.572, +3.401, +0.572 ns |
+| Worst hold, top sign-off (func, shift, mbist) | +0.105, +0.081, +0.105 ns | +0.108, +0.073, +0.108 ns |
+| Flat setup, hold (every mode) | +1.117, +0.066 ns | +0.756, +0.066 ns |
+| Insertion delay, skew (slow corner, flat) | 2.715, 0.384 ns | 2.717, 0.431 ns |
+| Insertion delay, skew (fast corner, flat) | 1.474, 0.306 ns | 1.412, 0.186 ns |
+| Latest arrival by branch, flat slow (gather, lanes, others) | 2.715, 2.647 to 2.685, 2.351 to 2.453 ns | 2.655, 2.684 to 2.717, 2.399 to 2.426 ns |
+| Port-register skew to the mean, clk_core slow (worst mode) | 0.216 ns (shift; func 0.132 ns) | 0.185 ns (shift; func 0.184 ns) |
+| Clock-pin slew at typical, top | 81.0 ps | 84.7 ps |
+| Worst memory-pin slew, slow (limit 0.595 ns) | 0.369 ns | 0.594 ns |
+| Static IR, top sign-off (VDD, VSS) | 0.79%, 0.73% | 0.79%, 0.73% |
+| Standard cells at full load, idle, one lane | 124.1 mW, 2.2%, 31.9% | 124.1 mW, 2.3%, 31.8% |
+| Clock network at full load, idle (flat) | 28.56, 1.60 mW | 28.42, 1.68 mW |
+| Sign-off power (top with its lanes) | 161.79 mW | 161.70 mW |
+| Own IR map, top VDD, VSS at full load | 0.84%, 0.85% | 0.86%, 1.00% |
+| Stricter antenna deck, worst ratio (top, lane stage) | 179.9, 177.1 | 179.7, 177.1 |
+| Antenna stage rounds and time (top) | 2, 3,737 s | 2, 3,757 s, then the limit ECO (35 s) |
+| Top wire length (sign-off) | 3.022 m | 3.096 m |
+| Spare reach, top; spares' share of its cell area | 173.7 um, 4.0% | 180.4 um, 4.2% |
+| Hand-off worst input hold (hand-off session; func, shift) | +0.162, +0.054 ns | +0.153, +0.030 ns |
+| Sign-off | `ste_top` whole and release PASS (32), lane whole and release PASS (30) | `ste_top` whole and release PASS (32), lane whole and release PASS (30) |
+| `make signoff` on a clean clone | 2 h 5 min | 2 h 13 min |
+
+The top was synthesized from the new slave and laid out again, so its
+placement, clock tree and routes are new. Figures that are worse than in
+release 1.5, and their causes:
+
+- **Setup, +0.572 ns against +0.957 ns at the top and +0.756 ns against
+  +1.117 ns flat.** Both are bank 2's BIST comparison, from
+  `checker_pipe[1]` to `bist_mismatch`. The placement put the bank's
+  mismatch register at x = 1,098 um, 735 um east of its comparator at
+  the bank's data pins, and the comparator's last NOR4 (`remap9377`, an
+  `sg13g2_nor4_1`) drives 296 um of wire: 1.33 ns at a slew of 1.46 ns.
+- **Hold in shift, +0.073 ns against +0.081 ns.** The same path as in
+  release 1.5, the removal of `rst_core_n` into the core reset
+  synchronizer's first flop at the fast corner. The port's budget now
+  counts from bank 2's `checker_pipe[0]`, whose clock arrives at
+  1.053 ns; the synchronizer's leaf is at 1.132 ns, and the input buffer
+  takes 0.103 ns.
+- **Slow flat skew, 0.431 ns against 0.384 ns.** The lanes' clock pins
+  are reached 0.03 ns later by the new tree (2.684 to 2.717 ns), and the
+  earliest register is `u_clock_control.lane_outstanding[7]`. The fast
+  skew fell to 0.186 ns.
+- **Clock-pin slew, 84.7 ps against 81.0 ps**, at bank 4's output
+  register `dout[40]`, a leaf of the gather's branch.
+- **Worst memory-pin slew, 0.594 ns against 0.369 ns** (limit 0.595 ns),
+  at bank 7's `A_DIN[33]`. The limit ECO removes what is over a limit,
+  not what is near it.
+- **Idle power, 2.3% against 2.2% (2.881 against 2.793 mW).** The clock
+  network's part, which in idle is the ungated branch, rose from 1.595 to
+  1.681 mW. At full load the clock network fell from 28.56 to 28.42 mW.
+- **Own IR map, top VSS 1.00% against 0.85%, VDD 0.86% against 0.84%.**
+  The worst VSS node is at (2406, 1013) um in the spine, under
+  `clkbuf_3_0_0__00911_`, an `sg13g2_buf_16` of the accumulator's branch
+  that drives 324 fF. The sign-off command's figures are unchanged.
+- **Wire, 3.096 m against 3.022 m.** The growth lies on Metal1 to Metal3
+  (+10.6, +23.1 and +33.2 mm) and was not traced to nets.
+- **Spares, 40 groups against 38, reach 180.4 um against 173.7 um.** The
+  groups cover the registers of the new placement within 200 um.
+- **Hand-off input hold in shift, +0.030 ns against +0.054 ns**, on the
+  path of the second item. The hand-off's session takes
+  `u_gather.load_column_high[3]` as the reference register at the fast
+  corner (1.118 ns), and the sign-off command, which reads +0.073 ns,
+  bank 2's `checker_pipe[0]` (1.053 ns). In func it is +0.153 ns against
+  +0.162 ns, on a frame data input into the frame writer
+  (`doc/integration.rst`, Hold at the inputs).
 
 ## Release 1.5 against 1.4
 
@@ -438,7 +527,8 @@ takes the RTL and bench patches of release 1.2's ECO 1 into `rtl/`, `tb/`
 and `model/` (`0c9a128`), which the lock now holds. Release 1.5 changes
 the top's bus slave, control block, sequencer and top module (`5670145`
 and `420e168`) and the bench and its reference model (`5b0cbe3`); the
-lane's RTL is release 1.4's. Outlines of release 1.0:
+lane's RTL is release 1.4's. Release 1.6 changes the top's bus slave
+alone (`54006ef`). Outlines of release 1.0:
 
 | Level | Die (um) | Area (um2) |
 |---|---|---|
@@ -447,24 +537,43 @@ lane's RTL is release 1.4's. Outlines of release 1.0:
 
 ## What is open
 
-- The slave samples its copy of the core reset, which falls
-  asynchronously to hclk, in the flops of its state and response. A fall
-  inside the setup window of the edge at which an access would end OKAY
-  can leave those flops on different sides. No reset-domain crossing
-  analysis was run.
-- The bench's `limits` run fails at seed 2, on release 1.4's RTL as on
-  1.5's ("a noise pair at L = 2 counts results before the pair with N =
-  0"); sign-off runs seed 1. Not traced.
+- The bench's `limits` run fails at seed 2, on the RTL of releases 1.4,
+  1.5 and 1.6 ("a noise pair at L = 2 counts results before the pair with
+  N = 0"); sign-off runs seed 1. Not traced.
 - The `resets` run's sweep of `rst_core_n` over core-register accesses
   checks its own reach (falls before, in and after each access, each hclk
   cycle hit), and those checks were never seen failing on a bad input. The
   reference model cannot take back the drift pass of a pair with N = 0,
   so the bench never clears RUN with one in flight.
-- The top's whole and release runs of release 1.5 were made in the two
-  clean clones only; on the working build the record was renewed from
-  `--record --only` runs of the checks that give its figures.
-- The top's spares take 4.0% of its cell area, over the 1% to 2% that
-  the plan starts from, since its 2,679 registers are spread from the
+- The top's release run of release 1.6 was made in the clean clone only.
+  Its whole run with `--record` on the working build failed bench,
+  coverage, mutants and gatesim on the `resets` run's old expected trace,
+  and those four passed in `--only` runs with the renewed trace.
+- The bus slave's timing sweep (`make slave-timing-sweep`) runs the slave
+  alone, with the slow corner's delays on placement-estimated wires, its
+  own small hclk tree and one phase between the clocks. Timing checks are
+  off, so a flop that settles late is not modelled. Its checks for an OKAY
+  in reset, an ERROR after the answering edge, a partial write, wait
+  states outside a transfer and a slow final read were never seen failing
+  on a bad input; the stale request and the hang were seen only on the
+  patched slave of `tests/cases/ahb_slave_request_kept.patch`, since the
+  netlist of release 1.5's slave gives the broken responses but not the
+  hang. It allows either response within 1 ns of the answering edge.
+- The copy's fanout check (`make check-core-reset-copy`) is structural: it
+  passes any one register at a data input, counts paths that constants
+  block, and sees no delays.
+- `hreadyout` and `hresp` leave the slave through a gate after their
+  registers, since in the answer cycle they follow `core_in_reset`, which
+  samples the asynchronously falling copy. The sample has the rest of the
+  hclk cycle to settle before the master takes the response; no
+  metastability figure was computed.
+- The `CORE_WAIT` branch on the core's ready flag falling is not covered
+  by the bench, since `core_in_reset` always rises first.
+- The worst memory-pin slew of the top is 0.5944 ns at bank 7's
+  `A_DIN[33]`, 1 ps inside the 0.5952 ns limit. The limit ECO routes again
+  only the nets over a limit.
+- The top's spares take 4.2% of its cell area, over the 1% to 2% that
+  the plan starts from, since its 2,680 registers are spread from the
   bank channels to the clock root.
 - The flat timing check's parasitics item now leaves out drivers that
   load nothing (2,944 open outputs of spare cells); a bad input that
@@ -473,11 +582,11 @@ lane's RTL is release 1.4's. Outlines of release 1.0:
   front of lanes 0 and 2, since there 367 wires pass it against 481 and a
   100 um channel routes (`runs/top_area.rst`).
 - In shift mode the hand-off's worst input hold (`rst_core_n` into its
-  synchronizer) reads +0.054 ns in the hand-off's session, +0.050 ns in a
-  session on the sign-off command's parasitics and reference register,
-  and +0.081 ns in the sign-off command. The 0.031 ns between the sessions was not traced
-  (release 1.3: +0.091 and +0.121 ns; `doc/integration.rst`, Hold at the
-  inputs).
+  synchronizer) reads +0.030 ns in the hand-off's session and in a
+  session on the sign-off command's parasitics, and +0.073 ns in the
+  sign-off command. The sessions choose different reference registers,
+  and why was not traced (release 1.5: +0.054, +0.050 and +0.081 ns;
+  `doc/integration.rst`, Hold at the inputs).
 - The residual counters' register logic: the mutant draw of the merged
   RTL put no mutant in it, so the six `[[fault]]` entries of `ste_top`
   stand for it. The bench assumes that a result's record leaves within 32
@@ -532,12 +641,13 @@ commit; chip integration is described in `doc/integration.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, model tests, bench, coverage and mutants at both levels, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, and the IR tap, port-trace and antenna checks on their bad inputs |
+| `make ci` | The test command: lock, model tests, bench, coverage and mutants at both levels, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, the IR tap, port-trace, antenna and core reset fanout checks on their bad inputs, and the bus slave's timing sweep with its bad cases |
 | `make place-lane`, `make place-top` | Synthesis to detailed placement |
 | `make gds-lane views-lane gds-top views-top` | Routing, GDS and the views the top is built on |
 | `make signoff` | Both levels from a clean checkout, the sign-off command on each (whole and release runs; the top's two side by side with the project's own checks) and the pictures |
 | `make signoff-lane`, `make signoff-top` | The sign-off command on one level |
-| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, the decap table, targets, spare groups and scan chains, the 512-point run, IR taps, the port trace, the stricter antenna deck |
+| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, the decap table, targets, spare groups and scan chains, the 512-point run, IR taps, the port trace, the stricter antenna deck, the bus slave's timing sweep, the core reset copy's fanout |
+| `make slave-timing-sweep`, `make check-core-reset-copy` | The fall of `rst_core_n` swept in 5 ps steps over a core-register write and read of the bus slave's netlist with the slow corner's delays; the copy of the core reset traced through the top's netlists to the registers that take it |
 | `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
 | `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases, and the top's worst input hold in each mode beside the same path on the sign-off command's parasitics (`make handoff-hold-trace`) |
 | `make pictures` | The pictures in `doc/images/` |
@@ -560,13 +670,15 @@ redone when the content of its inputs changes.
 | `11_detail_route` | `detail_route.tcl`, `decap.tcl` | Decap, LOCKED; detailed route, routed repair of limits and hold |
 | `12_fill` | `fill.tcl` | Plain fill in the sites that decap left |
 | `13_antenna_eco` | `antenna_eco.tcl` | The stricter antenna deck on the level's GDS, a diode beside each gate at or over 180 (memory gates mapped to their pins by a table extracted from each memory's layout), an incremental route of the touched nets, at the top a routed repair of limits and hold, and the deck again, up to three rounds |
+| `14_limit_eco` | `limit_eco.tcl` | Each net with a pin over its library limit after the antenna rounds routed again on its own, every cell held; stops if a pin is still over; a level without one keeps the antenna stage's database |
 | `final` | `final.tcl` | Decap count against the count inserted, extraction and final reports; stops on any pin over a slew, capacitance or fanout limit |
 | `final.gds` | `gds_merge.py` | GDS merged with the cells, SRAMs and, at the top, the lanes |
 
 At the top each round's new routes are repaired for limits and hold
 before the deck reads them again; the lane's rounds have needed no repair,
-and none runs there. Nothing changes the routes after the deck's last
-reading. The stage's report
+and none runs there. After the deck's last reading only the limit ECO
+changes routes, and `make antenna-strict` reads the final GDS with the
+same deck. The antenna stage's report
 (`13_antenna_eco.rpt`) lists each diode with its gate, pin, net, the
 layers on which the net reaches the diode and the gate, and the gate's
 ratio before and after.
