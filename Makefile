@@ -582,6 +582,35 @@ antenna-strict-bad:
 	@python3 scripts/antenna_strict.py --limit $(ANTENNA_LIMIT) --log $(ANTENNA_BAD_CASE) > $(CHECK_DIR)/antenna_bad.log 2>&1; \
 	  $(call expect_failure,antenna ratio check,$(CHECK_DIR)/antenna_bad.log,antenna_ratio,$(ANTENNA_BAD_CASE))
 
+# RECOMMENDED RULES
+# The kit's recommended rules on the merged top, which holds the lanes and
+# the memories too: the kit's runner on the tables that hold them, and the
+# project's own reading of TM2.bR, which stands in where the kit's misses two
+# wide lines side by side. The bad case is a small GDS that the script draws
+# into the check folder: of its five pairs of TopMetal2 lines, exactly two
+# break TM2.bR.
+KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+# The kit's runner needs a Python with the klayout module.
+PYTHON_EXE ?= /opt/eda/bin/python3
+RECOMMENDED_DIR := $(CHECK_DIR)/recommended
+recommended_rules = $(PYTHON_EXE) scripts/recommended_rules.py --runner $(KIT_DRC_RUNNER) --python $(PYTHON_EXE) \
+  --threads $(CHECK_THREADS)
+
+.PHONY: recommended-rules recommended-rules-bad
+
+recommended-rules: $(CHECK_TOP_DIR)/final.gds
+	@rm -rf $(RECOMMENDED_DIR)
+	@$(recommended_rules) --gds $< --top ste_top --run-dir $(RECOMMENDED_DIR)
+
+recommended-rules-bad:
+	@rm -rf $(RECOMMENDED_DIR)_bad && mkdir -p $(RECOMMENDED_DIR)_bad
+	@$(PYTHON_EXE) scripts/recommended_rules.py --bad-case $(RECOMMENDED_DIR)_bad/ste_bad_tm2.gds
+	@$(recommended_rules) --gds $(RECOMMENDED_DIR)_bad/ste_bad_tm2.gds --top ste_bad_tm2 --run-dir $(RECOMMENDED_DIR)_bad/run \
+	  > $(CHECK_DIR)/recommended_bad.log 2>&1; \
+	  $(call expect_failure,recommended rule check,$(CHECK_DIR)/recommended_bad.log,TM2.bR,the drawn bad case); \
+	  grep -q '^FAIL TM2.bR: 2 markers at (100.00, 12.00) in ste_bad_tm2, (100.00, 112.00) in ste_bad_tm2$$' \
+	    $(CHECK_DIR)/recommended_bad.log || { echo "the recommended rule check did not mark exactly the two close pairs"; exit 1; }
+
 # DECOUPLING CAPACITANCE
 # Each level's decap on its final database against the capacitance that its
 # standard cells switch in one cycle at full load, from the power check's
@@ -612,7 +641,7 @@ project-checks:
 	@MAKE="$(MAKE)" bash scripts/ci.sh flat-timing flat-timing-bad power-ratio power-ratio-bad decap-table decap-table-bad \
 	  check-targets check-targets-bad check-spares check-spares-bad throughput-run throughput-run-bad check-ir-taps-bad \
 	  port-trace port-trace-bad antenna-strict antenna-strict-bad slave-timing-sweep slave-timing-sweep-bad \
-	  check-core-reset-copy check-core-reset-copy-bad
+	  check-core-reset-copy check-core-reset-copy-bad recommended-rules recommended-rules-bad
 
 # ---------------------------------------------------------------------------
 # LAYOUT PICTURES

@@ -22,7 +22,8 @@ BAD_FLOORPLAN_FAULTS := outline utilization orientation keep_out pins layers cha
 ci:
 	@MAKE="$(MAKE)" bash scripts/ci.sh ci-lock ci-model ci-lane-bench ci-top-bench flow-ci ci-equiv ci-equiv-bad \
 	  ci-lane-early ci-top-early check-floorplan check-floorplan-bad check-ir-taps-bad port-trace-bad antenna-strict-bad \
-	  slave-timing-sweep slave-timing-sweep-bad check-core-reset-copy-bad
+	  slave-timing-sweep slave-timing-sweep-bad check-core-reset-copy-bad \
+  recommended-rules-bad
 
 ci-lock:
 	signoff lock
