@@ -58,9 +58,14 @@ twice the height, with side margins twice the top and bottom ones, which
 gives a 4566.24 x 2283.12 um die (10.425 mm2) and a 4445.28 x 2222.64 um
 core, both 2:1. Release 1.2's die was 4754.88 x 2377.62 um (11.305 mm2).
 
-- Margins: the supply ring lies 28 um outside the core (a 4 um offset and
-  two 10 um rings 4 um apart on TopMetal1 and TopMetal2), so eight rows
-  (30.24 um) top and bottom hold it with 2.24 um to the die's edge, where
+- Margins: the supply ring lies 28 um outside the core: two 10 um rails,
+  VSS inside and VDD outside, 4 um apart and 4 um from the core on
+  TopMetal1 (east and west), 5 um apart and 3 um from the core on TopMetal2
+  (north and south). The kit's recommended rule TM2.bR (SG13G2 layout
+  rules, TopMetal2) asks for 5 um between TopMetal2 lines wider than 5 um
+  that run side by side for more than 50 um, as these rails do over the
+  whole width; TopMetal1 has no such rule. Eight rows (30.24 um) top and
+  bottom hold the ring with 2.24 um to the die's edge, where
   the pins lie on Metal2 to Metal5 below it; the side margins are twice
   that (60.48 um). Release 1.2 had eleven rows, which the ring did not
   need.

@@ -66,8 +66,9 @@ set spine_least [expr {$bank_height + $spine_channel + $halo + 2 * 0.42}]
 # point table with its channel at its west end, and east of it the
 # accumulator, drift and output logic, towards the east pins.
 #
-# The margins hold the supply ring, 28 um from the core's edge (4 um offset,
-# two 10 um rings 4 um apart), and the pins at the die's edge below it on
+# The margins hold the supply ring, 28 um from the core's edge (two 10 um
+# rails with 8 um of offset and space between them, laid out in the grid
+# stage), and the pins at the die's edge below it on
 # Metal2 to Metal5: eight rows (30.24 um) top and bottom leave 2.24 um
 # outside the ring, and the sides take twice that.
 set row_height 3.78

@@ -10,10 +10,16 @@ set block [ord::get_db_block]
 # pins where it crosses them. TopMetal1 runs north-south in the top's own
 # regions (bank column, strip, lane gaps, east edge) and carries the supply
 # from the north and south taps to the TopMetal2 straps. A ring on both
-# layers closes the grid at the core's edge.
+# layers closes the grid at the core's edge: 10 um rails, VSS inside, VDD
+# outside, 28 um from the core's edge to the outer edge of VDD. The kit's
+# TopMetal2 rules recommend 5 um between lines wider than 5 um that run side
+# by side for more than 50 um, which the north and south rails do over the
+# whole width: TopMetal2 takes 5 um between its rails and 3 um from the core,
+# TopMetal1, which has no such rule, 4 and 4. Both VDD rails and the
+# TopMetal1 rails then stand where they stood with 4 um on both layers.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spacings {4.0 4.0} \
-  -core_offsets {4.0 4.0}
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spacings {5.0 4.0} \
+  -core_offsets {4.0 3.0 4.0 3.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # The first grid of 6 um TopMetal1 and 10 um TopMetal2 straps dropped 1.25%
 # from the six taps against the top's 1.0% share, and 16 um TopMetal2 still

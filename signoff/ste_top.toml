@@ -144,7 +144,7 @@ to_ns = "load_end_ns"
 # move with the outline: make ir-taps writes them from the grid stage, and
 # make signoff-top checks them.
 sources.VDD = [["TopMetal2", 761.04, 2275.88], ["TopMetal2", 2283.12, 2275.88], ["TopMetal2", 3805.20, 2275.88], ["TopMetal2", 761.04, 7.24], ["TopMetal2", 2283.12, 7.24], ["TopMetal2", 3805.20, 7.24]]
-sources.VSS = [["TopMetal2", 761.04, 2261.88], ["TopMetal2", 2283.12, 2261.88], ["TopMetal2", 3805.20, 2261.88], ["TopMetal2", 761.04, 21.24], ["TopMetal2", 2283.12, 21.24], ["TopMetal2", 3805.20, 21.24]]
+sources.VSS = [["TopMetal2", 761.04, 2260.88], ["TopMetal2", 2283.12, 2260.88], ["TopMetal2", 3805.20, 2260.88], ["TopMetal2", 761.04, 22.24], ["TopMetal2", 2283.12, 22.24], ["TopMetal2", 3805.20, 22.24]]
 
 # FAULTS
 # The residual counters' own faults, which came in with the counters in
