@@ -69,7 +69,7 @@ def run_own(gds, top, run_dir, timeout):
     if not deck.is_file():
         raise CannotRun(f"no deck {deck}")
     log = Path(run_dir) / "tm2_wide_space.log"
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={top}"]
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"top_cell={top}"]
     with open(log, "w") as handle:
         try:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode

@@ -7,10 +7,14 @@
 # than 50 um is then kept if it touches such a part. The layer is read flat,
 # so each marker is in the top cell's coordinates, in um.
 #
-# Run: klayout -b -r tm2_wide_space.drc -rd input=GDS -rd topcell=TOP
-# Prints "TM2.bR COUNT n" once and "TM2.bR MARKER x1 y1 x2 y2" for each
-# marker's box.
-source($input, $topcell)
+# The sign-off configuration runs it as one of its own decks, with $input,
+# $top_cell and $report set; its markers then go to the report as TM2.bR.
+# scripts/recommended_rules.py runs it without a report:
+#   klayout -b -r tm2_wide_space.drc -rd input=GDS -rd top_cell=TOP
+# Either way it prints "TM2.bR SHAPES n" and "TM2.bR COUNT n" once, and
+# "TM2.bR MARKER x1 y1 x2 y2" for each marker's box.
+source($input, $top_cell)
+report("TopMetal2 space beside wide lines (TM2.bR)", $report) if $report
 flat
 space_least = 5.0
 wide_least = 5.0
@@ -24,4 +28,8 @@ puts "TM2.bR COUNT #{markers.count}"
 markers.each do |pair|
   box = pair.bbox
   puts format("TM2.bR MARKER %.3f %.3f %.3f %.3f", box.left, box.bottom, box.right, box.top)
+end
+if $report
+  markers.output("TM2.bR", "Min. space of TopMetal2 lines, at least one wider than #{wide_least} um, " \
+                 "over a parallel run of more than #{run_least} um: #{space_least} um")
 end

@@ -6,6 +6,14 @@ synth = "build/flow/ste_lane/1_synth.v"
 def = "build/flow/ste_lane/final.def"
 gds = "build/flow/ste_lane/final.gds"
 
+# DECKS
+# Beside the kit's decks, the project's reading of the kit's recommended
+# rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of
+# more than 50 um), since the kit's deck as installed marks a wide line
+# beside a narrow one but not two wide lines (make recommended-rules-bad).
+[decks]
+own = ["scripts/tm2_wide_space.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
