@@ -25,17 +25,17 @@ ste_top,bench_partial_point_cycles,2805.4
 ste_top,bench_point_cycles,696.1
 ste_top,bench_zero_idle_cycles,9655
 ste_top,bench_zero_point_cycles,726.7
-ste_top,cell_area_um2,331012
+ste_top,cell_area_um2,335851
 ste_top,core_area_um2,9.88026e+06
 ste_top,die_area_um2,1.04253e+07
 ste_top,excepted_endpoints,808
 ste_top,exceptions,18
-ste_top,hold_slack_ns,0.073383
+ste_top,hold_slack_ns,0.077655
 ste_top,max_delays_ns,8.695
 ste_top,period_ns,8.695
 ste_top,point_cycles_times_pes,35501.1
-ste_top,power_mw,161.699
-ste_top,setup_slack_ns,0.571758
+ste_top,power_mw,161.705
+ste_top,setup_slack_ns,0.884154
 ste_top,synth_cells,12066
 ste_top,timed_endpoints,28349
-ste_top,wire_length_um,3.09557e+06
+ste_top,wire_length_um,3.20132e+06
