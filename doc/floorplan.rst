@@ -173,7 +173,7 @@ stretch the ungated branch across the die and cost skew. The spare flops
 are in no chain, and the project's chain check exempts them by name while
 unused (``make check-spares``).
 
-In the clean release run of release 1.6 (``make check-spares``, and
+In the release run of release 1.7 (``make check-spares``, and
 ``7_detail_place.rpt`` for the share of the cell area without spares):
 
 ======= ====== ===== ========== ======================= ===================
@@ -181,7 +181,7 @@ Level   Groups Cells Area (um2) Share of the cell area  Largest distance
 ======= ====== ===== ========== ======================= ===================
 lane    26     650   9,105      1.71% (1.81% of the     186.5 um (mean 92.7)
                                 function's cells)
-top     40     960   13,862     4.19% (4.40%)           180.4 um (mean 72.2)
+top     40     960   13,862     4.13% (4.40%)           180.4 um (mean 72.2)
 ======= ====== ===== ========== ======================= ===================
 
 The lane's share lies inside the 1% to 2% that the plan starts from, and
@@ -224,17 +224,17 @@ sign-off analyses static drop only. The top is set against the design's
 standard-cell power, which includes the lanes, so its row counts the
 lanes' decap too.
 
-The table is ``make decap-table`` on the final DEFs of the working build,
-with the standard-cell power of the full-load run (``make power-ratio``):
-the design's 124.004 mW and the busiest lane's 28.034 mW, the decap's own
-leakage included.
+The table is ``make decap-table`` on the final DEFs of release 1.7, from
+its release run's project checks, with the standard-cell power of the
+full-load run (``make power-ratio``): the design's 124.053 mW and the
+busiest lane's 28.034 mW, the decap's own leakage included.
 
 ======== ======= ======= ========= ============= ============ ========= ================
 Level    decap_4 decap_8 Own decap Decap with    Leakage of   Switched  Droop estimate
                          (nF)      blocks (nF)   decap (mW)   (nF)      (mV)
 ======== ======= ======= ========= ============= ============ ========= ================
 lane     5,480   34,035  1.306     1.306         0.029        0.169     156
-top      3,686   140,461 5.049     10.27         0.113        0.749     88
+top      3,917   139,907 5.033     10.26         0.112        0.749     88
 ======== ======= ======= ========= ============= ============ ========= ================
 
 The decap holds 7.7 times the lane's switched capacitance and 13.7 times

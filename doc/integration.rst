@@ -66,33 +66,32 @@ scan shift. Each port budget counts from the mean clock arrival at the
 block's registers, so the chip must deliver its own launching and capturing
 registers balanced to that arrival. The hand-off SDC states that arrival as
 a number for each corner, taken at the register nearest the mean. The
-figures below are from ``make handoff`` on the release 1.6 layout, with the
+figures below are from ``make handoff`` on the release 1.7 layout, with the
 lane by its timing view.
 
 ========= ======== ============================ =================================================
 Clock     Corner   Reference arrival            Reference register
                    (early, late)
 ========= ======== ============================ =================================================
-clk_core  slow     2.133, 2.434 ns              ``u_frame_store.gen_bank[7].u_bank.checker_pipe[0]``
-clk_core  typical  1.497, 1.713 ns              ``u_frame_store.gen_bank[7].u_bank.checker_pipe[0]``
-clk_core  fast     1.118, 1.289 ns              ``u_gather.load_column_high[3]``
-hclk      slow     0.553, 0.626 ns              ``u_bus_reset_sync.second_stage``
-hclk      typical  0.358, 0.408 ns              ``u_ahb_slave.request_address[8]``
-hclk      fast     0.244, 0.280 ns              ``u_ahb_slave.u_acknowledge_sync.first_stage``
+clk_core  slow     2.123, 2.424 ns              ``u_gather.win_data[16]``
+clk_core  typical  1.490, 1.700 ns              ``u_accumulator.word[15]``
+clk_core  fast     1.118, 1.273 ns              ``u_frame_writer.write_data[27]``
+hclk      slow     0.550, 0.623 ns              ``u_bus_reset_sync.first_stage``
+hclk      typical  0.358, 0.407 ns              ``u_core_reset_bus_sync.first_stage``
+hclk      fast     0.244, 0.279 ns              ``u_ahb_slave.u_acknowledge_sync.first_stage``
 ========= ======== ============================ =================================================
 
 The SDC adds the early arrival to every -min and the late one to every
 -max port delay. Inside each lane the mean clock arrival at its registers
 is 1.23 ns at the slow corner and 0.51 ns at the fast one (the lane's
 sign-off). Across both levels, the flat timing of the same layout (``make
-flat-timing``) gives at most 2.717 ns at the slow corner and 1.412 ns at
-the fast one, against the limit of 5.1 ns, with a skew of 0.431 ns at the
-slow corner and 0.186 ns at the fast one (release 1.5: 2.715 and 1.474 ns,
-0.384 and 0.306 ns). The latest register is inside lane 3 at the slow
+flat-timing``) gives at most 2.677 ns at the slow corner and 1.399 ns at
+the fast one, against the limit of 5.1 ns, with a skew of 0.424 ns at the
+slow corner and 0.197 ns at the fast one (release 1.6: 2.717 and 1.412 ns,
+0.431 and 0.186 ns). The latest register is inside lane 2 at the slow
 corner and bank 1's output register ``dout[0]``, on the gather's gated
-branch, at the fast one; the earliest is
-``u_clock_control.lane_outstanding[7]`` at the slow corner and
-``u_accumulator.record_data[48]`` at the fast one. Release 1.1 adds one gating level inside the lanes for the rarely
+branch, at the fast one; the earliest is ``u_control.idle_sum[3]`` at the
+slow corner and ``u_clock_control.writer_clock_enable`` at the fast one. Release 1.1 adds one gating level inside the lanes for the rarely
 loading register groups; each gate opens in ``test_mode``.
 
 Hold at the inputs
@@ -112,27 +111,24 @@ chosen again from the arrivals that each session computes.
 ``make handoff-hold-trace`` times each mode's worst input hold path in the
 hand-off's session and again in a session on the sign-off command's own
 fast-corner parasitics, where the constraints choose the reference register
-again from that session's arrivals. On the release 1.6 layout:
+again from that session's arrivals. On the release 1.7 layout:
 
 ===== ============================================================== ============= ==============
 Mode  Path                                                           Hand-off      Sign-off's
                                                                      parasitics    parasitics
 ===== ============================================================== ============= ==============
-func  ``s_axis_frame_tdata[41]`` to ``u_frame_writer.beat_data[41]`` +0.153 ns     +0.158 ns
-shift ``rst_core_n`` to ``u_core_reset_sync.first_stage`` (removal)  +0.030 ns     +0.030 ns
+func  ``scan_in[6]`` to ``u_accumulator.table_write_data[18]``       +0.148 ns     +0.130 ns
+shift ``rst_core_n`` to ``u_core_reset_sync.first_stage`` (removal)  +0.065 ns     +0.059 ns
 ===== ============================================================== ============= ==============
 
 At the fast corner the hand-off's session takes
-``u_gather.load_column_high[3]`` as the reference (1.118 ns), the second
-session ``u_gather.win_data[5]``. The sign-off command reads +0.073 ns on
-the shift path with bank 2's ``checker_pipe[0]`` as its reference, which
-arrives at 1.053 ns in its session, 0.065 ns before the hand-off's
-reference in the hand-off's session. Why the sessions choose different
-registers was not traced. The sign-off command's worst func hold is
-+0.108 ns, at
-``u_lane2/res_ack``. Releases 1.3 and 1.5 gave the same picture (+0.091 and
-+0.054 ns in the hand-off's session against +0.121 and +0.081 ns in the
-sign-off command).
+``u_frame_writer.write_data[27]`` as the reference (1.118 ns), the second
+session ``u_frame_writer.write_enable[1]``. The sign-off command reads
++0.078 ns on the shift path, with a reference of its own choice, and its
+worst func hold is +0.124 ns, at ``u_point_table.u_table``'s ``A_DIN[30]``.
+Why the sessions choose different registers was not traced. Releases 1.5
+and 1.6 gave the same picture (+0.054 and +0.030 ns in the hand-off's
+session against +0.081 and +0.073 ns in the sign-off command).
 
 Resets
 ------
@@ -208,7 +204,7 @@ meet).
 Design rule checks
 ------------------
 
-The delivered GDS of release 1.6 was checked with the kit's KLayout decks,
+The delivered GDS of release 1.7 was checked with the kit's KLayout decks,
 without metal fill, and density was not checked, since the chip fills the
 die and checks density. Each level's check takes the blocks below it as
 black boxes (their pins, and spacing and shorts to their metal), so every
@@ -219,23 +215,32 @@ Check                       GDS                     Scope                       
 =========================== ======================= ========================================= =========
 Main and extra rules        lane                    window buffers as the kit's black boxes   clean
 Main and extra rules        top, lanes merged       lanes and the top's SRAMs as black boxes  clean
+Recommended rules           top, lanes merged       the kit's, and TM2.bR in the project's    no marker
+                                                    reading
 Stricter antenna deck       top, lanes merged       every antenna rule, lanes included        no marker
 =========================== ======================= ========================================= =========
 
 Both runs with the extra rules are sign-off's ``drc`` in the whole runs of
-release 1.6 (the runs record of release 1.6). At release 1.0 the top's extra rules
+release 1.7 (the runs record of release 1.7), which also run the project's
+reading of the kit's recommended rule TM2.bR (5 um beside a TopMetal2 line
+wider than 5 um over a run of more than 50 um) as an own deck. The kit's
+TM2.bR, as installed, marks a wide line beside a narrow one but not two
+wide lines side by side, and release 1.6's supply ring broke it on the
+north and south edges, where its TopMetal2 rails ran 4 um apart; from
+release 1.7 they run 5 um apart. ``make recommended-rules`` runs the kit's
+recommended rules and the project's deck on the merged top. At release 1.0 the top's extra rules
 were run only after the release, on the GDS with the lanes read inside,
 and found 8,192 corners of Metal1 pin marks 1 nm off the 5 nm grid, all in
 the kit's 256x64 SRAM layouts inside the lanes. Pin marks are not mask
 data; from 1.1 the GDS merge puts them on the grid and stops if a pin shape
 is still off it. The antenna deck is a stricter copy of the kit's, which
 credits a diode only from the metal on which it joins the net. It writes no
-marker on the merged top of release 1.6, and its
-largest cumulative metal ratio there is 179.7 against the kit's
+marker on the merged top of release 1.7, and its
+largest cumulative metal ratio there is 179.5 against the kit's
 200 and the project's 180 (the antenna ratios record). Each level places
 antenna diodes beside its input ports and, at the top, beside each gate
 that a lane drives; the antenna stage adds one beside each gate that the
-deck reads at or over 180 (9 in each lane and 73 in the top).
+deck reads at or over 180 (9 in each lane and 67 in the top).
 
 Spare cells and decap
 ---------------------
@@ -267,7 +272,7 @@ nearest group, and an antenna over the limit with a spare diode or by
 moving the net's upper run to another layer.
 
 Decap fills the free sites of both levels, LOCKED: 39,515 decap cells
-(1.31 nF) in each lane and 144,098 (5.05 nF) in the top. Plain fill takes
+(1.31 nF) in each lane and 143,824 (5.03 nF) in the top. Plain fill takes
 the sites where no decap cell fits and those kept free for repair. The
 hand-off netlists leave out fill and decap, which carry no logic; the GDS
 and the DEF hold both.

@@ -537,3 +537,25 @@ own in this folder.
      - 26,978 + 650 spares, 18,563 + 960 spares
      - 10,425,274 (top die)
      - signoff_release_1_6.rst
+   * - release 1.7, clean make signoff at 23f5ef8
+     - both
+     - lane PASS whole and release; top whole and release FAIL on the record alone (setup and wire moved over 2% from release 1.6's record); netlist simulations 9 of 9, project checks 23 of 23
+     - +0.884 (top), +1.400 (lane), +0.981 (flat)
+     - 0
+     - +0.078 (top), +0.066 (flat)
+     - 0
+     - 0
+     - 26,978 + 650 spares, 18,960 + 960 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_7.rst
+   * - release 1.7, top whole run with --record on that build, then the top's release run at 9ac6eee
+     - top
+     - sign-off PASS whole (31, record written) and release (32)
+     - +0.884 (top)
+     - 0
+     - +0.078 (top)
+     - 0
+     - 0
+     - 18,960 + 960 spares
+     - 10,425,274 (top die)
+     - signoff_release_1_7.rst

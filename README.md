@@ -13,18 +13,39 @@ store, gather, point table, drift correction and control. The design holds
 
 ![Top level: bank column (west) with the multiplexer gap, strip, spine with the point table, four lanes](doc/images/ste_top.png)
 
-**Status: release 1.6 is signed off** by one clean release run at its
-release commit `fb9919b`: `ste_lane` and `ste_top` SIGNOFF PASS on their
-whole runs (30 and 32 checks, the kit's extra DRC rules included) and on
-`--release` (30 and 32), every netlist simulation (9 of 9) and every
-project check (21 of 21) passing, and `make handoff` completing
-(`runs/signoff_release_1_6.rst`). Its `make signoff` took 2 h 13 min on a
-fresh clone with an empty `build/`. The zero-motion figure is reported,
-not held, and still misses (DR-1). The commits after `fb9919b` change
-documents, pictures, CI's package list and the date that the limit ECO
-gives its copies, which leaves every layout as it was.
+**Status: release 1.7 is signed off** at its release commit `9ac6eee`
+(`runs/signoff_release_1_7.rst`): `ste_lane` SIGNOFF PASS on its whole and
+`--release` runs (30 and 30 checks), `ste_top` SIGNOFF PASS on its whole
+run with `--record` (31 checks, the kit's extra DRC rules and the project's
+TM2.bR deck included) and on `--release` (32), every netlist simulation
+(9 of 9) and every project check (23 of 23) passing, and `make handoff`
+completing. The layouts, the lane's runs and the checks come from one
+`make signoff` on a fresh clone of `23f5ef8` with an empty `build/` (2 h
+28 min), which failed only the top's record check against release 1.6's
+figures. On that clone's build the top's whole run with `--record` wrote
+the record that `9ac6eee` commits, and the top's release run at `9ac6eee`
+passed. The zero-motion figure is reported, not held,
+and still misses (DR-1).
 
-Release 1.6 mends the top's bus slave. The bus side's copy of
+Release 1.7 keeps the kit's recommended TopMetal2 space on the top's
+supply ring. Its two 10 um rails ran 4 um apart on TopMetal2 along the
+north and south edges, where the kit's rule TM2.bR (SG13G2 layout rules,
+TopMetal2) asks for 5 um between lines wider than 5 um that run side by
+side for more than 50 um. TopMetal2 now takes 5 um between its rails and
+3 um from the core; the VSS rail and its taps moved 1 um towards the core,
+and the die, the core and every other rail stand where they stood. The
+sign-off command's DRC had not shown it: the kit's TM2.bR, as installed,
+marks a wide line beside a narrow one but not two wide lines. The
+project's reading of the rule (`scripts/tm2_wide_space.drc`) now runs as an
+own deck in both levels' sign-off, and `make recommended-rules` runs the
+kit's recommended rules and that deck on the merged top; both mark the two
+rails of release 1.6 and nothing on release 1.7. The top was laid out
+again; its placement is release 1.6's, and from the clock tree on its
+layout differs (`runs/signoff_release_1_7.rst`). The lane, the
+RTL, ports, clocks, modes and outlines are release 1.6's.
+
+Release 1.6 is commit `fb9919b`, signed off by one clean release run at
+that commit (`runs/signoff_release_1_6.rst`). Release 1.6 mends the top's bus slave. The bus side's copy of
 `rst_core_n` falls at any time in an hclk cycle, and in release 1.5 it fed
 84 of the slave's registers at once, so a fall just before an edge could
 leave the request up while the state took the ERROR branch (a later core
@@ -124,30 +145,29 @@ the same values as in release 1.0 in all twelve runs of the bench
 
 ## Targets and results
 
-Figures are from the clean release run of `fb9919b`
-(`runs/signoff_release_1_6.rst`): the sign-off command's whole and release
-runs of both levels, the project's own checks and `make handoff`. The
-working build gave the same layouts.
+Figures are from the release runs of release 1.7
+(`runs/signoff_release_1_7.rst`): the sign-off command's whole and release
+runs of both levels, the project's own checks and `make handoff`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.40 ns, top +0.572 ns, flat +0.756 ns | signoff `slack`, `make flat-timing` |
-| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.073 ns, flat +0.066 ns | signoff `slack`, `make flat-timing` |
-| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.717 ns | `make flat-timing` |
-| Skew within clk_core across both levels | 0.7 ns | 0.431 ns | `make flat-timing` |
-| Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps, top 84.7 ps | signoff `clocks` |
+| Setup, slow corner, 5% OCV, every mode | >= 0 at 8.695 ns | lane +1.40 ns, top +0.884 ns, flat +0.981 ns | signoff `slack`, `make flat-timing` |
+| Hold, fast corner, every mode | >= 0 | lane +0.09 ns, top +0.078 ns, flat +0.066 ns | signoff `slack`, `make flat-timing` |
+| Insertion delay, clk_core port to any flop or macro pin | 5.1 ns | 2.677 ns | `make flat-timing` |
+| Skew within clk_core across both levels | 0.7 ns | 0.424 ns | `make flat-timing` |
+| Clock-pin slew at the typical corner | 150 ps | lane 67.4 ps, top 110.8 ps | signoff `clocks` |
 | Full-load standard-cell power, 10% below 1.0 | 133.5 mW | 124.1 mW, the decap's 0.23 mW of leakage included | `make power-ratio` |
 | Throughput, point_cycles x lane_pes | 37,000 | 696.1 x 51 = 35,501 | bench `workload`, signoff `goals` |
 | Full point table, 512 points | 37,000 | 698.6 x 51 = 35,629; with the fill 710.8 x 51 = 36,251 | `make throughput-run` |
 | Zero-motion figure, reported beside it | 37,000 | 726.7 x 51 = 37,062 (miss, DR-1) | bench `zero` |
-| Ports cycle for cycle as expected | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist; eleven runs as release 1.5, `resets` renewed for the repair | `make port-trace`, `make flat-bench` |
+| Ports cycle for cycle as expected | all twelve runs | 12 of 12 match on the RTL and on the flat final netlist; the expected traces are release 1.6's | `make port-trace`, `make flat-bench` |
 | Idle standard-cell power / full load | 15% | 2.88 / 124.1 mW = 2.3% | `make power-ratio` |
 | One lane tracking / full load | 40% | 39.5 / 124.1 mW = 31.8% | `make power-ratio` |
 | Power runs under 50,000 cycles | each | idle 20,416, partial 39,098, full 45,494; lane full run 45,304 | `make power-ratio`, lane bench `full` |
 | Static IR drop, top, six TopMetal2 taps | 1.0% | 0.79% | signoff `ir` |
 | Static IR drop, lane, from its pins | 0.6% | 0.08% | signoff `ir` |
-| IR drop at 1.25 x full load, both levels added | 2% | 1.09% (sign-off), 1.48% (own maps, VSS) | signoff `ir`, `make power-ratio` |
-| Stricter antenna deck, worst cumulative ratio | 180 | 179.7 on the merged top, after the top's antenna stage and limit ECO (177.1 in the lane) | `13_antenna_eco`, `make antenna-strict` |
+| IR drop at 1.25 x full load, both levels added | 2% | 1.09% (sign-off), 1.44% (own maps, VSS) | signoff `ir`, `make power-ratio` |
+| Stricter antenna deck, worst cumulative ratio | 180 | 179.5 on the merged top, after the top's antenna stage (177.1 in the lane) | `13_antenna_eco`, `make antenna-strict` |
 | Memory BIST, all 17 macros, final netlists | pass | BIST_RESULT 0 | `make bist-sim` |
 | Lane outline | 1.5:1, 53% | 1440.96 x 960.12 um, 53.6% with spares and diodes | signoff `placement`, `make check-targets` |
 | Top outline | 2:1, at most 10.5 mm2 | 4566.24 x 2283.12 um, 10.425 mm2 | signoff `goals`, `make check-targets` |
@@ -157,22 +177,86 @@ working build gave the same layouts.
 | Coverage (lines, branches) | 90%, 90% | lane 99.5%, 97.7% by its own bench; top 98.8%, 97.3% | signoff `coverage` |
 | Mutants (all, control) | 85%, 70% at a release | lane 93.3%, 100% by its own bench; top 93.3%, 80% | signoff `mutants` |
 | DRC (with the extra rules), LVS | clean | clean at both levels | signoff `drc`, `lvs` |
+| Kit's recommended rules, TM2.bR in the project's reading | no marker | none on the merged top (release 1.6: 2, the ring's rails) | signoff `drc` (own deck), `make recommended-rules` |
 
 The IR figure at the specification's load adds the two levels' worst
 drops and scales them to 1.25 times full load: sign-off's top 0.79% and
-lane 0.08% give 1.09%. The project's own maps give 12.00 mV on the top's
-VSS and 2.16 mV in the lane, 17.7 mV (1.48%) at 1.25 times full load, and
-10.40 mV and 2.39 mV on VDD, 16.0 mV (1.33%). Both lie under the 2% a
+lane 0.08% give 1.09%. The project's own maps give 11.70 mV on the top's
+VSS and 2.16 mV in the lane, 17.3 mV (1.44%) at 1.25 times full load, and
+10.50 mV and 2.39 mV on VDD, 16.1 mV (1.34%). Both lie under the 2% a
 rail of the requirements.
 
 Placed cells: lane 26,978 of the function and 650 spares (22,906 after
-synthesis), top 18,563 of its own and 960 spares (12,066 after
-synthesis), 126,475 of the function and 3,560 spares in all, against the
-plan's estimate of 82,000. Of the function's cells, 993 are antenna
+synthesis), top 18,960 of its own and 960 spares (12,066 after
+synthesis), 126,872 of the function and 3,560 spares in all, against the
+plan's estimate of 82,000. Of the function's cells, 987 are antenna
 diodes: 91 at the lane's inputs and 9 from its antenna stage in each lane,
-and 520 at the top's inputs and lane outputs and 73 from the top's
+and 520 at the top's inputs and lane outputs and 67 from the top's
 antenna stage. Decap and fill are not counted. The floorplan note
 explains the sizing.
+
+## Release 1.7 against 1.6
+
+The 1.6 column is the clean run of release 1.6, the 1.7 column the release
+runs of release 1.7 (`runs/signoff_release_1_7.rst`). The lane is the same
+block in both.
+
+| Figure | Release 1.6 (`fb9919b`) | Release 1.7 |
+|---|---|---|
+| TM2.bR markers, project's deck (top) | 2, the ring's north and south rails | 0 |
+| TopMetal2 ring: space between the rails, offset from the core | 4, 4 um | 5, 3 um |
+| Top netlist (cells without memories and lanes, registers) | 12,066, 2,680 | 12,066, 2,680 |
+| Cells of the top, spares (groups) | 18,563, 960 (40) | 18,960, 960 (40) |
+| Top antenna diodes (boundary, antenna stage) | 520, 73 | 520, 67 |
+| Top decap cells | 144,098 | 143,824 |
+| Worst setup, top sign-off (func, shift, mbist) | +0.572, +3.401, +0.572 ns | +0.884, +3.383, +0.884 ns |
+| Worst hold, top sign-off (func, shift, mbist) | +0.108, +0.073, +0.108 ns | +0.124, +0.078, +0.124 ns |
+| Flat setup, hold (every mode) | +0.756, +0.066 ns | +0.981, +0.066 ns |
+| Insertion delay, skew (slow corner, flat) | 2.717, 0.431 ns | 2.677, 0.424 ns |
+| Insertion delay, skew (fast corner, flat) | 1.412, 0.186 ns | 1.399, 0.197 ns |
+| Latest arrival by branch, flat slow (gather, lanes, others) | 2.655, 2.684 to 2.717, 2.399 to 2.426 ns | 2.643, 2.653 to 2.677, 2.372 to 2.428 ns |
+| Port-register skew to the mean, clk_core slow (worst mode) | 0.185 ns (shift; func 0.184 ns) | 0.183 ns (shift; func 0.183 ns) |
+| Clock-pin slew at typical, top | 84.7 ps | 110.8 ps |
+| Worst memory-pin slew, slow (limit 0.595 ns) | 0.594 ns | 0.362 ns |
+| Static IR, top sign-off (VDD, VSS) | 0.79%, 0.73% | 0.79%, 0.73% |
+| Standard cells at full load, idle, one lane | 124.1 mW, 2.3%, 31.8% | 124.1 mW, 2.3%, 31.8% |
+| Clock network at full load, idle (flat) | 28.42, 1.68 mW | 28.40, 1.68 mW |
+| Sign-off power (top with its lanes) | 161.70 mW | 161.70 mW |
+| Own IR map, top VDD, VSS at full load | 0.86%, 1.00% | 0.87%, 0.97% |
+| Stricter antenna deck, worst ratio (top, lane stage) | 179.7, 177.1 | 179.5, 177.1 |
+| Antenna stage rounds and time (top) | 2, 3,757 s, then the limit ECO (35 s) | 1, 3,900 s; the limit ECO found no pin over a limit |
+| Top wire length (sign-off) | 3.096 m | 3.201 m |
+| Spare reach, top; spares' share of its cell area | 180.4 um, 4.2% | 180.4 um, 4.1% |
+| Hand-off worst input hold (hand-off session; func, shift) | +0.153, +0.030 ns | +0.148, +0.065 ns |
+| Sign-off | `ste_top` whole and release PASS (32), lane whole and release PASS (30) | `ste_top` whole with `--record` PASS (31, record written) and release PASS (32), lane whole and release PASS (30) |
+
+The placement is release 1.6's; the clock tree and everything after it are
+new. Figures that are worse than in release 1.6, and their causes:
+
+- **Clock-pin slew, 110.8 ps against 84.7 ps**, at bank 4's output
+  register `dout[40]`, as in release 1.6. Its leaf, `clkbuf_leaf_76__00909_`
+  (an `sg13g2_inv_8` at (651, 1264) um), drives eight flops over a box of
+  126 x 250 um: bank 4's `dout[40]` to `dout[43]` at y = 1,483 to
+  1,488 um, and bank 5's compare and parity pipes and one gather register
+  at y = 1,238 to 1,253 um. The limit is 150 ps.
+- **Fast flat skew, 0.197 ns against 0.186 ns.** The latest register at the
+  fast corner is still bank 1's `dout[0]` on the gather's branch
+  (1.399 ns), and the earliest is now
+  `u_clock_control.writer_clock_enable`.
+- **Own IR map, top VDD 0.87% against 0.86%.** 10.50 against 10.40 mV;
+  not traced to a cell. VSS fell from 12.00 to 11.70 mV.
+- **Wire, 3.201 m against 3.096 m** (+3.4%). The growth was not traced
+  to nets.
+- **Setup in shift, +3.383 ns against +3.401 ns**, from the bus slave's
+  `request_address[4]` to the control block's `staged_count[8]`. Not
+  traced further; the func and mbist setup rose by 0.31 ns.
+- **Hand-off input hold in func, +0.148 ns against +0.153 ns**, now
+  `scan_in[6]` into `u_accumulator.table_write_data[18]`'s scan input
+  (`doc/integration.rst`, Hold at the inputs). In shift it rose from
+  +0.030 to +0.065 ns.
+- **Cells of the top, 18,960 against 18,563.** The placements are the
+  same, so the 397 cells come from the stages after it (clock tree,
+  repair, antenna diodes); how they split was not traced.
 
 ## Release 1.6 against 1.5
 
@@ -537,18 +621,29 @@ alone (`54006ef`). Outlines of release 1.0:
 
 ## What is open
 
-- The bench's `limits` run fails at seed 2, on the RTL of releases 1.4,
-  1.5 and 1.6 ("a noise pair at L = 2 counts results before the pair with
+- The bench's `limits` run fails at seed 2, on the RTL of releases 1.4
+  to 1.7 ("a noise pair at L = 2 counts results before the pair with
   N = 0"); sign-off runs seed 1. Not traced.
 - The `resets` run's sweep of `rst_core_n` over core-register accesses
   checks its own reach (falls before, in and after each access, each hclk
   cycle hit), and those checks were never seen failing on a bad input. The
   reference model cannot take back the drift pass of a pair with N = 0,
   so the bench never clears RUN with one in flight.
-- The top's release run of release 1.6 was made in the clean clone only.
-  Its whole run with `--record` on the working build failed bench,
-  coverage, mutants and gatesim on the `resets` run's old expected trace,
-  and those four passed in `--only` runs with the renewed trace.
+- Release 1.7's `make signoff` ran from an empty `build/` at `23f5ef8`,
+  one commit before the release commit `9ac6eee`, and failed there only
+  the top's record check, whose figures were release 1.6's. The top's
+  whole run with `--record`, which wrote the new record, and its release
+  run at `9ac6eee` used that build; `make signoff` as a whole was not run again at `9ac6eee`, which
+  changes only `runs/signoff.csv`.
+- The project's TM2.bR deck was seen failing on a drawn case of five pairs
+  of lines and on release 1.6's grid only, and was not compared with the
+  kit's deck on other shapes, such as lines wide over part of their
+  length. The kit's own TM2.bR, as installed, still marks a wide line
+  beside a narrow one but not two wide lines; the project's deck stands in
+  for it in the sign-off command and in `make recommended-rules`.
+- The ring's change moved the clock tree: on release 1.6's grid the clock
+  tree stage builds a different tree from the same placement. What in the
+  grid the tree builder reads was not traced.
 - The bus slave's timing sweep (`make slave-timing-sweep`) runs the slave
   alone, with the slow corner's delays on placement-estimated wires, its
   own small hclk tree and one phase between the clocks. Timing checks are
@@ -569,10 +664,7 @@ alone (`54006ef`). Outlines of release 1.0:
   metastability figure was computed.
 - The `CORE_WAIT` branch on the core's ready flag falling is not covered
   by the bench, since `core_in_reset` always rises first.
-- The worst memory-pin slew of the top is 0.5944 ns at bank 7's
-  `A_DIN[33]`, 1 ps inside the 0.5952 ns limit. The limit ECO routes again
-  only the nets over a limit.
-- The top's spares take 4.2% of its cell area, over the 1% to 2% that
+- The top's spares take 4.1% of its cell area, over the 1% to 2% that
   the plan starts from, since its 2,680 registers are spread from the
   bank channels to the clock root.
 - The flat timing check's parasitics item now leaves out drivers that
@@ -582,10 +674,10 @@ alone (`54006ef`). Outlines of release 1.0:
   front of lanes 0 and 2, since there 367 wires pass it against 481 and a
   100 um channel routes (`runs/top_area.rst`).
 - In shift mode the hand-off's worst input hold (`rst_core_n` into its
-  synchronizer) reads +0.030 ns in the hand-off's session and in a
-  session on the sign-off command's parasitics, and +0.073 ns in the
+  synchronizer) reads +0.065 ns in the hand-off's session, +0.059 ns in a
+  session on the sign-off command's parasitics, and +0.078 ns in the
   sign-off command. The sessions choose different reference registers,
-  and why was not traced (release 1.5: +0.054, +0.050 and +0.081 ns;
+  and why was not traced (release 1.6: +0.030, +0.030 and +0.073 ns;
   `doc/integration.rst`, Hold at the inputs).
 - The residual counters' register logic: the mutant draw of the merged
   RTL put no mutant in it, so the six `[[fault]]` entries of `ste_top`
@@ -618,8 +710,9 @@ alone (`54006ef`). Outlines of release 1.0:
   review DR-1). Its 34 rows of 256 / 3 cycles take 2901 cycles a lane
   against 2902, and the wait for each forward minimum adds about 6, so a
   lane takes 2907 cycles a point. The workload meets the target.
-- The placed design has 126,468 cells of the function and 3,512 spares
-  in releases 1.5 and 1.4 (128,331 cells in 1.3, 128,311 in 1.2, 128,013 in 1.1.1,
+- The placed design has 126,872 cells of the function and 3,560 spares
+  in release 1.7 (126,475 in 1.6, 126,468 and 3,512 spares in 1.5 and 1.4,
+  128,331 cells in 1.3, 128,311 in 1.2, 128,013 in 1.1.1,
   166,249 in 1.1 and 143,956 in 1.0), against the plan's 82,000, at the
   lowest `LANE_ENGINES` setting.
 - In the first build of the antenna stage a select gate inside a
@@ -641,13 +734,14 @@ commit; chip integration is described in `doc/integration.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, model tests, bench, coverage and mutants at both levels, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, the IR tap, port-trace, antenna and core reset fanout checks on their bad inputs, and the bus slave's timing sweep with its bad cases |
+| `make ci` | The test command: lock, model tests, bench, coverage and mutants at both levels, the lane's flow through global placement, its equivalence proof, early sign-off on both levels, floorplan checks, the IR tap, port-trace, antenna, core reset fanout and recommended rule checks on their bad inputs, and the bus slave's timing sweep with its bad cases |
 | `make place-lane`, `make place-top` | Synthesis to detailed placement |
 | `make gds-lane views-lane gds-top views-top` | Routing, GDS and the views the top is built on |
 | `make signoff` | Both levels from a clean checkout, the sign-off command on each (whole and release runs; the top's two side by side with the project's own checks) and the pictures |
 | `make signoff-lane`, `make signoff-top` | The sign-off command on one level |
-| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, the decap table, targets, spare groups and scan chains, the 512-point run, IR taps, the port trace, the stricter antenna deck, the bus slave's timing sweep, the core reset copy's fanout |
+| `make netlist-sims project-checks` | The project's own checks: scan shift, four-state reset, memory BIST, the system bench on the flat final netlist, flat timing, power ratios and IR maps, the decap table, targets, spare groups and scan chains, the 512-point run, IR taps, the port trace, the stricter antenna deck, the bus slave's timing sweep, the core reset copy's fanout, the kit's recommended rules |
 | `make slave-timing-sweep`, `make check-core-reset-copy` | The fall of `rst_core_n` swept in 5 ps steps over a core-register write and read of the bus slave's netlist with the slow corner's delays; the copy of the core reset traced through the top's netlists to the registers that take it |
+| `make recommended-rules` | The kit's DRC runner with its recommended rules on the tables that hold them (TopMetal2, pads, MIM, npn substrate tie), and the project's reading of TM2.bR (`scripts/tm2_wide_space.drc`, also an own deck of the sign-off command), on the merged top |
 | `make port-trace`, `make port-trace-expected` | The bench's twelve runs against the expected port traces, or the traces written anew from the RTL |
 | `make handoff` | Hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC for each mode and corner, power reports, IR maps), the stand-alone SDC check and its two bad cases, and the top's worst input hold in each mode beside the same path on the sign-off command's parasitics (`make handoff-hold-trace`) |
 | `make pictures` | The pictures in `doc/images/` |
